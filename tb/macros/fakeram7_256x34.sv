@@ -1,0 +1,28 @@
+// Single-port RAM 256x34, simulation model
+
+module fakeram7_256x34 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [33:0] wd_in,
+  output logic [33:0] rd_out
+);
+
+  logic [33:0] mem [0:255];
+
+  // Write, or read with the output held over a write
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      if (macro_fault_pkg::target == $sformatf("%m") && macro_fault_pkg::address == int'(addr_in)) begin
+        rd_out <= mem[addr_in] ^ macro_fault_pkg::flip[33:0];
+        macro_fault_pkg::hits <= macro_fault_pkg::hits + 1;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
