@@ -1,0 +1,118 @@
+Forecourt-RTR design review
+===========================
+
+Before design work began, the plan was reviewed by reviewers who had only the requirements and the
+plan, and who worked concrete cases through it. Findings 1 to 10 come from that review, and
+findings 11 to 15 from a second review after the plan had been refined. Each fix is recorded in the
+specification or the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The word from the receive clock reaches the core one cycle earlier or later depending on
+       phase, so two flows in adjacent slots swap addresses and one is sent to the other's output
+       with a clean CRC. The read was also counted too early for the latency bound.
+     - high
+     - A frame bit on the sender's slot 0 and a wrap-link offset fix the slot in which each word
+       leaves the FIFO. The read side aligns once and then steps every cycle, and a misplaced frame
+       bit sets ``stat_err_align``. Latency recounted at the later read edge.
+     - test=phase_sweep, test=align_error
+   * - 2
+     - An offset that delayed only the receive action made a flow read at the earliest slot read
+       its address before the write, so every flit left one frame late.
+     - high
+     - Replaced by the fix of finding 1. Both actions of an entry apply in the same slot.
+     - test=workload, test=phase_sweep
+   * - 3
+     - After a reload, or after power-up, an entry read before its first write sent an old flit or
+       random data, often with a clean code.
+     - high
+     - A written-entry vector beside each buffer, cleared by reset and at every start. An
+       unwritten entry is sent as an idle slot with no flag.
+     - test=reload
+   * - 4
+     - At a stop a pending data flit was parsed as table writes, a configuration flit sent before
+       the frame's end was injected as data, and a table write in flight met the first table read.
+     - high
+     - Configuration packets carry a key and a CRC and are parsed only while stopped. The schedule
+       drains with ``inj_ready`` low, and a start waits for every table write.
+     - test=config, test=drain
+   * - 5
+     - ``inj_ready`` stayed high in the cycle in which the core reset asserted, so a flit was
+       handed over and lost. A lone chip reset restarted its counter out of step with its
+       neighbours.
+     - high
+     - Ready and valid outputs are gated by the asynchronously asserted reset. The counter starts
+       only on a rising edge of ``stat_run`` after every reset, and a chip reset needs a restart of
+       the whole torus.
+     - test=reset_core, test=reset_rx, test=reset_min
+   * - 6
+     - The band between the link row and the local port was 62 um, far over the 12 um limit for a
+       channel.
+     - high
+     - The top shrinks, the local port stands 12 um above the link row, and the crossbar buses run
+       over the partitions on M6 and M7.
+     - floorplan check
+   * - 7
+     - A flit presented one cycle late was taken in another flow's slot and left on that flow's
+       output, unflagged.
+     - medium
+     - The local port announces the slot on ``inj_slot``, and the header records the injection
+       slot so the destination can check it.
+     - test=injection
+   * - 8
+     - The first three slots after a start took actions read from the old table.
+     - medium
+     - A prologue of L cycles reads entries 0 to 2 before c(0), and a stop clears the actions.
+     - test=reload
+   * - 9
+     - A base that just met the first plan's 40 ps reserve left the bypass mux with -17 to +8 ps, and
+       the farthest macro's words and the poison bit took more than counted.
+     - medium
+     - The base closes the path with at least 100 ps, measured on the farthest words and the
+       poison bit, and the poison merge moves one stage later.
+     - routed timing report, buffer read to crossbar input path group
+   * - 10
+     - The IR-drop split gave the top 1.5%, while the top's own drop scales to about 1.6%.
+     - medium
+     - 2.0% for the top and 1.0% for each partition, with the top fed at the bump pattern.
+     - sign-off ir check
+   * - 11
+     - ``inj_slot`` named the current slot, so a fabric that registers it handed the flit over two
+       cycles late, into the wrong slot.
+     - high
+     - ``inj_slot`` announces each slot two cycles ahead.
+     - test=injection
+   * - 12
+     - A stop that ended with the current frame silently lost accepted flits whose read slot lay
+       in the next frame.
+     - high
+     - The schedule runs ``drain_frames`` whole frames after the current one before it stops.
+     - test=drain
+   * - 13
+     - A receive reset in mid-traffic let the read side take a stale FIFO entry with a good CRC
+       before the synchronized reset blocked it.
+     - high
+     - A lap bit in every FIFO entry, and the receive reset brought into the core domain with
+       assertion synchronized too.
+     - test=reset_rx
+   * - 14
+     - The final drop's bypass bit did not say which entry owns the crossbar cycle.
+     - medium
+     - The bit is a source select in the transmit action of entry s. It forwards the word received
+       in slot s from the CRC check stage into the crossbar input register, in place of entry s's
+       buffer read, to entry s's output. The base ignores it.
+     - covered when the final drop is built
+   * - 15
+     - Scan capture with every clock pulsing raced at the receive FIFO crossings.
+     - medium
+     - Only one clock domain pulses in each capture cycle (integration notes, section Scan
+       capture).
+     - the integration notes' rule, no simulation in the base

@@ -1,0 +1,264 @@
+Forecourt-RTR integration notes
+===============================
+
+The router is built as three hardened levels. The four link ports (``u_link0`` to ``u_link3``) and
+the local port (``u_local``) are placed partitions, and the top ``router`` holds the crossbar, the
+slot counter, the table-write distribution, the status registers and the core reset synchronizer in
+the channels between them. These notes give the partitions' port budgets, the paths between the
+levels, the clocks, the scan hook-up and test rules, the torus restart, and the views handed over.
+
+Paths between the levels
+------------------------
+
+Every signal between a partition and the top is launched from a register and captured by a
+register (or a macro pin) one ``core_clk`` cycle later. No path between the levels is multicycle,
+and no stage may be added at a boundary, because each register is counted in the pipeline of the
+specification, section Pipeline and latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Signals
+     - Direction
+     - Path
+   * - ``sched_slot``, ``sched_act``
+     - top to every port
+     - slot counter register to the table macro address pins, with no port register between
+   * - ``sched_start``, ``sched_running``, ``sched_draining``, ``cfg_busy``
+     - top to ports
+     - slot counter registers to port control registers
+   * - ``cfg_valid``, ``cfg_kind``, ``cfg_addr``, ``cfg_data``
+     - top to every port
+     - table-write distribution register to the table write port
+   * - ``cfg_out_*``
+     - local port to top
+     - parser command register to the table-write distribution register
+   * - ``xb_out_*``
+     - every port to top
+     - crossbar input register to the crossbar output register, through the 5x5 select
+   * - ``xb_in_flit``, ``xb_in_valid``
+     - top to every port
+     - crossbar output register to the transmit input register (ejection buffer input in the
+       local port)
+   * - ``stat_*`` pulses
+     - every port to top
+     - event register to the sticky flag register
+   * - ``core_rst_n``
+     - top to every port
+     - core reset synchronizer to every synchronously reset register
+
+Budget split for one-cycle paths
+--------------------------------
+
+The split below is derived for the slow corner at 909 ps with 25 ps of setup uncertainty. It
+uses a register clock-to-output of about 115 ps (the kit's flip-flop at a few femtofarads, with the
+5% derate), a setup of about 35 ps, a macro address setup of 55 ps (50 ps with the 10% derate of
+the typical-only macro model), and about 80 ps for every 100 um of buffered wire (the plan's 110 ps
+for 140 um). Each level's own constraints carry the uncertainty, so the split is 25 ps pessimistic
+when timed flat.
+
+Top register to partition pin
+   The longest run is the slot number, from the counter at mid-block to the farthest table, about
+   230 um. Clock-to-output (115 ps), 230 um of wire (185 ps, allowed 200 ps) and the branching to
+   five ports (45 ps) make an input delay of 360 ps at the partition pin. The partition keeps
+   909 - 25 - 360 = 524 ps from its pin to the register or macro pin, setup included. The table
+   stands next to the slot-number pins, so this is ample.
+
+Partition register to top register
+   The partition keeps 250 ps for clock-to-output (115 ps), up to 100 um of wire to its pin (80 ps)
+   and 55 ps of margin, so its output delay is 909 - 25 - 250 = 634 ps, set as 630 ps. The top then
+   has 630 ps for its wire (up to 200 ps to the crossbar, about 250 ps from ``u_link0`` to the
+   status logic over the notch), the crossbar's select and 5-input AND-OR with the poison merge
+   (about 250 ps) and setup.
+
+Core reset
+   The synchronizer stands over the notch's inside corner, about 310 um from the farthest port.
+   Clock-to-output (115 ps) and 250 ps of wire give 365 ps, set as an input delay of 400 ps, which
+   leaves each partition 484 ps for its own reset buffer tree and setup.
+
+The reset also reaches ``inj_ready``, ``ej_valid`` and ``tx_valid`` through their output gates.
+That path needs no setup budget, as long as each gated register resets to 0. When the reset
+releases, the register is still 0 and can rise only at a later edge, so the release never changes
+the output. Only the assertion acts, and it is asynchronous. The constraints mark these three
+paths false with that reason.
+
+Partition port budgets
+----------------------
+
+The partitions' external ports take the top's budget plus the top's own wire. The link ports'
+PCS pins lie directly below each port and the local port's fabric pins directly above it (the
+floorplan document gives the distances), so 20 ps of top wire is allowed on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Partition ports
+     - Top budget
+     - Partition budget
+     - Reference
+   * - ``rx_valid``, ``rx_frame``, ``rx_flit``
+     - 410 ps in
+     - 430 ps in
+     - ``rx_clk`` at the partition's clock pin
+   * - ``tx_valid``, ``tx_frame``, ``tx_flit``
+     - 400 ps out
+     - 420 ps out
+     - mean ``core_clk`` arrival
+   * - ``inj_*``, ``ej_*`` (local port)
+     - 500 ps each way
+     - 520 ps each way
+     - mean ``core_clk`` arrival
+   * - ``sched_*``, ``cfg_*`` into a port, ``cfg_busy``, ``xb_in_*``
+     - none
+     - 360 ps in
+     - mean ``core_clk`` arrival
+   * - ``xb_out_*``, ``stat_*``, ``cfg_out_*``
+     - none
+     - 630 ps out
+     - mean ``core_clk`` arrival
+   * - ``core_rst_n``
+     - none
+     - 400 ps in
+     - mean ``core_clk`` arrival
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 20% of the period
+     - 40% of the period
+     - the chain's clock
+   * - ``rx_rst_n``
+     - asynchronous
+     - 600 ps maximum delay to the synchronizer
+     - none (300 ps allowed in the top)
+
+Every minimum (hold) input and output delay is 0 ps. The top's status ports (320 ps) end at
+registers in the top, so no partition carries them. The scan budget doubles because the top's test
+pins are on the notch edges, far from most partitions, and shift runs at 200 MHz. The partition
+budgets stand in each level's own sign-off configuration.
+
+Crossings
+---------
+
+Every clock-domain crossing lies inside a link port: the receive FIFO words, the Gray-coded write
+pointer, the frame toggle with its index and lap, the receive reset into the core domain and the
+core reset into the receive reset synchronizer. Each has a ``set_max_delay -ignore_clock_latency``
+with ``set_false_path -hold`` and a written reason in the link port's constraints, and there are no
+clock groups. The top has no crossing of its own. It passes each receive clock and raw receive
+reset straight to its port.
+
+Clocks
+------
+
+``core_clk`` enters at the notch and has one tree in the top, rooted at the crossbar. Each
+partition has its own tree from a clock pin on its edge facing the channel, and the top balances to
+the latency in each partition's timing view. Keep the partitions' insertion delays close to one
+another, so that the top's balancing buffers stay few. Registers on partition ports must stay close
+to the partition's mean arrival, which is the reference of every budget above.
+
+Each ``lnkN_rx_clk`` runs from the south edge straight to its port. Because the receive budget
+counts from the clock at the partition pin, the receive clock's insertion delay counts against the
+479 ps left after the 430 ps input delay. It also worsens hold, since the data may arrive 0 ps
+after the clock at the pin. Keep the receive pin register next to its pins on a short branch of the
+receive tree.
+
+Scan hook-up
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Top chain
+     - Partition pin
+     - Clock
+     - Stitched in
+   * - ``scan_in[2N]``, ``scan_out[2N]``
+     - ``u_linkN`` bit 0
+     - ``core_clk``
+     - link port N
+   * - ``scan_in[2N+1]``, ``scan_out[2N+1]``
+     - ``u_linkN`` bit 1
+     - ``lnkN_rx_clk``
+     - link port N
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``u_local`` bit 0
+     - ``core_clk``
+     - local port
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - none
+     - ``core_clk``
+     - top
+
+``scan_en`` and ``test_mode`` go from the notch to every partition on a buffer tree. The partitions'
+RTL ties ``scan_out`` to 0, and each chain is stitched by location in its own layout, so the top
+connects pins only. No chain crosses a clock domain, which is why shift may pulse every clock
+together.
+
+Scan capture
+------------
+
+In every capture cycle only one clock domain may pulse: ``core_clk`` or one of the
+``lnkN_rx_clk``. The others are held off for that cycle. Pattern generation must give each domain
+capture procedures of its own, and the tester or the test clock controller must never pulse two
+domains in one capture cycle. This rule binds every pattern set.
+
+The reason is the receive FIFO. Its crossings carry only a maximum-delay bound and no hold check.
+If a receive clock and ``core_clk`` pulse together, a core register reading a FIFO entry, the write
+pointer or the frame toggle can take either the old or the new value, so the captured state differs
+between the simulator and the silicon. With one domain pulsing, the launching side of every
+crossing is still.
+
+Torus restart after a chip reset
+--------------------------------
+
+A chip's slot counter agrees with its neighbours' only through a common start. After a core reset
+of any chip, its neighbours lose the frame bit on their links from it, set ``stat_err_align`` and
+idle those links. Restart the whole torus:
+
+#. Drop ``stat_run`` on every chip within one frame, so that every chip stops after the same frame.
+#. Wait until ``stat_running`` is low on every chip.
+#. Reload the reset chip's registers, whose values were reset, and its tables unless you know that
+   they are intact.
+#. Pulse ``stat_clear`` on every chip.
+#. Wait until the last configuration packet of every chip has been taken for at least 16 cycles.
+#. Raise ``stat_run`` on every chip in the same cycle of the common reference. Each chip's c(0)
+   follows by the same fixed delay (specification, section Schedule control).
+
+The first frame after the start aligns the links and carries no link flits. A receive reset alone
+needs no restart, because the link realigns by itself.
+
+Hand-off views
+--------------
+
+Each revision (the base and the final drop with bypass) is handed over with the views below, for
+the top and for each partition. The final drop keeps the base's outline, pins, macro placement and
+power grid, so its pin map must equal the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - Levels
+     - Variants
+   * - GDS
+     - ``router`` with its partitions merged, ``link_port``, ``local_port``
+     - one
+   * - LEF
+     - ``router``, ``link_port``, ``local_port``
+     - one
+   * - Liberty
+     - ``router``, ``link_port``, ``local_port``
+     - slow and fast corner, each written in a session with that corner alone
+   * - Netlist
+     - every level, routed, with scan
+     - one
+   * - SPEF
+     - every level
+     - slow and fast corner
+   * - SDC
+     - every level
+     - ``func``, ``shift``, ``capture``
+   * - Pin map
+     - ``router``
+     - every top pin's layer, edge and position, written from the layout

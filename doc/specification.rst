@@ -1,0 +1,739 @@
+Forecourt-RTR specification
+===========================
+
+Forecourt-RTR is the router of one accelerator chip in a multi-chip torus. It has four torus
+links and a local port, and every port moves one flit per cycle in each direction at 1.1 GHz
+(256 payload bits per cycle, 281.6 Gb/s per link). The compiler fixes the path and the time of
+every flow, so nothing in the router arbitrates. A frame of 256 slots repeats. Each input port has
+a slot table that says, for every slot, where the word arriving in that slot is written in the
+port's flit buffer and which buffered flit leaves for which output.
+
+The ports, registers and every outcome that a testbench checks are given in the interface
+document, the partition budgets and test rules in the integration notes, and the outline in the
+floorplan document.
+
+Levels and units
+----------------
+
+The design is a hierarchy of hardened partitions under one top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 46 20
+
+   * - Level
+     - Instances
+     - Units
+     - Macros
+   * - ``router``
+     - top
+     - crossbar, slot counter, table-write distribution, status registers, core reset
+       synchronizer
+     - none
+   * - ``link_port``
+     - ``u_link0`` to ``u_link3``
+     - link receive (receive FIFO, CRC check), slot-table sequencer, flit buffer with read and
+       decode, link transmit
+     - five 128x64 two-port, one 256x34
+   * - ``local_port``
+     - ``u_local``
+     - injection, configuration parser, slot-table sequencer, flit buffer with read and decode,
+       ejection buffer
+     - five 128x64 two-port, one 256x34, five 64x64 two-port
+
+The macros sit behind the wrappers ``mem_tp_128x64``, ``mem_tp_64x64`` and ``mem_sp_256x34``,
+which are the only modules that name a macro. The design contains no clock gates. Every register
+that holds its value does so through an enable.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 909 ps
+     - everything except the receive front ends
+   * - ``lnk0_rx_clk`` to ``lnk3_rx_clk`` (``rx_clk`` in the link port)
+     - 909 ps
+     - receive pin register and FIFO write side of one link
+
+Each receive clock comes from its link's PCS. It has the same reference as ``core_clk`` but an
+unknown phase, so it is treated as asynchronous. The only crossings are the receive FIFO (section
+Link receive) and the reset synchronizers.
+
+Resets
+------
+
+There are two kinds of reset, ``core_rst_n`` and one ``lnkN_rx_rst_n`` for each link. Both are
+active low and are asserted asynchronously.
+
+``core_rst_n`` passes through a reset synchronizer in the top. Its output asserts at once and
+releases on the second ``core_clk`` edge after the pin rises, and it is the ``core_rst_n`` input of
+every partition. Inside each link port, the receive reset synchronizer is clocked by ``rx_clk`` and
+takes ``rx_rst_n & core_rst_n`` as its asynchronous input, so a core reset also clears the receive
+front ends. A second two-flop stage brings the receive reset into the core domain, with assertion
+and release both synchronized, for the read side of the FIFO. Reset synchronizer flops are the only
+flops with an asynchronous reset. Every other flop resets synchronously.
+
+A port never accepts a transfer while the logic behind it is in reset. ``inj_ready``, ``ej_valid``
+and ``lnkN_tx_valid`` are each a register ANDed with the partition's ``core_rst_n`` input, so they
+fall as soon as the reset asserts. A receive front end ignores its pins from the moment its
+synchronized reset asserts, because the FIFO write enable is gated by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Every core register: slot counter, action registers, written-entry vectors, alignment,
+       registers set by configuration, ejection buffer pointers, parser, status flags. Also the
+       receive front end of every link.
+   * - ``lnkN_rx_rst_n``
+     - 4 ``rx_clk`` cycles, with ``core_clk`` running
+     - The receive pin register, write pointer, lap and frame-bit state of link N. The core
+       side drops that link's alignment.
+
+The minimum lengths cover the two-flop release of each synchronizer, and they make sure that every
+register the reset reaches sees at least two clock edges in reset, including the core-domain copy
+of a receive reset. Macro contents are never reset. The slot tables keep their entries through a
+core reset, but after power-up every entry must be written before the first start.
+
+Core reset alone
+   Both directions of every link and the local port stop at once. The fabric sees ``inj_ready`` and
+   ``ej_valid`` fall, and flits held in the ejection buffer are lost. Each neighbour sees
+   ``tx_valid`` low and no further frame bits, so its alignment check fails and it sets
+   ``stat_err_align`` for that link. After the reset the schedule stays stopped until
+   ``stat_run`` is seen low and then rises.
+
+Receive reset alone
+   Link N's front end stops writing the FIFO. The FIFO entries keep their contents and lap bits, so
+   the read side takes them as idle (section Link receive). Within three core cycles the
+   synchronized reset reaches the core side, which drops the link's alignment. The link then reads
+   idle until it realigns on the first frame bit after the reset ends, which takes at most two
+   frames. The counter, the other links, the local port and the transmit side of link N carry on,
+   and the neighbour on link N sees nothing. Flits that the neighbour sent meanwhile are lost, and
+   the receive actions of that link write idle slots, so nothing stale is forwarded.
+   ``stat_err_align[N]`` may be set if the reset asserts just before the frame word is due.
+
+A chip's slot counter agrees with its neighbours' only because every chip starts together. A chip
+reset therefore needs a stop and a new start of the whole torus. The procedure is in the
+integration notes, section Torus restart after a chip reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - all at 909 ps
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - all at 5 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - ``capture``
+     - all at 5 ns
+     - ``scan_en`` 0, ``test_mode`` 1
+
+With ``test_mode`` at 1, each reset synchronizer output follows its raw reset input, so a tester
+drives the resets directly.
+
+Flit and header
+---------------
+
+A link word has 288 bits. Bits [287:272] are the CRC-16 and bits [271:0] the flit, which is what
+the crossbar carries. The flit holds a header in bits [271:256] and the payload in bits [255:0].
+The local port exchanges only the payload with the fabric. It builds the header on injection and
+strips it on ejection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - [15]
+     - poison
+     - The flit failed a check on its way. Carried to the ejection port.
+   * - [14:12]
+     - kind
+     - 0 for data. Other values are reserved and carried unchanged.
+   * - [11:8]
+     - zero
+     - Written as zero by the local port, carried unchanged.
+   * - [7:0]
+     - injection slot
+     - The local slot in which the source's local port accepted the flit.
+
+The local port injects with poison 0, kind 0 and the slot of the transfer. The injection slot lets
+a receiving fabric check that a flow's flits went in at the slot that the compiler gave them.
+
+CRC-16
+~~~~~~
+
+The CRC uses the polynomial 0x1021 with an initial value of 0xFFFF, no reflection and no final XOR.
+Flit bit 271 enters first and bit 0 last. The register contents after bit 0 are the CRC, which
+is placed in bits [287:272] of the link word. This is the usual CRC-16/IBM-3740 over the flit's 34
+bytes taken from the most significant end. Known answers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Input
+     - CRC
+   * - the ASCII string ``123456789``
+     - 0x29B1
+   * - flit of 272 zero bits
+     - 0xA9B8
+   * - flit of 272 one bits
+     - 0x84B4
+
+The receive side checks the CRC of every valid word it reads while aligned. A failing flit is
+forwarded with its poison bit set, and ``stat_err_crc[N]`` is set. The transmit side computes a
+fresh CRC over the flit as it leaves, poison bit included. The configuration packet uses the same
+CRC over part of its payload (section Configuration packet).
+
+Buffer entry and SEC-DED code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer entry is one 64-bit word at the same address in each of five macros. Word w (macro w,
+w = 0 to 4) holds flit bits [57w+56:57w] as its data d[56:0]. Flit bits above 271 are zero, so word
+4 carries 44 flit bits and 13 zero bits. Each word is an extended Hamming (64,57) code word, so a
+fault in one macro can reach only one code word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Code word bit
+     - Contents
+   * - 0
+     - overall parity, the XOR of bits 63:1 (the XOR of all 64 bits is 0)
+   * - 1, 2, 4, 8, 16, 32
+     - Hamming check bit at position 2^k, the XOR of every other position in 1 to 63 whose index
+       has bit k set
+   * - 3, 5, 6, 7, 9 to 15, 17 to 31, 33 to 63
+     - d[0] to d[56] in ascending order (d[0] at 3, d[56] at 63)
+
+To decode, compute the syndrome s (the XOR of the indices of all set bits in positions 1 to 63) and
+p (the XOR of all 64 bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Syndrome and parity
+     - Result
+   * - s = 0, p = 0
+     - clean
+   * - p = 1
+     - single error at position s (position 0 when s = 0), corrected
+   * - s /= 0, p = 0
+     - uncorrectable
+
+Known answers: d = 0x1 encodes to 0x000000000000000F, and d = 0x123456789ABCDEF encodes to
+0x91A2B3C46AF3BDF9.
+
+A corrected error in any word of an entry sets ``stat_ecc_fixed`` for the port. An uncorrectable
+error in any word sets ``stat_err_ecc`` for the port, and the flit leaves with its poison bit set.
+The five uncorrectable flags ride in the crossbar input register and are ORed into the poison bit
+one stage later, in the top's crossbar output register.
+
+Slot table
+----------
+
+Each port's slot table holds 256 entries of 34 bits. Both actions of entry s apply in local slot s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - ``rx_we``
+     - Write the word received in this slot to the buffer.
+   * - [7:1]
+     - ``rx_addr``
+     - Buffer address for the receive write.
+   * - [8]
+     - ``tx_re``
+     - Read a buffered flit and send it to ``tx_port``.
+   * - [15:9]
+     - ``tx_addr``
+     - Buffer address for the transmit read.
+   * - [18:16]
+     - ``tx_port``
+     - Crossbar output: 0 to 3 for links 0 to 3, 4 for the local port. Values 5 to 7 are illegal.
+   * - [19]
+     - ``bypass``
+     - Reserved for the final drop (section Final drop). Ignored by the base.
+   * - [20]
+     - parity
+     - XOR of bits [7:0].
+   * - [21]
+     - parity
+     - XOR of bits [19:8].
+   * - [33:22]
+     - zero
+     - Written as zero, not checked.
+
+With even parity, the XOR of the covered bits and their parity bit is 0. An entry that fails
+either parity check or names ``tx_port`` 5 to 7 (whether or not ``tx_re`` is set) has both of its
+actions suppressed, and ``stat_err_table`` is set for the port. The buffer address that it would
+have written keeps its old contents. For example, receive into address 5 and send address 9 to the
+local port is entry 0x14130B.
+
+Lookahead and start
+~~~~~~~~~~~~~~~~~~~
+
+The top's ``slot_counter`` register drives ``sched_slot`` straight into the table address of every
+port, with ``sched_act`` beside it (1 when the entry read in that cycle is to be applied). Each port
+reads its table L = 3 cycles ahead, so the table's access time never lies on a flit path. Cycle
+c(s) is the cycle in which the registered actions of entry s are at the sequencer outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Entry s in the sequencer
+   * - c(s)-3
+     - Address s at the table macro pins.
+   * - c(s)-2
+     - Entry read out, raw entry register loaded at the end of the cycle.
+   * - c(s)-1
+     - Parity check and decode. The action registers load at the end of the cycle.
+   * - c(s)
+     - Actions of entry s at the sequencer outputs.
+
+A start begins with a prologue of L cycles, c(0)-3 to c(0)-1, in which entries 0 to 2 are read and
+no actions apply. Slot 0 of the first frame therefore already takes the new table's actions. A stop
+clears the action registers.
+
+Written-entry vector
+~~~~~~~~~~~~~~~~~~~~
+
+Beside each flit buffer, 128 flops record which entries hold a flit written in the current run. The
+vector is cleared by reset and at every start. A receive write of a flit sets the entry's bit, and
+a receive write of an idle word clears it. A transmit read of an entry whose bit is clear sends an
+idle slot and raises no flag, and its ECC result is ignored. The vector is read for transmit in the
+cycle of the read address, so it shows the state before a write in the same cycle. A new table can
+therefore never send a stale entry from an earlier run or a random entry after power-up.
+
+Pipeline and latency
+--------------------
+
+The tables below follow a flit received on a link in slot s and read at slot s' for another link.
+The local port's injection register stands in place of the CRC check register (``inj_valid`` and
+``inj_data`` are sampled at the end of c(s)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Receive path of slot s (offset at the earliest safe value)
+   * - c(s)-4
+     - Word on the receive pins, up to one cycle later depending on phase.
+   * - c(s)-3
+     - Receive pin register (``rx_clk``), same phase.
+   * - c(s)-2
+     - FIFO entry written (``rx_clk``), same phase.
+   * - c(s)
+     - FIFO read register holds the word.
+   * - c(s)+1
+     - CRC check register.
+   * - c(s)+2
+     - SEC-DED encode into the write data register. The macros are written at the end of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Transmit path of slot s'
+   * - c(s')
+     - Buffer read address at the macro pins, written-entry bit read.
+   * - c(s')+1
+     - Read data out, SEC-DED decode.
+   * - c(s')+2
+     - Crossbar input register, in the port.
+   * - c(s')+3
+     - Crossbar output register, in the top. Uncorrectable flags merged into the poison bit.
+   * - c(s')+4
+     - Transmit input register, CRC generation.
+   * - c(s')+5
+     - Transmit pin register, word on the transmit pins.
+
+A read in the same cycle as the write of the same address returns the old entry. The write of slot
+s happens at the end of c(s)+2, so a read at s' = s+2 still gets the old entry and the earliest
+read slot is s+3. The hop latency from receive pins to transmit pins is then
+(c(s)+3+5) - (c(s)-4) = 12 cycles at every phase, within the bound of 14. A later offset adds one
+cycle for each step (section Receive alignment).
+
+Crossbar
+--------
+
+For every output, the crossbar forwards the input whose transmit action names that output. Inputs
+and outputs are numbered 0 to 3 for links 0 to 3 and 4 for the local port. When two or more inputs
+name one output in one cycle, the lowest-numbered input is forwarded, the others' flits are
+dropped, and ``stat_err_collision`` is set. Collision is judged on actions (``tx_re`` of a good
+entry), whether the read entry holds a flit or not. Output 4 feeds the local port's ejection buffer.
+
+Link receive
+------------
+
+The receive pin register (on ``rx_clk``) writes one FIFO entry in every receive cycle, valid or
+idle, at the write pointer. The FIFO has ``RX_FIFO_DEPTH`` = D entries (3 to 6, planned 4). D is set
+after the first synthesis to bring the link port's cell count nearest its estimate. The write
+pointer steps modulo D, and a lap bit toggles each time the pointer wraps. An entry holds
+{lap, valid, frame, word[287:0]} and has no reset.
+
+The write side also records the index and lap of every entry that carries a frame bit and toggles
+``frame_toggle``. The core side synchronizes ``frame_toggle`` through two flops and then takes the
+index and lap, which are held for 256 cycles and need no synchronizer. The Gray-coded write pointer
+is synchronized into the core domain for the window check.
+
+Receive alignment
+~~~~~~~~~~~~~~~~~
+
+Every link word carries a frame bit, which the sender sets on the word of its transmit slot 0, idle
+or not, in every frame while its schedule runs. The wrap-link offset register of each link port
+names the local slot in which that word is in the FIFO read register. The sender's word of transmit
+slot k is therefore received in local slot offset + k (modulo 256). The compiler puts each link's
+offset into its tables, and the wrap link simply has a larger one.
+
+The read side aligns after every reset and at every start. Once a synchronized frame toggle has
+been seen and at least D more core cycles have passed, at the next cycle whose local slot is
+offset - 1, the read pointer is set so that the read register holds the following frame's frame
+word in c(offset). The expected lap is computed in the same way, 256 writes ahead. From then on the
+read pointer steps once every cycle. The read register takes an entry only if its lap matches the
+expected lap, and otherwise reads the word as idle.
+
+While aligned, the link checks that the word read in c(offset) has its frame bit set, that no word
+read in any other slot has its frame bit set, and that the synchronized write pointer lies in the
+safe window. A miss sets ``stat_err_align[N]``, and the link reads idle until the next alignment,
+which comes at the next start or at the end of a receive reset.
+
+The first frame after a start aligns the links. The words that every chip sends in its first frame
+are read as idle by its neighbours, so the compiler schedules no link flits in that frame.
+
+Safe offsets
+~~~~~~~~~~~~
+
+A word written at receive edge tw, with tw in [X, X+1) core cycles and an unknown phase, can be read
+at core edges X+2 to X+D-1. The read then comes at least one cycle after the write and at least one
+cycle before the entry is written again. That gives D-2 safe edges.
+
+Let the arrival slot A be the local slot in which the receive pin register captures the sender's
+frame word. The FIFO write then falls in slot A+1, so X = A+1, and the safe offsets are A+3 to A+D.
+At a given phase, an offset of A+j stays safe while the receive clock drifts later by up to
+j-2-φ cycles or earlier by up to D-j+φ cycles, where φ in [0, 1) is the phase of the write within
+its cycle. The two always add up to D-2 cycles. The table gives the drift tolerated at the worst
+phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 20 20 18
+
+   * - D
+     - Offset
+     - Hop latency (cycles)
+     - Later drift tolerated
+     - Earlier drift tolerated
+     - Bypassed hop (cycles)
+   * - 3
+     - A+3
+     - 12
+     - 0
+     - 0
+     - 9
+   * - 4
+     - A+3
+     - 12
+     - 0
+     - 1
+     - 9
+   * - 4
+     - A+4
+     - 13
+     - 1
+     - 0
+     - 10
+   * - 5
+     - A+3
+     - 12
+     - 0
+     - 2
+     - 9
+   * - 5
+     - A+4
+     - 13
+     - 1
+     - 1
+     - 10
+   * - 5
+     - A+5
+     - 14
+     - 2
+     - 0
+     - 11
+   * - 6
+     - A+3
+     - 12
+     - 0
+     - 3
+     - 9
+   * - 6
+     - A+4
+     - 13
+     - 1
+     - 2
+     - 10
+   * - 6
+     - A+5
+     - 14
+     - 2
+     - 1
+     - 11
+   * - 6
+     - A+6
+     - 15
+     - 3
+     - 0
+     - 12
+
+Drift is in core cycles and counts from the phase at alignment. Hop latency is 9 + j cycles for
+offset A+j. A+6 at D = 6 breaks the 14-cycle bound, so it must not be used. Only D = 5 and 6 offer an
+offset that tolerates at least one cycle of drift in both directions (A+4 at D = 5, A+4 or A+5 at
+D = 6). If you know the arrival only to within two slots, the offset must be safe for both
+candidates, which leaves A+4 to A+D for the earlier one.
+
+Lap bit and receive reset hazard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a receive reset asserts, the write side stops at once but the core side learns of it only
+through its synchronizer, up to three core cycles later. Without the lap bit the read side would
+meanwhile read entries left from the previous lap, which carry a good CRC and a stale flit. With it,
+the read side takes the entries written before the reset (they are genuine words) and then finds
+laps that do not match, which it reads as idle. An entry would match again only after one more full
+lap, at least D+2 cycles after the write side stopped, and the synchronized reset has arrived by
+then. A PCS that loses its clock must assert its receive reset.
+
+Schedule control
+----------------
+
+The schedule runs while ``stat_run`` is high. ``stat_running`` shows that the counter is running or
+draining.
+
+Start
+   The counter starts on a rising edge of ``stat_run``, sampled in the core domain, when ``stat_run``
+   has been seen low since the last reset ended and no table write is in flight. If ``stat_run`` is
+   first high in cycle t, the prologue begins in t+2 and c(0) is cycle t+5. A table write in flight
+   delays the start until it has finished. The start clears the written-entry vectors and the link
+   alignment (``sched_start`` pulse to the ports). ``stat_running`` rises in c(0).
+
+Stop
+   When ``stat_run`` falls, injection closes at once (``inj_ready`` is low from the next cycle). The
+   counter completes the current frame and then ``drain_frames`` more whole frames, and stops
+   reading the tables after entry 255 of the last frame. If ``stat_run`` is first low in cycle t,
+   the current frame is the one that contains cycle t+4, because the table reads run three slots
+   ahead of the actions. The actions clear after c(255) of that
+   frame, the pipelines empty, and ``stat_running`` falls in c(255)+8. The schedule is stopped when
+   ``stat_running`` is low.
+
+Drain
+   While ``stat_run`` is low and ``stat_running`` high, the schedule drains. The tables still apply,
+   ``inj_ready`` is low, the local port's receive actions write idle slots, the parser takes
+   nothing, and the transmit side keeps sending frame bits. If ``stat_run`` rises again during the
+   drain, the drain still completes and the schedule then starts afresh.
+
+Set ``drain_frames`` (default 1, range 0 to 255) to at least the largest number of frame boundaries
+that any flow crosses between its injection slot and its last hop. A stop that ended with the
+current frame would otherwise lose accepted flits whose read slot lies in the next frame. Every
+chip of the torus must see ``stat_run`` fall within the same frame and must hold the same
+``drain_frames``, because a neighbour that stops early leaves the others without the frame bit that
+they expect.
+
+A core reset while ``stat_run`` is held high leaves the counter stopped until ``stat_run`` falls
+and rises again.
+
+Local port
+----------
+
+While the schedule runs, ``inj_ready`` is high in c(s) when entry s has a receive action, the
+schedule is not draining and the port is out of reset. ``inj_slot`` announces each slot two cycles
+ahead, so the fabric can register it and hand over the flit of that slot exactly two cycles later.
+A transfer in c(s) is stored for slot s. A slot whose ``inj_ready`` is high with ``inj_valid`` low
+writes an idle slot. While the schedule is stopped, every accepted flit goes to the configuration
+parser. The handshakes are given cycle by cycle in the interface document.
+
+The ejection buffer holds 64 flits in five 64x64 macros with the same SEC-DED code. A valid flit
+that arrives at output 4 while the buffer is full is dropped, and ``stat_err_overflow`` is set. The
+fabric takes flits with ``ej_valid`` and ``ej_ready``. ``ej_data`` is the payload, and ``ej_poison``
+is the header's poison bit ORed with an uncorrectable error found on the ejection buffer read.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+Tables and registers are loaded while the schedule is stopped, by configuration packets sent as
+injected flits. The parser in the local port checks each packet and sends its commands, one per
+cycle, to the top's table-write distribution, which registers each command and forwards it to the
+addressed port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Payload bits
+     - Contents
+   * - [255:224]
+     - key, 0x464F5243
+   * - [223:32]
+     - four commands of 48 bits, command k in bits [223-48k:176-48k]
+   * - [31:16]
+     - zero (covered by the CRC, not otherwise checked)
+   * - [15:0]
+     - CRC-16 over bits [255:16], bit 255 first, computed as in section CRC-16
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command bits
+     - Field
+   * - [47]
+     - valid. Commands with valid 0 are skipped whatever their other bits.
+   * - [46:44]
+     - target: 0 to 3 link port, 4 local port, 5 top. 6 and 7 are illegal.
+   * - [43:42]
+     - kind: 0 table entry, 1 register. 2 and 3 are illegal.
+   * - [41:34]
+     - address: the slot for a table entry, the register number for a register
+   * - [33:0]
+     - data: the whole 34-bit table entry, or the register value in its low bits
+
+A packet with a wrong key, a wrong CRC, or a valid command with an illegal target or kind is
+dropped whole, and ``stat_err_config`` is set. Commands of a good packet are applied in the order
+0 to 3, so a later command to the same address wins. A table entry sent to the top, and a register
+number that does not exist, are ignored without a flag. The registers are listed in the interface
+document, section Registers.
+
+As an example, the packet that sets ``drain_frames`` to 2 has the payload
+256'h464F5243_D40000000002_000000000000_000000000000_000000000000_0000_D8DA, in which command 0
+is 0xD40000000002 and the CRC is 0xD8DA.
+
+Status flags
+------------
+
+Errors never pass silently. A flit that fails a check leaves with its poison bit set, and the event
+sets a sticky flag. Every flag is cleared by a core reset and by ``stat_clear``. An event in the
+same cycle as ``stat_clear`` leaves its flag set. A flag is set within eight core cycles of its
+event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Flag
+     - Set by
+   * - ``stat_err_crc[3:0]``
+     - a valid word of link N read while aligned whose CRC fails
+   * - ``stat_err_align[3:0]``
+     - a missing or misplaced frame bit, or a write pointer outside the safe window, on link N
+   * - ``stat_err_ecc[4:0]``
+     - an uncorrectable word in a written entry read for transmit from port N's buffer, or (bit 4)
+       in the ejection buffer
+   * - ``stat_ecc_fixed[4:0]``
+     - a corrected word in the same reads
+   * - ``stat_err_table[4:0]``
+     - a parity error or an illegal ``tx_port`` in an entry of port N applied by the schedule
+   * - ``stat_err_collision``
+     - two or more transmit actions naming one output in one cycle
+   * - ``stat_err_overflow``
+     - a valid flit dropped at a full ejection buffer
+   * - ``stat_err_config``
+     - a configuration packet dropped
+
+Ports 0 to 3 are the links and port 4 the local port.
+
+Scan
+----
+
+Scan is full, with ten chains. Each chain stays in one clock domain, and no chain ends on the first
+stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Contents
+     - Clock
+   * - 2N (0, 2, 4, 6)
+     - core-domain flops of link port N
+     - ``core_clk``
+   * - 2N+1 (1, 3, 5, 7)
+     - receive-domain flops of link port N
+     - ``lnkN_rx_clk``
+   * - 8
+     - local port
+     - ``core_clk``
+   * - 9
+     - top
+     - ``core_clk``
+
+Reset synchronizer flops have an asynchronous reset and stay off the chains. The partitions declare
+their scan ports in RTL with ``scan_out`` tied to 0, and the chains are stitched by location in the
+layout. Chains shift at 200 MHz. The capture rule, which allows only one clock domain to pulse in
+each capture cycle, is in the integration notes, section Scan capture.
+
+Clocking and floorplan
+----------------------
+
+One ``core_clk`` tree serves the top, with its root at the crossbar. Each partition has its own tree
+from a clock pin on its edge facing the channel, and the top's tree is balanced to the partitions'
+timing views. Macro clock pins hang on the register tree. Each receive clock runs from the south
+edge straight to its port's pin, and its tree keeps the receive pin register close to the pin.
+
+The top is a 2:1 rectangle along the die's south edge, with its southeast corner notched for the
+clock generator. The four link ports stand in a row along the south edge, west of the notch, with
+``u_link3`` beside it, and take their PCS pins on their south edges. The local port stands along
+the north edge, centered over the link row, with its fabric pins on its north edge. Every gap
+between two partitions is at most 12 um, and the top's own logic lives in those channels. The
+crossbar, the slot counter and the clock root sit where the channel between the link row and the
+local port meets the middle of the row. The ten crossbar buses reach it over the partitions on M6
+and M7. Clock, reset, status and test pins use the notch edges, and the status logic and the core
+reset synchronizer stand over the notch's inside corner. In each link port the six macros stand in
+two columns against the west and east edges, with the slot table at the north end beside the
+sequencer. The local port's eleven macros stand in a row along its south edge. Partitions route M1
+to M5 and the top M1 to M7. The outline, channel widths and utilization are derived in the
+floorplan document.
+
+Final drop
+----------
+
+The final drop adds cut-through bypass. Bit 19 of a slot-table entry becomes a source select in the
+transmit action of entry s. When it is set, the word received in slot s is taken from the CRC check
+stage (the injection register in the local port) into the crossbar input register in place of
+entry s's buffer read, and it goes to entry s's ``tx_port``. The flit is in the crossbar input
+register in c(s)+2 and on the transmit pins in c(s)+5, so the bypassed hop is 9 cycles, within the
+bound of 11. The mux lands on the path from the buffer read to the crossbar input register, which
+the base closes with at least 100 ps of setup slack at the slow corner. The base ignores bit 19.
