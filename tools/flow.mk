@@ -1,0 +1,15 @@
+# Tools of the flow
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route, through the OpenROAD flow
+export OPENROAD_EXE = /usr/local/bin/laypnr
+
+# Simulation
+SIMULATOR = poppy
+
+# Equivalence
+EQUIV = eqcheck
+EQUIV_SCRIPT = tools/eqcheck/run.sh
