@@ -1,0 +1,134 @@
+# Link port partition, placed four times
+include = "signoff/link_port.limits.toml"
+design = "designs/link_port.json"
+
+[vars]
+layout = "build/link_port/final"
+
+[files]
+synth = "build/link_port/synth/link_port.v"
+def = "$layout/link_port.def"
+gds = "$layout/link_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/link_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/link_port.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/link_port.sdc"]
+
+# Flit buffer, five words of each entry
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+# Slot table
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+# Port budgets, from the top's one-cycle paths. The top keeps 35% of the
+# period outside the partition at the crossbar, schedule, configuration and
+# status ports, and 20% on the core reset, which gates the transmit valid.
+# The PCS ports keep the top's own budgets.
+[[timing.port]]
+name = ["rx_valid", "rx_frame", "rx_flit*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+against = "pin"
+
+[[timing.port]]
+name = ["tx_valid", "tx_frame", "tx_flit*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = ["sched_*", "xb_in_*", "cfg_*"]
+modes = ["func"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = ["xb_out_*", "stat_*"]
+modes = ["func"]
+output_pct = [0, 35]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan is stitched in layout; the RTL declares the ports and ties the outputs low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis"
+
+# Receive FIFO words, read only at the aligned slot once the frame toggle has passed its synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_receive.u_fifo.entry_*"]
+reason = "FIFO words are read only where the aligned read pointer and the synchronized write pointer allow"
+
+# Frame index and lap, held for a whole frame and taken after the synchronized frame toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_receive.u_fifo.frame_index*", "u_receive.u_fifo.frame_lap*"]
+reason = "held for 256 receive cycles and taken one cycle after the synchronized frame toggle"
+
+# Frame toggle and Gray write pointer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receive.u_fifo.frame_toggle*", "u_receive.u_fifo.write_gray*"]
+reason = "a toggle per frame word, and a pointer that changes one bit at a time"
+
+# Receive reset into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receive.u_rx_reset.stage2*"]
+modes = ["func"]
+reason = "assertion and release both pass a two-flop synchronizer before the read side sees them"
+
+# Raw receive reset into the receive reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously by the PCS, released through the receive reset synchronizer"
+
+# Core reset into the receive reset synchronizer, so that it also clears the receive front end
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_receive.u_rx_reset.stage1", "u_receive.u_rx_reset.stage2"]
+modes = ["func"]
+reason = "the core reset asserts the receive reset at once and is released through the receive reset synchronizer"
+
+# Test modes bypass the reset synchronizers, so the tester drives every reset
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode selects the raw reset in both test modes, and the tester holds it steady around every capture"
