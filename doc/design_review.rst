@@ -3,8 +3,9 @@ Forecourt-RTR design review
 
 Before design work began, the plan was reviewed by reviewers who had only the requirements and the
 plan, and who worked concrete cases through it. Findings 1 to 10 come from that review, and
-findings 11 to 15 from a second review after the plan had been refined. Each fix is recorded in the
-specification or the integration notes.
+findings 11 to 15 from a second review after the plan had been refined. Findings 16 to 18 came up
+while the partitions were integrated. Each fix is recorded in the specification or the integration
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +117,28 @@ specification or the integration notes.
      - Only one clock domain pulses in each capture cycle (integration notes, section Scan
        capture).
      - the integration notes' rule, no simulation in the base
+   * - 16
+     - ``inj_ready`` was formed from the top's running and draining registers. That path needs the
+       top's 360 ps and the fabric's 520 ps in one cycle, which cannot close.
+     - medium
+     - ``inj_ready`` comes only from local-port registers, with copies of the top's schedule state
+       and a register of the ``stat_run`` pin. Start and stop timing at the pins is unchanged.
+       After a core reset, ``inj_ready`` can first be high one cycle later than before, three
+       cycles after the reset is sampled high.
+     - test=injection, test=drain, test=reset_core
+   * - 17
+     - A rise of ``stat_run`` during a drain was to be ignored, but the counter started again in
+       the first stopped cycle, so the specification and the reference model disagreed with the
+       RTL.
+     - medium
+     - The counter's rule is kept and specified. A start follows in the first stopped cycle, with
+       ``stat_running`` low for four cycles. The reference model follows it.
+     - test=drain
+   * - 18
+     - A receive reset clears the write count at once. The synchronized count could show that
+       jump before the synchronized reset reached the core side, which set a false
+       ``stat_err_align`` and idled the link until the next start.
+     - high
+     - The synchronized write count is held one more core cycle before the window check, so the
+       reset always arrives first and drops the alignment without a flag.
+     - test=reset_rx

@@ -25,15 +25,19 @@ specification, section Pipeline and latency.
    * - ``sched_slot``, ``sched_act``
      - top to every port
      - slot counter register to the table macro address pins, with no port register between
-   * - ``sched_start``, ``sched_running``, ``sched_draining``, ``cfg_busy``
+   * - ``sched_start``, ``sched_running``, ``sched_draining``
      - top to ports
      - slot counter registers to port control registers
+   * - ``stat_run``
+     - top pin to local port
+     - top input pin to the local port's register of the run request
    * - ``cfg_valid``, ``cfg_kind``, ``cfg_addr``, ``cfg_data``
      - top to every port
      - table-write distribution register to the table write port
    * - ``cfg_out_*``
      - local port to top
-     - parser command register to the table-write distribution register
+     - parser command register to the table-write distribution register, and the parser's busy
+       output (``cfg_out_busy``, a packet or command held) to the slot counter's start registers
    * - ``xb_out_*``
      - every port to top
      - crossbar input register to the crossbar output register, through the 5x5 select
@@ -77,6 +81,20 @@ Core reset
    Clock-to-output (115 ps) and 250 ps of wire give 365 ps, set as an input delay of 400 ps, which
    leaves each partition 484 ps for its own reset buffer tree and setup.
 
+Run request
+   ``stat_run`` has 320 ps outside the top. Its pin is on the notch's north edge, about 230 um of
+   wire from the middle of the local port's south edge (185 ps), which gives 505 ps, set as an
+   input delay of 520 ps. The local port keeps 909 - 25 - 520 = 364 ps to the one register that the
+   pin feeds.
+
+Injection ready
+   A path from a top register to ``inj_ready`` would need the top's 360 ps and the fabric's 520 ps
+   in one cycle, which leaves 4 ps after the 25 ps of uncertainty. ``inj_ready`` is therefore made
+   only from local-port registers: the receive action register, copies of the top's running and
+   draining registers, the register of ``stat_run`` and the parser's ready register. The copies lag
+   the top by one cycle, and the register of ``stat_run`` makes up for that, so injection and the
+   parser still close in the cycle after ``stat_run`` is sampled low or high.
+
 The reset also reaches ``inj_ready``, ``ej_valid`` and ``tx_valid`` through their output gates.
 That path needs no setup budget, as long as each gated register resets to 0. When the reset
 releases, the register is still 0 and can rise only at a later edge, so the release never changes
@@ -110,11 +128,15 @@ floorplan document gives the distances), so 20 ps of top wire is allowed on each
      - 500 ps each way
      - 520 ps each way
      - mean ``core_clk`` arrival
-   * - ``sched_*``, ``cfg_*`` into a port, ``cfg_busy``, ``xb_in_*``
+   * - ``sched_*``, ``cfg_*`` into a port, ``xb_in_*``
      - none
      - 360 ps in
      - mean ``core_clk`` arrival
-   * - ``xb_out_*``, ``stat_*``, ``cfg_out_*``
+   * - ``stat_run`` (local port)
+     - 320 ps in
+     - 520 ps in
+     - mean ``core_clk`` arrival
+   * - ``xb_out_*``, ``stat_*`` pulses, ``cfg_out_*`` (``cfg_out_busy`` included)
      - none
      - 630 ps out
      - mean ``core_clk`` arrival
@@ -131,8 +153,8 @@ floorplan document gives the distances), so 20 ps of top wire is allowed on each
      - 600 ps maximum delay to the synchronizer
      - none (300 ps allowed in the top)
 
-Every minimum (hold) input and output delay is 0 ps. The top's status ports (320 ps) end at
-registers in the top, so no partition carries them. The scan budget doubles because the top's test
+Every minimum (hold) input and output delay is 0 ps. The top's status outputs and
+``stat_clear`` (320 ps) end at registers in the top, so no partition carries them. The scan budget doubles because the top's test
 pins are on the notch edges, far from most partitions, and shift runs at 200 MHz. The partition
 budgets stand in each level's own sign-off configuration.
 
@@ -220,7 +242,8 @@ idle those links. Restart the whole torus:
 #. Reload the reset chip's registers, whose values were reset, and its tables unless you know that
    they are intact.
 #. Pulse ``stat_clear`` on every chip.
-#. Wait until the last configuration packet of every chip has been taken for at least 16 cycles.
+#. Wait until the last configuration packet of every chip has been taken for at least 8 cycles,
+   when its last command has reached its table.
 #. Raise ``stat_run`` on every chip in the same cycle of the common reference. Each chip's c(0)
    follows by the same fixed delay (specification, section Schedule control).
 

@@ -85,7 +85,7 @@ port's outputs 10 fF and the others 4 fF.
      - out
      - ``core_clk``
      - 400 ps
-     - Link word with a fresh CRC. No meaning while ``lnkN_tx_valid`` is low.
+     - Link word with a fresh CRC. All 288 bits are 0 while ``lnkN_tx_valid`` is low.
    * - ``inj_valid``
      - 1
      - in
@@ -103,7 +103,7 @@ port's outputs 10 fF and the others 4 fF.
      - out
      - ``core_clk``
      - 500 ps
-     - The slot of the cycle two cycles ahead, while the schedule runs.
+     - The slot of the cycle two cycles ahead while the schedule runs, 0 while it is stopped.
    * - ``inj_data``
      - 256
      - in
@@ -273,8 +273,9 @@ Link ports
 
 A link word is sent in every ``core_clk`` cycle and received in every ``lnkN_rx_clk`` cycle, valid
 or idle. While the schedule runs, ``lnkN_tx_frame`` is 1 on the word of transmit slot 0 in every
-frame, drain frames included, which is on the pins in c(0)+5. While stopped and in reset,
-``lnkN_tx_valid`` and ``lnkN_tx_frame`` are 0. The receive side expects the same of its neighbour,
+frame, drain frames included, which is on the pins in c(0)+5. An idle word drives
+``lnkN_tx_flit`` to 0, CRC field included. While stopped and in reset, ``lnkN_tx_valid`` and
+``lnkN_tx_frame`` are 0. The receive side expects the same of its neighbour,
 and it ignores every word that its pin register would capture while link N's receive front end is
 in reset (``lnkN_rx_rst_n`` or ``core_rst_n`` asserted).
 
@@ -301,18 +302,34 @@ over the flit of slot s in c(s). The transfer is ``inj_valid & inj_ready`` at th
      - ``inj_ready`` high if entry s has a receive action
      - drives ``inj_valid`` and ``inj_data`` for slot s
 
-``inj_slot`` is meaningful from c(0)-2 of the first frame, before ``stat_running`` rises, until
-``stat_running`` falls. It has no meaning at other times. ``inj_ready`` is high in c(s) only when
+``inj_slot`` names slot 0 of the first frame in c(0)-2, before ``stat_running`` rises, and slot 255
+of the last frame in c(253). At all other times it is 0. ``inj_ready`` is high in c(s) only when
 entry s has a good receive action, the schedule is running and not draining, and the local port is
 out of reset. The router builds the header with poison 0, kind 0 and injection slot s. If the fabric
 has no flit for slot s, it leaves ``inj_valid`` low and the slot carries an idle.
 
-While the schedule is stopped (``stat_running`` low) and ``stat_run`` is low, every accepted flit
-goes to the configuration parser. ``inj_ready`` is then high whenever the parser can take a packet,
-and it stays low while the parser checks a packet and sends its commands. ``inj_slot`` has no
-meaning. From the cycle after ``stat_run`` falls until ``stat_running`` has fallen, ``inj_ready`` is
-low. From the cycle after ``stat_run`` rises until the schedule starts, ``inj_ready`` is low as well,
-and a packet taken in the cycle in which ``stat_run`` rises is applied in full before the start.
+While the schedule is stopped (``stat_running`` low), every accepted flit goes to the configuration
+parser. ``inj_ready`` is then high whenever the parser can take a packet and ``stat_run`` was
+sampled low at the end of each of the two cycles before. For a packet taken at the end of cycle T,
+``inj_ready`` is low from T+1 to T+5 if the packet is good and only in T+1 if it is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - ``inj_ready``
+   * - ``stat_run`` first sampled low at the end of c(s)
+     - low from c(s)+1
+   * - ``stat_running`` falls after the drain, low from c(255)+8
+     - parser can take a flit from c(255)+9
+   * - ``stat_run`` first sampled high at the end of cycle t while stopped
+     - a flit may be taken in t, none from t+1 until the schedule runs
+   * - ``stat_run`` first sampled low at the end of cycle t while stopped
+     - parser can take a flit from t+2
+
+A packet taken in the cycle at whose end ``stat_run`` is first sampled high is applied in full
+before the start.
 
 Ejection
 --------
@@ -320,7 +337,9 @@ Ejection
 The ejection buffer offers flits in the order in which they reach the crossbar's output 4.
 ``ej_valid`` high offers the flit on ``ej_data`` and ``ej_poison``, and the transfer is
 ``ej_valid & ej_ready`` at the end of a cycle. The flit and ``ej_valid`` stay unchanged until it is
-taken. ``ej_ready`` may be held low for any time, and the buffer then fills. Ejection goes on while
+taken. A flit read for output 4 in slot s' is offered no earlier than c(s')+7, and no earlier than
+the cycle after the flit ahead of it was taken. ``ej_ready`` may be held low for any time, and the
+buffer then fills. It holds exactly 64 flits (specification, section Local port). Ejection goes on while
 the schedule is stopped. ``ej_poison`` is the header's poison bit ORed with an uncorrectable error
 found when the flit is read from the ejection buffer. The header's other fields are not presented.
 
@@ -330,22 +349,36 @@ Start and stop
 ``stat_run`` and ``stat_running`` follow the specification, section Schedule control. Seen at the
 ports:
 
-- If ``stat_run`` is first high in cycle t, with ``stat_run`` seen low since the last reset and
-  nothing in flight from the parser, ``stat_running`` rises in t+5, which is c(0).
-- If ``stat_run`` is first low in cycle t, ``inj_ready`` is low from t+1. The schedule completes the
-  frame that contains t+4 and ``drain_frames`` more frames, and ``stat_running`` falls in c(255)+8
-  of the last one.
+- If ``stat_run`` is sampled high at the end of cycle t, with ``stat_run`` sampled low since the
+  last start or reset and nothing in the parser, the first table read comes in t+2 and
+  ``stat_running`` rises in t+5, which is c(0).
+- If ``stat_run`` is first sampled low at the end of c(s), ``inj_ready`` is low from c(s)+1. The
+  schedule completes the frame that contains slot s+4 and ``drain_frames`` more frames, and
+  ``stat_running`` falls in c(255)+8 of the last one.
+- If ``stat_run`` rises during the drain, the schedule starts again in c(255)+8, the first stopped
+  cycle, so ``stat_running`` is low from c(255)+8 to c(255)+11.
 - The first frame after a start carries no link flits, because the neighbours align on it.
 
 Resets
 ------
 
 A reset asserted at any time before a ``core_clk`` edge refuses the transfers of that edge.
-``inj_ready``, ``ej_valid`` and every ``lnkN_tx_valid`` fall as soon as ``core_rst_n`` asserts. The
-synchronized core reset releases on the second ``core_clk`` edge after ``core_rst_n`` rises.
-``inj_ready`` rises no earlier than the third edge, and a flit offered in the first cycle in which it
-is high is taken. That flit goes to the parser, because the schedule is stopped after a reset. A receive reset releases on the second ``lnkN_rx_clk`` edge
-after its pin rises. Link N's words are then written to the FIFO again, but the link reads idle
+``inj_ready``, ``ej_valid`` and every ``lnkN_tx_valid`` fall as soon as ``core_rst_n`` asserts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``core_rst_n`` first sampled high at the end of cycle r
+     - First cycle
+   * - internal reset released, ``ej_valid`` and ``lnkN_tx_valid`` can be high
+     - r+2
+   * - ``inj_ready`` can be high (with ``stat_run`` low)
+     - r+3
+
+A flit offered in the first cycle in which ``inj_ready`` is high is taken. That flit goes to the
+parser, because the schedule is stopped after a reset. A receive reset releases on the second
+``lnkN_rx_clk`` edge after its pin rises. Link N's words are then written to the FIFO again, but the link reads idle
 until it has realigned. What each reset clears, and what the other domain sees, is given in the
 specification, section Resets.
 
@@ -396,11 +429,11 @@ Outcomes where requests meet
    * - A table or register write while the schedule runs or drains
      - Not possible, because the parser takes nothing then.
      - none
-   * - ``stat_run`` rises while a table write is in flight
-     - The start waits until the write has reached its table, so c(0) comes later than t+5.
+   * - ``stat_run`` rises while the parser holds a packet or a command is in flight
+     - The start waits until the last command has reached its table, so c(0) comes later than t+5.
      - none
    * - ``stat_run`` rises again during the drain
-     - The drain completes and the schedule then starts afresh.
+     - The drain completes and the schedule starts again in the first stopped cycle.
      - none
    * - ``stat_run`` is held high through a core reset
      - The schedule stays stopped until ``stat_run`` falls and rises again.

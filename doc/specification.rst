@@ -81,9 +81,15 @@ and release both synchronized, for the read side of the FIFO. Reset synchronizer
 flops with an asynchronous reset. Every other flop resets synchronously.
 
 A port never accepts a transfer while the logic behind it is in reset. ``inj_ready``, ``ej_valid``
-and ``lnkN_tx_valid`` are each a register ANDed with the partition's ``core_rst_n`` input, so they
-fall as soon as the reset asserts. A receive front end ignores its pins from the moment its
-synchronized reset asserts, because the FIFO write enable is gated by it.
+and ``lnkN_tx_valid`` are each made from registers that reset to 0 and are ANDed with the
+partition's ``core_rst_n`` input, so they fall as soon as the reset asserts. ``lnkN_tx_frame`` is
+cleared at the first ``core_clk`` edge of the reset. A receive front end ignores its pins from the
+moment its synchronized reset asserts, because the FIFO write enable is gated by it.
+
+If ``core_rst_n`` is first sampled high at the end of cycle r, the partitions leave reset in cycle
+r+2, and ``ej_valid`` and ``lnkN_tx_valid`` can be high from then on, once there is something to
+send. ``inj_ready`` can first be high in r+3, because the local port's copy of the schedule state
+resets to running and needs one more cycle to show that the schedule is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +257,8 @@ Known answers: d = 0x1 encodes to 0x000000000000000F, and d = 0x123456789ABCDEF 
 
 A corrected error in any word of an entry sets ``stat_ecc_fixed`` for the port. An uncorrectable
 error in any word sets ``stat_err_ecc`` for the port, and the flit leaves with its poison bit set.
+The data bits of an uncorrectable word are passed on as read, without any correction, so only the
+poison bit tells that they are wrong.
 The five uncorrectable flags ride in the crossbar input register and are ORed into the poison bit
 one stage later, in the top's crossbar output register.
 
@@ -334,8 +342,9 @@ Beside each flit buffer, 128 flops record which entries hold a flit written in t
 vector is cleared by reset and at every start. A receive write of a flit sets the entry's bit, and
 a receive write of an idle word clears it. A transmit read of an entry whose bit is clear sends an
 idle slot and raises no flag, and its ECC result is ignored. The vector is read for transmit in the
-cycle of the read address, so it shows the state before a write in the same cycle. A new table can
-therefore never send a stale entry from an earlier run or a random entry after power-up.
+cycle of the read address, so it shows the state before a write in the same cycle. The clear at a
+start wins over a write that lands in the same cycle, and that entry's bit stays clear. A new table
+can therefore never send a stale entry from an earlier run or a random entry after power-up.
 
 Pipeline and latency
 --------------------
@@ -401,10 +410,27 @@ Link receive
 ------------
 
 The receive pin register (on ``rx_clk``) writes one FIFO entry in every receive cycle, valid or
-idle, at the write pointer. The FIFO has ``RX_FIFO_DEPTH`` = D entries (3 to 6, planned 4). D is set
-after the first synthesis to bring the link port's cell count nearest its estimate. The write
-pointer steps modulo D, and a lap bit toggles each time the pointer wraps. An entry holds
+idle, at the write pointer. The FIFO has ``RX_FIFO_DEPTH`` = D entries, and the design uses D = 6.
+The write pointer steps modulo D, and a lap bit toggles each time the pointer wraps. An entry holds
 {lap, valid, frame, word[287:0]} and has no reset.
+
+D may lie between 3 and 6. It was chosen after the first synthesis as the depth that brings the
+link port's cell count nearest its estimate of 21,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``RX_FIFO_DEPTH``
+     - Link port cells after synthesis
+   * - 3
+     - 11,495
+   * - 4
+     - 12,692
+   * - 5
+     - 13,603
+   * - 6
+     - 14,674
 
 The write side also records the index and lap of every entry that carries a frame bit and toggles
 ``frame_toggle``. The core side synchronizes ``frame_toggle`` through two flops and then takes the
@@ -420,17 +446,32 @@ names the local slot in which that word is in the FIFO read register. The sender
 slot k is therefore received in local slot offset + k (modulo 256). The compiler puts each link's
 offset into its tables, and the wrap link simply has a larger one.
 
-The read side aligns after every reset and at every start. Once a synchronized frame toggle has
-been seen and at least D more core cycles have passed, at the next cycle whose local slot is
-offset - 1, the read pointer is set so that the read register holds the following frame's frame
-word in c(offset). The expected lap is computed in the same way, 256 writes ahead. From then on the
-read pointer steps once every cycle. The read register takes an entry only if its lap matches the
-expected lap, and otherwise reads the word as idle.
+The read side aligns after every reset and at every start, and until then the link reads idle.
+Once a synchronized frame toggle has been seen and D more core cycles have passed, the read pointer
+is loaded at the end of the next c(offset-2) in which the schedule applies table entries. It is loaded
+with the entry 256 writes after the recorded frame word, and the expected lap is computed in the
+same way, so the read register holds the following frame's frame word in c(offset). The frame word
+arrives a few cycles before its offset slot, so the alignment falls two slots before the offset
+slot in the frame after the one in which the first frame bit is seen. From then on the read pointer
+steps once every cycle. The read register takes an entry only if its lap matches the expected lap,
+and otherwise reads the word as idle.
 
-While aligned, the link checks that the word read in c(offset) has its frame bit set, that no word
-read in any other slot has its frame bit set, and that the synchronized write pointer lies in the
-safe window. A miss sets ``stat_err_align[N]``, and the link reads idle until the next alignment,
-which comes at the next start or at the end of a receive reset.
+While aligned, the link makes two checks.
+
+Frame check
+   While the schedule applies table entries, the word in the read register in c(offset) must have its
+   frame bit set, and the word in any other slot must not (a word with the wrong lap counts as
+   idle). A word that fails the check is itself read as idle.
+
+Window check
+   The write count (write pointer and lap, 0 to 2D-1) is synchronized into the core domain in Gray
+   code and held for one extra core cycle, so that a receive reset always reaches the core side
+   before the jump in the count that it causes. Its difference from the read count (read pointer
+   and lap), taken modulo 2D, is an error when it lies in [D-2, 2D-3]. For D = 6 the differences
+   10, 11 and 0 to 3 pass. The check runs in every aligned cycle, also after the schedule stops.
+
+A failed check sets ``stat_err_align[N]``, and the link reads idle until the next alignment, which
+comes after the next start or after the end of a core or receive reset.
 
 The first frame after a start aligns the links. The words that every chip sends in its first frame
 are read as idle by its neighbours, so the compiler schedules no link flits in that frame.
@@ -521,10 +562,11 @@ phase.
      - 12
 
 Drift is in core cycles and counts from the phase at alignment. Hop latency is 9 + j cycles for
-offset A+j. A+6 at D = 6 breaks the 14-cycle bound, so it must not be used. Only D = 5 and 6 offer an
-offset that tolerates at least one cycle of drift in both directions (A+4 at D = 5, A+4 or A+5 at
-D = 6). If you know the arrival only to within two slots, the offset must be safe for both
-candidates, which leaves A+4 to A+D for the earlier one.
+offset A+j. A+6 at D = 6 breaks the 14-cycle bound, so it must not be used. With the chosen D = 6,
+the usable offsets are A+3 to A+5. A+3 gives the 12-cycle hop of section Pipeline and latency and
+tolerates up to 3 cycles of earlier drift, A+4 tolerates 1 cycle later and 2 earlier, and A+5 tolerates
+2 later and 1 earlier. If you know the arrival only to within two slots, the offset must be safe for
+both candidates, which leaves A+4 and A+5 for the earlier one.
 
 Lap bit and receive reset hazard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,28 +586,29 @@ The schedule runs while ``stat_run`` is high. ``stat_running`` shows that the co
 draining.
 
 Start
-   The counter starts on a rising edge of ``stat_run``, sampled in the core domain, when ``stat_run``
-   has been seen low since the last reset ended and no table write is in flight. If ``stat_run`` is
-   first high in cycle t, the prologue begins in t+2 and c(0) is cycle t+5. A table write in flight
-   delays the start until it has finished. The start clears the written-entry vectors and the link
-   alignment (``sched_start`` pulse to the ports). ``stat_running`` rises in c(0).
+   The counter starts in a cycle in which it is stopped, ``stat_run`` was sampled high at the end of
+   the previous cycle, ``stat_run`` has been sampled low since the last start or reset, and no
+   configuration packet is in the parser or on its way to a table. If ``stat_run`` is sampled high
+   at the end of cycle t and nothing holds the start back, the first table read comes in t+2, which
+   is c(0)-3, and ``stat_running`` is high from t+5, which is c(0). The start clears the
+   written-entry vectors and the link alignment (``sched_start`` pulse to the ports).
 
 Stop
-   When ``stat_run`` falls, injection closes at once (``inj_ready`` is low from the next cycle). The
-   counter completes the current frame and then ``drain_frames`` more whole frames, and stops
-   reading the tables after entry 255 of the last frame. If ``stat_run`` is first low in cycle t,
-   the current frame is the one that contains cycle t+4, because the table reads run three slots
-   ahead of the actions. The actions clear after c(255) of that
-   frame, the pipelines empty, and ``stat_running`` falls in c(255)+8. The schedule is stopped when
-   ``stat_running`` is low.
+   If ``stat_run`` is first sampled low at the end of c(s), ``inj_ready`` is low from c(s)+1. The
+   table reads run three slots ahead of the actions, so the counter completes the frame that
+   contains slot s+4 (the next frame when s is 252 or later) and then ``drain_frames`` more whole
+   frames. It stops reading the tables after entry 255 of the last frame, the actions clear after
+   c(255) of that frame, the pipelines empty, and ``stat_running`` is low from c(255)+8. The
+   schedule is stopped when ``stat_running`` is low.
 
 Drain
    While ``stat_run`` is low and ``stat_running`` high, the schedule drains. The tables still apply,
    ``inj_ready`` is low, the local port's receive actions write idle slots, the parser takes
    nothing, and the transmit side keeps sending frame bits. If ``stat_run`` rises again during the
-   drain, the drain still completes and the schedule then starts afresh.
+   drain, the drain still completes, and the start follows in the first stopped cycle. ``stat_running``
+   is then low for exactly four cycles, c(255)+8 to c(255)+11, and the new c(0) is c(255)+12.
 
-Set ``drain_frames`` (default 1, range 0 to 255) to at least the largest number of frame boundaries
+Set ``drain_frames`` (reset value 1, range 0 to 255) to at least the largest number of frame boundaries
 that any flow crosses between its injection slot and its last hop. A stop that ended with the
 current frame would otherwise lose accepted flits whose read slot lies in the next frame. Every
 chip of the torus must see ``stat_run`` fall within the same frame and must hold the same
@@ -581,14 +624,23 @@ Local port
 While the schedule runs, ``inj_ready`` is high in c(s) when entry s has a receive action, the
 schedule is not draining and the port is out of reset. ``inj_slot`` announces each slot two cycles
 ahead, so the fabric can register it and hand over the flit of that slot exactly two cycles later.
-A transfer in c(s) is stored for slot s. A slot whose ``inj_ready`` is high with ``inj_valid`` low
-writes an idle slot. While the schedule is stopped, every accepted flit goes to the configuration
-parser. The handshakes are given cycle by cycle in the interface document.
+While the schedule is stopped, ``inj_slot`` is 0. A transfer in c(s) is stored for slot s. A slot
+whose ``inj_ready`` is high with ``inj_valid`` low writes an idle slot. While the schedule is
+stopped, every accepted flit goes to the configuration parser. The handshakes are given cycle by
+cycle in the interface document.
 
-The ejection buffer holds 64 flits in five 64x64 macros with the same SEC-DED code. A valid flit
-that arrives at output 4 while the buffer is full is dropped, and ``stat_err_overflow`` is set. The
-fabric takes flits with ``ej_valid`` and ``ej_ready``. ``ej_data`` is the payload, and ``ej_poison``
-is the header's poison bit ORed with an uncorrectable error found on the ejection buffer read.
+``inj_ready`` is made only from registers in the local port: the receive action register, local
+copies of the top's running and draining registers, a register of the ``stat_run`` pin and the
+parser's ready register. A path from a register in the top would need the top's 360 ps and the
+fabric's 520 ps in one 909 ps cycle.
+
+The ejection buffer holds exactly 64 flits in five 64x64 macros with the same SEC-DED code. A flit
+counts as held from the cycle after it reaches the buffer (c(s')+3 for a read in slot s') until
+``ej_valid & ej_ready`` takes it. A valid flit that arrives while 64 are held is dropped, and
+``stat_err_overflow`` is set, unless a flit is taken in that same cycle. A flit is offered on
+``ej_valid`` no earlier than c(s')+7, and no earlier than the cycle after the flit ahead of it was
+taken. ``ej_data`` is the payload, and ``ej_poison`` is the header's poison bit ORed with an
+uncorrectable error found on the ejection buffer read.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -632,7 +684,21 @@ addressed port.
 
 A packet with a wrong key, a wrong CRC, or a valid command with an illegal target or kind is
 dropped whole, and ``stat_err_config`` is set. Commands of a good packet are applied in the order
-0 to 3, so a later command to the same address wins. A table entry sent to the top, and a register
+0 to 3, so a later command to the same address wins.
+
+The parser takes one packet at a time and spends one cycle on each of the four command fields,
+valid or not. If a packet is taken at the end of cycle T, command k reaches its table or register
+at the end of T+4+k. ``inj_ready`` is low from T+1 to T+5 after a good packet, and only in T+1 after
+a dropped one. A start waits until the parser is idle and the last valid command has been applied,
+so a good packet whose command 3 is valid holds the start back until T+8 (c(0) = T+12 at the
+earliest).
+
+The parser is closed while ``stat_run`` is high and while the schedule runs, drains or is in its
+prologue. It takes a flit in a cycle only if ``stat_run`` was sampled low at the end of the two
+cycles before it, so it opens two cycles after ``stat_run`` is first sampled low while stopped, and
+after a drain it opens in c(255)+9, one cycle after ``stat_running`` falls. A flit offered in the
+cycle at whose end ``stat_run`` is first sampled high may still be taken, and the start then waits
+for its commands. A table entry sent to the top, and a register
 number that does not exist, are ignored without a flag. The registers are listed in the interface
 document, section Registers.
 
@@ -644,33 +710,44 @@ Status flags
 ------------
 
 Errors never pass silently. A flit that fails a check leaves with its poison bit set, and the event
-sets a sticky flag. Every flag is cleared by a core reset and by ``stat_clear``. An event in the
-same cycle as ``stat_clear`` leaves its flag set. A flag is set within eight core cycles of its
-event.
+sets a sticky flag. Every flag is cleared by a core reset and by ``stat_clear``. A flag is set in
+the cycle after ``stat_clear`` if its event comes in the same cycle as the clear, because a set
+wins over a clear. The last column gives the first cycle in which the flag is high at its pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 24 52 24
 
    * - Flag
      - Set by
+     - At the pin
    * - ``stat_err_crc[3:0]``
-     - a valid word of link N read while aligned whose CRC fails
+     - a valid word of link N read while aligned whose CRC fails, read in c(s)
+     - c(s)+2
    * - ``stat_err_align[3:0]``
-     - a missing or misplaced frame bit, or a write pointer outside the safe window, on link N
+     - a failed frame or window check on link N, in cycle e
+     - e+2
    * - ``stat_err_ecc[4:0]``
-     - an uncorrectable word in a written entry read for transmit from port N's buffer, or (bit 4)
-       in the ejection buffer
+     - an uncorrectable word in a written entry read for transmit from port N's buffer in c(s')
+     - c(s')+3
    * - ``stat_ecc_fixed[4:0]``
      - a corrected word in the same reads
+     - c(s')+3
+   * - ``stat_err_ecc[4]``, ``stat_ecc_fixed[4]``
+     - the same events on a read of the ejection buffer, which shares the local port's bits
+     - at most one cycle after the flit is first offered
    * - ``stat_err_table[4:0]``
-     - a parity error or an illegal ``tx_port`` in an entry of port N applied by the schedule
+     - a parity error or an illegal ``tx_port`` in entry s of port N applied by the schedule
+     - c(s)+1
    * - ``stat_err_collision``
-     - two or more transmit actions naming one output in one cycle
+     - two or more transmit actions naming one output in c(s')
+     - c(s')+4
    * - ``stat_err_overflow``
-     - a valid flit dropped at a full ejection buffer
+     - a valid flit dropped at a full ejection buffer, arriving in c(s')+3
+     - c(s')+5
    * - ``stat_err_config``
-     - a configuration packet dropped
+     - a configuration packet dropped, taken at the end of T
+     - T+3
 
 Ports 0 to 3 are the links and port 4 the local port.
 

@@ -23,12 +23,16 @@ RX_PIN_TO_READ = 4
 WRITE_DELAY = 2
 XBAR_DELAY = 3
 TX_PIN_DELAY = 5
-EJECT_WRITE_DELAY = 4
-EJECT_PRESENT_DELAY = 3
+EJECT_ARRIVAL_DELAY = 3
+EJECT_PRESENT_DELAY = 4
 RUNNING_TAIL = 8
 EDGE_TO_FIRST_READ = 1
 STATUS_DELAY = 2
-DEFAULT_FIFO_DEPTH = 4
+DEFAULT_FIFO_DEPTH = 6
+RESET_RELEASE = 2
+COMMAND_DELAY = 4
+PARSER_BUSY_GOOD = 5
+PARSER_BUSY_DROPPED = 1
 DEFAULT_DRAIN_FRAMES = 1
 
 FLAG_WIDTHS = {
@@ -101,7 +105,6 @@ class SlotCounter:
         self.run_sample = None
         self.run_previous = None
         self.armed = False
-        self.start_request = False
         self.first_cycle = None
         self.last_frame = None
         self.stop_cycle = None
@@ -132,6 +135,13 @@ class SlotCounter:
         if not self.started() or cycle < self.first_cycle:
             return 0
         return (cycle - self.first_cycle) // SLOTS
+
+    def busy(self, cycle):
+        """True from the first table read to the last cycle before stat_running falls."""
+        if not self.started() or cycle < self.first_cycle - LOOKAHEAD:
+            return False
+        end = self.end_cycle()
+        return end is None or cycle < end + RUNNING_TAIL
 
     def running(self, cycle):
         return self.started() and not self.stopped(cycle) and cycle >= self.first_cycle
@@ -231,8 +241,8 @@ class EjectionBuffer:
         self.write_address = 0
         self.presented = None
 
-    def full(self):
-        return len(self.entries) >= EJECT_ENTRIES
+    def full(self, taking):
+        return len(self.entries) - int(taking) >= EJECT_ENTRIES
 
     def write(self, cycle, flit):
         self.entries.append((self.write_address, codes.encode_entry(flit), cycle))
@@ -274,19 +284,20 @@ class ConfigParser:
 
     def accept(self, cycle, payload, flags):
         """Return the writes as (cycle applied, command)."""
-        commands = codes.parse_config_payload(payload)
-        if commands is None:
+        if codes.parse_config_payload(payload) is None:
             flags.raise_event(cycle + 1, "err_config")
-            self.busy_until = cycle + 1
+            self.busy_until = cycle + PARSER_BUSY_DROPPED
+            self.in_flight_until = self.busy_until
             return []
 
-        # Send one command per cycle, each applied two cycles after it leaves
+        # Spend one cycle on each of the four commands, valid or not
         writes = []
-        for index, command in enumerate(commands):
-            writes.append((cycle + 3 + index, command))
-        self.busy_until = cycle + max(len(commands), 1)
-        if writes:
-            self.in_flight_until = max(self.in_flight_until, writes[-1][0])
+        for index in range(4):
+            command = codes.split_command(codes.field(payload, 223 - 48 * index, 176 - 48 * index))
+            if command["valid"]:
+                writes.append((cycle + COMMAND_DELAY + index, command))
+        self.busy_until = cycle + PARSER_BUSY_GOOD
+        self.in_flight_until = max([self.busy_until] + [applied for applied, _ in writes])
         return writes
 
 
@@ -294,7 +305,7 @@ class Outputs:
     def __init__(self):
         self.tx = [IDLE] * LINKS
         self.inj_ready = 0
-        self.inj_slot = None
+        self.inj_slot = 0
         self.ej_valid = 0
         self.ej_data = 0
         self.ej_poison = 0
@@ -309,6 +320,7 @@ class Router:
         self.buffers = [FlitBuffer() for _ in range(PORTS)]
         self.links = [LinkReceive(fifo_depth) for _ in range(LINKS)]
         self.cycle = 0
+        self.reset_pins = deque([0] * RESET_RELEASE, maxlen=RESET_RELEASE)
         self.reset()
 
     def reset(self):
@@ -318,6 +330,7 @@ class Router:
         self.parser = ConfigParser()
         self.ejection = EjectionBuffer()
         self.drain_frames = DEFAULT_DRAIN_FRAMES
+        self.released = self.cycle + 1
         self.actions = {}
         self.buffer_writes = {}
         self.tx_pins = {}
@@ -348,29 +361,26 @@ class Router:
     def _update_counter(self, cycle):
         counter = self.counter
         sample = counter.run_sample
-        previous = counter.run_previous
         if sample is None:
             return
         if sample == 0:
             counter.armed = True
-            counter.start_request = False
 
-        # Stop at a falling edge while running
+        # Stop at a falling edge, completing the frame whose table read is under way
         if counter.started() and counter.stop_cycle is None and sample == 0:
             counter.stop_cycle = cycle
-            counter.last_frame = counter.frame_at(cycle) + self.drain_frames
+            counter.last_frame = counter.frame_at(cycle + LOOKAHEAD) + self.drain_frames
             return
 
+        # Start in any stopped cycle once stat_run has been low and is high again
         if not counter.stopped(cycle):
             return
-        if counter.armed and sample == 1 and previous == 0:
-            counter.start_request = True
-        if counter.start_request and sample == 1 and not self.parser.in_flight(cycle):
+        if counter.armed and sample == 1 and not self.parser.in_flight(cycle):
             self._start(cycle)
 
     def _start(self, cycle):
         counter = self.counter
-        counter.start_request = False
+        counter.armed = False
         counter.first_cycle = cycle + EDGE_TO_FIRST_READ + LOOKAHEAD
         counter.last_frame = None
         counter.stop_cycle = None
@@ -383,6 +393,12 @@ class Router:
     def _injection_ready(self, cycle):
         counter = self.counter
         if counter.stopped(cycle):
+            # The local copies of the schedule state hold the parser closed for a cycle after
+            # reset, after the counter's last busy cycle and after stat_run was last high
+            if cycle < self.released + 1 or counter.busy(cycle - 1):
+                return 0
+            if counter.run_sample or (counter.run_previous and cycle >= self.released + 2):
+                return 0
             return int(self.parser.ready(cycle))
         if counter.draining(cycle) or counter.slot_at(cycle) is None:
             return 0
@@ -393,6 +409,7 @@ class Router:
         outputs = Outputs()
         outputs.tx = self.tx_pins.pop(cycle, [IDLE] * LINKS)
         outputs.inj_ready = self._injection_ready(cycle)
+        outputs.inj_slot = 0
         if self.counter.started() and self.counter.slot_at(cycle + 2) is not None:
             outputs.inj_slot = (cycle + 2 - self.counter.first_cycle) % SLOTS
         head = self.ejection.head(cycle, self.flags)
@@ -482,7 +499,7 @@ class Router:
         self.tx_pins[cycle + TX_PIN_DELAY] = pins
 
         if crossbar_outputs[LOCAL].valid:
-            self.ejection_writes.setdefault(cycle + EJECT_WRITE_DELAY, []).append(
+            self.ejection_writes.setdefault(cycle + EJECT_ARRIVAL_DELAY, []).append(
                 crossbar_outputs[LOCAL].flit)
 
     def _apply_config(self, command):
@@ -501,10 +518,15 @@ class Router:
              stat_clear=0, core_rst_n=1):
         """Advance one core cycle. rx holds (valid, frame, word) per link or None."""
         cycle = self.cycle
-        if not core_rst_n:
+
+        # Hold the internal reset until the pin has been high for two edges
+        in_reset = not (core_rst_n and all(self.reset_pins))
+        self.reset_pins.append(core_rst_n)
+        if in_reset:
             self.reset()
             self.cycle += 1
             outputs = Outputs()
+            outputs.inj_slot = 0
             return outputs
 
         self._update_counter(cycle)
@@ -530,9 +552,10 @@ class Router:
             for applied, command in self.parser.accept(cycle, inj_data, self.flags):
                 self.config_writes.setdefault(applied, []).append(command)
 
-        # Write the ejection buffer, dropping when full
+        # Write the ejection buffer, dropping when full unless a flit leaves in this cycle
+        taking = bool(outputs.ej_valid and ej_ready)
         for flit in self.ejection_writes.pop(cycle, []):
-            if self.ejection.full():
+            if self.ejection.full(taking):
                 self.flags.raise_event(cycle, "err_overflow")
             else:
                 self.ejection.write(cycle, flit)

@@ -26,7 +26,7 @@ def check(condition, message):
         raise AssertionError(message)
 
 
-def setup(schedule, fifo_depth=4):
+def setup(schedule, fifo_depth=6):
     bench = Bench(fifo_depth=fifo_depth)
     bench.reset_cycles.update(range(4))
     bench.run(8)
@@ -459,7 +459,129 @@ def injection_closes_at_stop():
     stopped = c0 + 2 * SLOTS - 1 + RUNNING_TAIL
     check(all(bench.outputs[cycle].inj_ready == 0 for cycle in range(c0 + 101, stopped)),
           "inj_ready low while draining")
-    check(bench.outputs[stopped].inj_ready == 1, "parser ready once stopped")
+    check(bench.outputs[stopped].inj_ready == 0, "parser closed in the first stopped cycle")
+    check(bench.outputs[stopped + 1].inj_ready == 1, "parser ready one cycle after stat_running falls")
+
+
+@test
+def stop_completes_frame_of_slot_s_plus_4():
+    for stop_slot, last_frame in ((251, 0), (252, 1)):
+        bench = setup({"drain_frames": 0, "tables": {}})
+        c0 = bench.start()
+        bench.stop_at(c0 + stop_slot)
+        run_to_end(bench, c0, 1)
+        fell = c0 + SLOTS * last_frame + SLOTS - 1 + RUNNING_TAIL
+        check(bench.running_fell == fell, "stat_run first low at the end of c(%d): stat_running falls in "
+              "cycle %d, expected %d" % (stop_slot, bench.running_fell - c0, fell - c0))
+
+
+@test
+def rise_during_drain_restarts_when_stopped():
+    bench = setup({"drain_frames": 0, "tables": {}})
+    c0 = bench.start()
+    bench.stop_at(c0 + 100)
+    bench.set_run(c0 + 150, 1)
+    bench.run(c0 + 300 - bench.router.cycle)
+    stopped = c0 + SLOTS - 1 + RUNNING_TAIL
+    low = [cycle - c0 for cycle in range(c0, c0 + 300) if not bench.outputs[cycle].stat_running]
+    check(low == list(range(stopped - c0, stopped - c0 + 4)),
+          "stat_running low for four cycles from c(255)+8: %r" % low[:8])
+    check(bench.router.c0() == stopped + 4, "restart from the first stopped cycle")
+
+
+@test
+def injection_opens_three_cycles_after_reset():
+    bench = Bench(fifo_depth=6)
+    bench.reset_cycles.update(range(4))
+    bench.inject(0, codes.make_config_payload([codes.make_command(LOCAL, 0, 3, 0)]))
+    bench.run(12)
+    ready = [cycle for cycle in range(12) if bench.outputs[cycle].inj_ready]
+    check(ready[:1] == [7], "reset sampled high at the end of cycle 4, inj_ready first high in 7: %r" % ready)
+    check([cycle for cycle, _ in bench.accepted] == [7], "flit taken in the first ready cycle")
+
+
+@test
+def parser_timing_and_start_wait():
+    bench = setup({"drain_frames": 0, "tables": {}})
+    entries = [codes.make_table_entry(rx_we=1, rx_addr=index) for index in range(4)]
+    good = codes.make_config_payload([codes.make_command(LOCAL, 0, 40 + index, entries[index])
+                                      for index in range(4)])
+    bad = codes.make_config_payload([codes.make_command(LOCAL, 0, 50, entries[0])], corrupt_crc=True)
+    for payload, busy in ((good, 5), (bad, 1)):
+        bench.run_until(lambda: bench.outputs[bench.router.cycle - 1].inj_ready)
+        taken = bench.router.cycle
+        bench.inject(taken, payload)
+        bench.run(10)
+        check(bench.accepted[-1][0] == taken, "packet taken at once")
+        ready = [bench.outputs[taken + step].inj_ready for step in range(1, busy + 2)]
+        check(ready == [0] * busy + [1], "inj_ready low for %d cycles after the packet: %r" % (busy, ready))
+
+    # Command k of a packet reaches its table at the end of the taken cycle + 4 + k
+    bench.run_until(lambda: bench.outputs[bench.router.cycle - 1].inj_ready)
+    taken = bench.router.cycle
+    bench.inject(taken, good)
+    table = bench.router.tables[LOCAL].entries
+    for index in range(4):
+        table[40 + index] = 0
+    bench.run(4)
+    for index in range(4):
+        bench.run(1)
+        check(table[40 + index] == entries[index] and (index == 3 or table[41 + index] == 0),
+              "command %d applied at the end of the taken cycle + %d" % (index, 4 + index))
+
+    # A start asked for in the cycle of a take waits for every command
+    for commands, delay in ((4, 12), (1, 10)):
+        bench.run_until(lambda: bench.outputs[bench.router.cycle - 1].inj_ready)
+        taken = bench.router.cycle
+        previous = bench.router.c0()
+        bench.inject(taken, codes.make_config_payload(
+            [codes.make_command(LOCAL, 0, 60 + index, entries[index]) for index in range(commands)]))
+        bench.set_run(taken, 1)
+        bench.run_until(lambda: bench.router.c0() != previous)
+        check(bench.accepted[-1][0] == taken, "packet taken in the cycle stat_run rises")
+        check(bench.router.c0() == taken + delay, "%d commands: c(0) in taken + %d, not + %d"
+              % (commands, delay, bench.router.c0() - taken))
+        bench.stop_at(bench.router.cycle)
+        bench.run_until(lambda: bench.router.counter.stopped(bench.router.cycle), 1000)
+        bench.run(4)
+
+
+@test
+def inj_slot_zero_while_stopped():
+    bench = setup({"drain_frames": 0, "tables": {}})
+    check(bench.outputs[bench.router.cycle - 1].inj_slot == 0, "0 before the start")
+    c0 = bench.start()
+    bench.stop_at(c0 + 10)
+    run_to_end(bench, c0, 0)
+    check(bench.outputs[c0 + 253].inj_slot == 255, "slot 255 announced in c(253)")
+    check(all(bench.outputs[cycle].inj_slot == 0 for cycle in range(c0 + 254, bench.router.cycle)),
+          "0 from c(254) on")
+
+
+@test
+def ejection_timing_and_same_cycle_take():
+    tables = {"4": []}
+    for slot in range(10, 75):
+        tables["4"].append({"slot": slot, "rx_addr": slot - 10})
+        tables["4"].append({"slot": slot + 3, "tx_addr": slot - 10, "tx_port": 4})
+    arrival_of_last = 74 + 3 + 3
+    for take_cycle, dropped in ((None, 1), (arrival_of_last, 0)):
+        bench = setup({"drain_frames": 0, "tables": tables})
+        bench.ej_ready_default = 0
+        c0 = bench.start()
+        bench.stop_at(c0 + 150)
+        if take_cycle is not None:
+            bench.ej_ready_default = 1
+            bench.ej_ready_low = set(range(c0 + 150)) - {c0 + take_cycle}
+        for slot in range(10, 75):
+            bench.inject(c0 + slot, 0x1000 + slot)
+        bench.run(c0 + 150 - bench.router.cycle)
+        check(bench.outputs[c0 + 13 + 6].ej_valid == 0 and bench.outputs[c0 + 13 + 7].ej_valid == 1,
+              "ej_valid first in c(13)+7")
+        check(bench.router.flags.count("err_overflow") == dropped, "%d flits dropped" % dropped)
+        if dropped:
+            pin = [bench.outputs[c0 + arrival_of_last + step].flags["err_overflow"] for step in (1, 2)]
+            check(pin == [0, 1], "stat_err_overflow at the pin two cycles after the arrival: %r" % pin)
 
 
 @test
