@@ -55,5 +55,6 @@ report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 report_wns > $out/wns.txt
+report_estimate -path_count 4 > $out/estimate.txt
 
 write_netlist $out/$level.v
