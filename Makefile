@@ -9,6 +9,7 @@ BUILD  := build
 include tools/flow.mk
 -include mk/synth.mk
 -include mk/layout.mk
+-include mk/checks.mk
 
 .PHONY: help model-test unit bench ci
 

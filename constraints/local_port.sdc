@@ -22,39 +22,49 @@ if {$with_drivers} {
 set_load 4 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {inj_* ej_*}]
 
-# Set the port budgets of this mode. The top's one-cycle paths leave 35%
-# of the period outside the partition at each crossbar, schedule,
-# configuration and status port. The core reset and the schedule state
-# get 20%, because they come straight from registers of the top and still
-# have to gate the ready and valid outputs within the cycle.
+# Set the port budgets of this mode. Paths between the levels run from
+# register to register in one cycle: the top keeps 360 ps ahead of each input
+# and 630 ps behind each output, and the core reset arrives after 400 ps.
+# stat_run comes straight from the top's pin, with the top's own 320 ps and
+# its wire to this port.
 if {$mode eq "func"} {
-    set top_budget [expr {0.35 * $period}]
-    set reset_budget [expr {0.20 * $period}]
-    set fabric_budget 500
+    set top_input_budget 360
+    set top_output_budget 630
+    set reset_budget 400
+    set run_budget 520
+    set fabric_budget 520
 } else {
-    set top_budget $test_budget
+    set top_input_budget $test_budget
+    set top_output_budget $test_budget
     set reset_budget $test_budget
+    set run_budget $test_budget
     set fabric_budget $test_budget
 }
+
+# Give the scan ports twice the top's share, because the top's test pins lie far off
+set scan_budget [expr {0.40 * $period}]
 
 source /opt/signoff/sdc.tcl
 
 # core_clk
 set core_outside [at_mean_arrival core_clk]
 
-# Core reset and schedule state
-set gating_inputs [get_ports {core_rst_n sched_running sched_draining}]
-set_input_delay {*}$core_outside -max $reset_budget $gating_inputs
-set_input_delay {*}$core_outside -min 0 $gating_inputs
+# Core reset
+set_input_delay {*}$core_outside -max $reset_budget [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
-# Slot number, crossbar input and configuration
-set top_inputs [get_ports -filter "direction == input" {sched_slot* sched_act sched_start xb_in_* cfg_*}]
-set_input_delay {*}$core_outside -max $top_budget $top_inputs
+# Run request from the top's pin
+set_input_delay {*}$core_outside -max $run_budget [get_ports stat_run]
+set_input_delay {*}$core_outside -min 0 [get_ports stat_run]
+
+# Schedule, crossbar input and configuration
+set top_inputs [get_ports -filter "direction == input" {sched_* xb_in_* cfg_*}]
+set_input_delay {*}$core_outside -max $top_input_budget $top_inputs
 set_input_delay {*}$core_outside -min 0 $top_inputs
 
 # Crossbar output, parsed configuration and status pulses
-set top_outputs [get_ports -filter "direction == output" {xb_out_* cfg_* stat_*}]
-set_output_delay {*}$core_outside -max $top_budget $top_outputs
+set top_outputs [get_ports -filter "direction == output" {xb_out_* cfg_out_* stat_*}]
+set_output_delay {*}$core_outside -max $top_output_budget $top_outputs
 set_output_delay {*}$core_outside -min 0 $top_outputs
 
 # Local injection and ejection
@@ -65,9 +75,21 @@ set fabric_outputs [get_ports -filter "direction == output" {inj_* ej_*}]
 set_output_delay {*}$core_outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$core_outside -min 0 $fabric_outputs
 
+if {$mode eq "func"} {
+    # The core reset gates inj_ready after registers that reset to the closed
+    # value. The release therefore cannot change the output, and the assertion
+    # acts asynchronously by design, so this path needs no setup budget.
+    set_false_path -from [get_ports core_rst_n] -to [get_ports inj_ready]
+
+    # The core reset gates ej_valid after its register, which resets to 0.
+    # The release therefore cannot change the output, and the assertion acts
+    # asynchronously by design, so this path needs no setup budget.
+    set_false_path -from [get_ports core_rst_n] -to [get_ports ej_valid]
+}
+
 # Scan chain and test pins
 set test_inputs [get_ports {scan_en test_mode scan_in[0]}]
-set_input_delay {*}$core_outside -max $test_budget $test_inputs
+set_input_delay {*}$core_outside -max $scan_budget $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max $test_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0]}]

@@ -57,7 +57,10 @@
       "tb/router_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc16_kat.hex",
+      "tests/cases/secded_kat.hex"
+    ],
     "seconds": null,
     "instance": "dut.u_link0",
     "plusargs": [

@@ -46,7 +46,10 @@
       "tb/router_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc16_kat.hex",
+      "tests/cases/secded_kat.hex"
+    ],
     "seconds": null,
     "instance": "dut.u_local",
     "plusargs": [

@@ -87,7 +87,10 @@
       "tb/router_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc16_kat.hex",
+      "tests/cases/secded_kat.hex"
+    ],
     "seconds": null,
     "plusargs": [
       "+test=workload",

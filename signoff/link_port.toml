@@ -32,41 +32,39 @@ model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_256x34"
 model = ["tb/macros/fakeram7_256x34.sv"]
 
-# Port budgets, from the top's one-cycle paths. The top keeps 35% of the
-# period outside the partition at the crossbar, schedule, configuration and
-# status ports, and 20% on the core reset, which gates the transmit valid.
-# The PCS ports keep the top's own budgets.
+# Port budgets. Paths to and from the top run register to register in one
+# cycle, and the PCS ports keep the top's budgets plus 20 ps of the top's wire.
 [[timing.port]]
 name = ["rx_valid", "rx_frame", "rx_flit*"]
 modes = ["func"]
-input_ns = [0.0, 0.410]
+input_ns = [0.0, 0.430]
 against = "pin"
 
 [[timing.port]]
 name = ["tx_valid", "tx_frame", "tx_flit*"]
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_pct = [0, 20]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["sched_*", "xb_in_*", "cfg_*"]
 modes = ["func"]
-input_pct = [0, 35]
+input_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["xb_out_*", "stat_*"]
 modes = ["func"]
-output_pct = [0, 35]
+output_ns = [0.0, 0.630]
 
+# Scan and test ports, in every mode
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-modes = ["func"]
-input_pct = [0, 20]
-output_pct = [0, 20]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = ["*"]

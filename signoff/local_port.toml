@@ -37,33 +37,42 @@ model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeregfile_64x64.sv"]
 name = "fakeram7_256x34"
 model = ["tb/macros/fakeram7_256x34.sv"]
 
-# Port budgets, from the top's one-cycle paths. The top keeps 35% of the
-# period outside the partition at the crossbar, schedule, configuration and
-# status ports, and 20% on the core reset and the schedule state, which gate
-# the ready and valid outputs. The fabric ports keep the top's own budgets.
+# Port budgets. Paths to and from the top run register to register in one
+# cycle, and the fabric ports keep the top's budgets plus 20 ps of the top's
+# wire. stat_run comes straight from the top's pin, with the top's 320 ps and
+# its wire to the port.
 [[timing.port]]
 name = ["inj_*", "ej_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
 load_ff = 10
 
 [[timing.port]]
-name = ["core_rst_n", "sched_running", "sched_draining"]
+name = ["core_rst_n"]
 modes = ["func"]
-input_pct = [0, 20]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
-name = ["sched_*", "xb_*", "cfg_*", "stat_*"]
+name = ["stat_run"]
 modes = ["func"]
-input_pct = [0, 35]
-output_pct = [0, 35]
+input_ns = [0.0, 0.520]
 
+[[timing.port]]
+name = ["sched_*", "xb_in_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["xb_out_*", "cfg_out_*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.630]
+
+# Scan and test ports, in every mode
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-modes = ["func"]
-input_pct = [0, 20]
-output_pct = [0, 20]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[timing.port]]
 name = ["*"]
