@@ -50,6 +50,7 @@ module link_port #(
   logic [6:0]   buf_wr_addr;
   logic         buf_wr_valid;
   logic [271:0] buf_wr_flit;
+  logic         buffer_fixed;
 
   slot_sequencer u_sequencer (
     .clk         (core_clk),
@@ -112,10 +113,21 @@ module link_port #(
     .xb_route  (xb_out_route),
     .xb_port   (xb_out_port),
     .xb_uncorr (xb_out_uncorr),
-    .ecc_fixed (stat_ecc_fixed)
+    .ecc_fixed (buffer_fixed)
   );
 
-  assign stat_ecc_error = xb_out_uncorr;
+  // Register the code events for the status path
+  // The flags leave the crossbar input register through an OR, which would otherwise sit in front
+  // of the whole top-level wire to the status registers.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stat_ecc_error <= 1'b0;
+      stat_ecc_fixed <= 1'b0;
+    end else begin
+      stat_ecc_error <= xb_out_uncorr;
+      stat_ecc_fixed <= buffer_fixed;
+    end
+  end
 
   link_transmit u_transmit (
     .clk         (core_clk),

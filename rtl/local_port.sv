@@ -164,9 +164,17 @@ module local_port (
   // Refuse transfers while the reset is asserted
   assign ej_valid = ejection_valid & core_rst_n;
 
-  // Merge both memories' code errors
-  assign stat_ecc_error = xb_out_uncorr | ejection_error;
-  assign stat_ecc_fixed = buffer_fixed | ejection_fixed;
+  // Merge and register both memories' code events
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      stat_ecc_error <= 1'b0;
+      stat_ecc_fixed <= 1'b0;
+    end else begin
+      stat_ecc_error <= xb_out_uncorr | ejection_error;
+      stat_ecc_fixed <= buffer_fixed | ejection_fixed;
+    end
+  end
+
   assign stat_table_error = table_error;
 
   assign scan_out = 1'b0;

@@ -206,9 +206,11 @@ module link_port_tb;
 
   task automatic compare(int c);
     expect_t want;
+    expect_t previous;
     want = expected.exists(c) ? expected[c] : blank();
+    previous = expected.exists(c - 1) ? expected[c - 1] : blank();
     if (xb_out_route !== want.route || xb_out_valid !== want.valid || xb_out_uncorr !== want.uncorr
-        || stat_ecc_error !== want.uncorr || stat_ecc_fixed !== want.fixed
+        || stat_ecc_error !== previous.uncorr || stat_ecc_fixed !== previous.fixed
         || (want.route && xb_out_port !== want.port) || (want.valid && !want.uncorr && xb_out_flit !== want.flit)
         || tx_valid !== want.tx_valid || tx_frame !== want.tx_frame
         || (!want.tx_poisoned && tx_flit !== want.tx_flit)
@@ -218,7 +220,7 @@ module link_port_tb;
       if (errors < 12) begin
         $display("  FAIL cycle %0d: route %b/%b valid %b/%b uncorr %b/%b fixed %b/%b tx %b/%b txflit %s frame %b/%b crc %b/%b table %b/%b align %b",
                  c, xb_out_route, want.route, xb_out_valid, want.valid, xb_out_uncorr, want.uncorr, stat_ecc_fixed,
-                 want.fixed, tx_valid, want.tx_valid, (tx_flit === want.tx_flit) ? "ok" : "differs", tx_frame,
+                 previous.fixed, tx_valid, want.tx_valid, (tx_flit === want.tx_flit) ? "ok" : "differs", tx_frame,
                  want.tx_frame, stat_crc_error, want.crc_error, stat_table_error, want.table_error, stat_align_error);
       end
     end
