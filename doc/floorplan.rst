@@ -1,0 +1,257 @@
+Forecourt-RTR floorplan
+=======================
+
+The router is laid out as a top with five placed partitions. The four link ports stand in a row
+along the die's south edge, west of a notch in the southeast corner that is kept for the clock
+generator, and the local port stands on the north edge, centered over the link row. Every gap
+between two partitions is a channel of at most 12 um, and the top's own cells live in those
+channels and over the notch's inside corner. This document derives the outlines from the
+synthesized areas, and describes the memory placement, the pins, the power grid and the scan
+chains that the layout scripts in ``flow/`` build.
+
+Partition areas
+---------------
+
+Each partition's core is sized from its synthesized netlist so that its cells, its memories and
+the growth from the scan swap fill 51% (link port) or 50% (local port) of it. The memories count
+with their LEF outlines, not their Liberty areas. Every flop is swapped for a scan flop after the
+floorplan, and ``SDFHx1`` is 0.0729 um2 larger than ``DFFHQNx1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Logic (um2)
+     - Scan growth (um2)
+     - Memories (um2)
+     - Target
+     - Core (um2)
+   * - ``link_port``
+     - 15,121
+     - 4,062
+     - 2,311.0
+     - 296.0
+     - 1,779.5
+     - 51%
+     - 8,601
+   * - ``local_port``
+     - 10,206
+     - 2,035
+     - 1,496.5
+     - 148.4
+     - 2,949.9
+     - 50%
+     - 9,190
+
+The logic area is the synthesized area less the memories' Liberty areas. The memories are five
+``fakeregfile_128x64`` (8.36 x 33.6 um) and one ``fakeram7_256x34`` (8.93 x 42 um) in each port,
+and five ``fakeregfile_64x64`` (8.36 x 28 um) more in the local port. The figures are from the
+netlists with the receive FIFO at six entries. If the netlist grows, you must derive the outline
+again before the outline is frozen.
+
+Every outline is a multiple of 0.432 um wide (the placement site and the M5 track meet on that
+grid) and of 0.27 um (one row) high. The core is inset 0.432 um from the die at the sides and
+0.54 um at the top and bottom.
+
+Link port
+---------
+
+The link port is 64.8 x 135.54 um, with a core of 63.936 x 134.46 um (8,597 um2, 51.0%). The width
+is the plan's, and it holds the two memory columns and about 45 um of logic between them. The
+south edge carries 582 PCS pins and the north edge 618 crossbar and control pins, which fill about
+half of the free M5 tracks. The height follows from the area, and it exceeds the taller column
+(42 + 2 x 33.6 um with two 0.54 um gaps) by about 24 um, which holds the receive front end along
+the south edge.
+
+The six memories stand in two columns, flush with the north core edge. Their pins are all on the
+west edge, on M4, so the west column is mirrored (``MY``) and the east column is not, and every pin
+edge faces the logic. The slot table stands at the north end of the east column, next to the
+schedule pins. The five buffer words are found from the data flow: the floorplan script follows
+each memory's read data to the ``xb_out_flit`` bits that it reaches. The three low words go to the
+west column, which lies under the low end of the crossbar bus, and the two high words below the
+slot table.
+
+Local port
+----------
+
+The local port is 142.56 x 65.88 um, with a core of 141.696 x 64.8 um (9,182 um2, 50.0%). The plan's
+230 x 46 um outline cannot be kept, because the 42 um slot table would leave no room for logic above
+the row of memories. Here the row sets the width and the area sets the height. The eleven memories
+are 92.53 um wide together, and with six channels of at least 8 um the core must be at least
+140.5 um wide. The area then gives a core 64.8 um high, which leaves a band of about 21.7 um of
+logic over the slot table and more over the shorter memories.
+
+The memories stand in a row on the south core edge. From the west, the five buffer words and the
+slot table form three pairs, and the ejection words form two pairs and one single at the east edge.
+In each pair the west memory is mirrored, so the two face each other across a channel of about
+8.2 um, and the pairs stand back to back. Every pin edge thus faces a channel that leads to the
+logic band.
+
+Top
+---
+
+The top is a 2:1 rectangle with its southeast quarter-width, half-height corner notched. Its height
+is the sum of the column that it holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Height (um)
+   * - South margin for the link port buffers
+     - 3.24
+   * - Link port
+     - 135.54
+   * - Channel
+     - 11.88
+   * - Local port
+     - 65.88
+   * - North margin for the fabric port buffers
+     - 3.24
+   * - Top
+     - 219.78
+
+The top is therefore 439.56 x 219.78 um, and the notch is 109.89 x 109.89 um. The plan's
+400 x 200 um grows with the taller link port and local port. The margins hold the buffers of the
+582 link pins below each link port in six rows, about half full.
+
+The link ports are 64.8 um wide with 11.664 um channels between them, so the row is 294.19 um long.
+It ends one channel west of the notch, so ``u_link3`` stands beside the notch, and ``u_link0``
+starts 23.76 um from the west edge. The channels are 11.664 um wide (27 grid steps of 0.432 um) and
+11.88 um high (44 rows), which keeps every partition pin on the top's tracks. The local port is
+centered over the link row, one channel above it, and ends at the north margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``u_link0``
+     - 23.760, 3.240
+     - R0
+   * - ``u_link1``
+     - 100.224, 3.240
+     - R0
+   * - ``u_link2``
+     - 176.688, 3.240
+     - R0
+   * - ``u_link3``
+     - 253.152, 3.240
+     - R0
+   * - ``u_local``
+     - 99.360, 150.660
+     - R0
+
+Each link port is found by the receive clock port that drives it, so link N always stands over
+the pins of link N. The band between the link row and the local port is the crossbar junction. It
+is 11.88 um high and 294 um long, and it holds the crossbar's registers and muxes. The ten crossbar
+buses reach it over the partitions on M6 and M7, and the top's wire estimates assume those layers.
+Soft placement blockages keep the top's cells out of the wide areas beside the local port and over
+the notch, except a 30 um area over the notch's inside corner, which holds the status registers and
+the core reset synchronizer.
+
+Pins
+----
+
+Partition pins are on M5, one bus per stretch of an edge, in bit order. They keep off the tracks of
+the partition's M5 supply straps, which stop short of the edge. The top's link and fabric pins
+stand at the same x as the partition pins that they feed, so their wires run straight on M5 across
+the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Ports
+   * - ``link_port``
+     - south, west half
+     - ``rx_clk``, ``rx_rst_n``, ``rx_valid``, ``rx_frame``, ``rx_flit``
+   * - ``link_port``
+     - south, east half
+     - ``tx_valid``, ``tx_frame``, ``tx_flit``
+   * - ``link_port``
+     - north, west to east
+     - ``xb_out_*``; clock, reset, ``sched_*``, ``cfg_*``, ``stat_*``, scan and test;
+       ``xb_in_*``
+   * - ``local_port``
+     - north
+     - ``inj_*`` over the west half, ``ej_*`` over the east half
+   * - ``local_port``
+     - south, west to east
+     - ``xb_out_*``; clock, reset, ``sched_*``, ``cfg_*``, ``stat_*``, scan and test;
+       ``xb_in_*``
+   * - ``router``
+     - south
+     - ``lnkN_*`` below link port N
+   * - ``router``
+     - north
+     - ``inj_*`` and ``ej_*`` above the local port
+   * - ``router``
+     - notch, north edge
+     - ``core_clk``, ``core_rst_n``, ``stat_*``, within 30 um of the inside corner
+   * - ``router``
+     - notch, west edge
+     - ``scan_*``, ``test_mode``
+
+The local port's crossbar pins pass over the memories on M5, which the memories leave free.
+
+Power grid
+----------
+
+A partition has rails on M1 and M2 and straps on M5, 0.12 um wide in VSS and VDD pairs at a
+4.32 um pitch. The straps cross the memories' M4 supply bars, two pairs over each memory, and they
+are the partition's supply pins. The top adds M5 straps in its channels, M6 across the whole block
+to join the partitions' straps, and M7, M8 and M9 above, with the via pitches that the ASAP7 rules
+need between M6 and M7 and between M8 and M9. In the margins between a partition and the die edge,
+only the rails are kept, so no strap crosses the straight link and fabric wires. Those rails are fed
+from the straps in the channels beside.
+
+Scan chains
+-----------
+
+The flops are swapped for scan flops after the floorplan and stitched by location after the first
+global placement, snaking through 5.4 um bands from the scan input's side. Reset synchronizer flops,
+the only flops with an asynchronous reset, stay off the chains, and a chain never ends on the first
+stage of a synchronizer. The top's chains 0 to 8 pass through the partitions in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+   * - ``link_port``
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``core_clk``
+   * - ``link_port``
+     - ``scan_in[1]`` to ``scan_out[1]``
+     - ``rx_clk``
+   * - ``local_port``
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``core_clk``
+   * - ``router``
+     - ``scan_in[9]`` to ``scan_out[9]``
+     - ``core_clk``
+
+Building and checking
+---------------------
+
+``make floorplan-LEVEL`` and ``make place-LEVEL`` run the flow for one level in
+``build/LEVEL/layout``, and ``make place`` runs the partitions and then the top. The top's
+floorplan reads the placed partitions' abstracts, written from their placed databases. Each stage
+keeps its database, and the floorplan and the placement also get a DEF and a picture.
+
+After placement, ``scripts/check_floorplan.py`` holds the placed DEF and the level's settings to
+this floorplan. It fails on a utilization outside 45% to 55% (link port) or 44% to 54% (local port),
+a cell within 1.08 um of a memory or partition, a memory whose pins face an edge or another memory,
+a port on the wrong edge, a routing layer above M5 (partitions) or M7 (top), a broken or mixed scan
+chain, and at the top on a partition outside the die or in the notch, or a channel between two
+partitions wider than 12 um. You can run it on its own::
+
+    python3 scripts/check_floorplan.py --level link_port \
+        --def build/link_port/layout/results/asap7/link_port/base/3_place.def \
+        --config flow/link_port/config.mk

@@ -1,0 +1,37 @@
+# Layout settings shared by every level
+
+# Libraries: all three threshold flavours, slow and fast corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Typical libraries, read only for the typical view of a partition
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan, macros, taps and grid
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
+
+# Keep-out around macros and partitions for placement, the same as the rows
+# cut away around them. The macro placer otherwise leaves a 10 um soft
+# blockage that empties the channels and the logic beside the memory pins.
+export MACRO_PLACE_HALO = 1.08 1.08
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+export SUPPLY_STRAP_PITCH = 4.32
+export SUPPLY_STRAP_OFFSET = 1.08
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/wire_rc.tcl
+
+# Scan: swap after the floorplan, stitch after the first global placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+
+# Placement, with setup repaired after detailed placement
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,493 @@
+# Floorplan of the partitions and the top
+
+# The flow sources this file twice: after the outline is made, to place
+# macros and pins, and again as its tap step, once the macros are fixed.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The flow sources hooks inside a procedure, so the procedures below
+# reach these through the global namespace
+set ::layout_block $block
+set ::layout_dbu $dbu
+set level [$block getName]
+
+proc microns {value} {
+  return [expr {double($value) / $::layout_dbu}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::layout_dbu)}]
+}
+
+# Snap a coordinate down to a pitch in microns
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc snap_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [$::layout_block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+# Sort a memory macro by its ports: the slot table has one port, and the
+# two-port buffers differ in address width
+proc memory_kind {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm we_in] ne "NULL"} {
+    return table
+  }
+  if {[$master findMTerm {waddr_in[6]}] ne "NULL"} {
+    return buffer
+  }
+  return ejection
+}
+
+# Follow an instance's outputs through logic and up to two register stages,
+# and return the bit indexes of the ports named base that they reach
+proc reached_bits {inst base} {
+  set seen [dict create [$inst getName] 1]
+  set frontier [list $inst]
+  set bits {}
+  for {set stage 0} {$stage <= 2 && $bits eq {}} {incr stage} {
+    set next {}
+    while {[llength $frontier] > 0} {
+      set current [lindex $frontier end]
+      set frontier [lrange $frontier 0 end-1]
+      foreach iterm [$current getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm isSpecial]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          if {[regexp "^${base}\\\[(\\d+)\\\]$" [$bterm getName] -> bit]} {
+            lappend bits $bit
+          }
+        }
+        foreach sink [$net getITerms] {
+          set sink_inst [$sink getInst]
+          if {[$sink getIoType] ne "INPUT" || [dict exists $seen [$sink_inst getName]]} {
+            continue
+          }
+          dict set seen [$sink_inst getName] 1
+          if {[is_register $sink_inst]} {
+            lappend next $sink_inst
+          } else {
+            lappend frontier $sink_inst
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $bits
+}
+
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 1e9
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Order macros by the mean bit of the port bus that their read data reaches
+proc order_by_bus {macros base} {
+  set keyed {}
+  foreach inst $macros {
+    set position [mean [reached_bits $inst $base]]
+    puts "floorplan: [$inst getName] reaches $base at mean bit [format %.1f $position]"
+    lappend keyed [list $position $inst]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
+}
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts "floorplan: [$inst getName] at ([format %.3f $x], [format %.3f $y]) $orientation"
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [$::layout_block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Tell whether an M5 track at x lies on a partition's supply strap pair,
+# which stops short of the edge and would block the pin's wire
+proc on_strap {x} {
+  if {$::layout_strap_pitch == 0} {
+    return 0
+  }
+  set offset [expr {fmod($x - $::layout_strap_origin, $::layout_strap_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $::layout_strap_pitch}]
+  }
+  return [expr {$offset < 0.44 || $offset > $::layout_strap_pitch - 0.1}]
+}
+
+# Place a port on M5 at the top or bottom edge, centred on a track
+proc edge_pin {name edge x} {
+  if {$edge eq "top"} {
+    set y [expr {$::layout_die_uy - 0.1}]
+  } else {
+    set y 0.1
+  }
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.2}
+}
+
+# Spread a group of ports over one stretch of an edge in bit order, on
+# free M5 tracks
+proc pin_group {edge from to patterns} {
+  set names [ports_matching $patterns]
+  if {[llength $names] == 0} {
+    error "floorplan: no port matches $patterns"
+  }
+  set tracks {}
+  set k [expr {int(ceil(($from - 0.012) / 0.048))}]
+  for {set x [expr {0.012 + $k * 0.048}]} {$x <= $to} {set x [expr {$x + 0.048}]} {
+    if {![on_strap $x]} {
+      lappend tracks $x
+    }
+  }
+  set count [llength $names]
+  if {[llength $tracks] < $count} {
+    error "floorplan: $count ports ($patterns) need more than the [llength $tracks] free tracks of $edge $from-$to"
+  }
+  set step [expr {double([llength $tracks]) / $count}]
+  set index 0
+  foreach name $names {
+    edge_pin $name $edge [lindex $tracks [expr {int($index * $step + $step / 2.0)}]]
+    incr index
+  }
+  puts "floorplan: $count ports ($patterns) on the $edge edge from [format %.2f $from] to [format %.2f $to] um"
+}
+
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set die [$block getDieArea]
+set die_ux [microns [$die xMax]]
+set die_uy [microns [$die yMax]]
+set ::layout_die_uy $die_uy
+
+# The partitions' M5 supply straps, which signal pins keep clear of
+set ::layout_strap_pitch 0
+if {$level ne "router"} {
+  set ::layout_strap_pitch $::env(SUPPLY_STRAP_PITCH)
+  set ::layout_strap_origin [expr {$core_lx + $::env(SUPPLY_STRAP_OFFSET)}]
+}
+
+# Keep-out around each macro, as rows cut away from it
+set halo_x 1.08
+set halo_y 1.08
+
+set macros [macro_instances]
+set placed 1
+foreach inst $macros {
+  if {![$inst isFixed]} {
+    set placed 0
+  }
+}
+
+if {$placed && [llength $macros] > 0} {
+  # Cut rows around the macros and insert taps
+  tapcell -distance 24 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+  return
+}
+
+# Link port: flit buffer in two columns against the west and east edges,
+# slot table at the north end of the east column. The macros' pins are
+# all on their west edge, so the west column is mirrored to face the logic.
+if {$level eq "link_port"} {
+  set buffers {}
+  set tables {}
+  foreach inst $macros {
+    if {[memory_kind $inst] eq "table"} {
+      lappend tables $inst
+    } else {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] != 5 || [llength $tables] != 1} {
+    error "floorplan: expected five buffer macros and one slot table in $level"
+  }
+
+  # Give the west column the low words, which feed the west end of the crossbar bus
+  set buffers [order_by_bus $buffers xb_out_flit]
+  set gap 0.54
+  set y $core_uy
+  foreach inst [lrange $buffers 0 2] {
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [snap [expr {$y - $height}] 0.048]
+    place_fixed $inst $core_lx $y MY
+    set y [expr {$y - $gap}]
+  }
+
+  set y $core_uy
+  foreach inst [concat $tables [lreverse [lrange $buffers 3 4]]] {
+    set master [$inst getMaster]
+    set height [microns [$master getHeight]]
+    set width [microns [$master getWidth]]
+    set y [snap [expr {$y - $height}] 0.048]
+    place_fixed $inst [snap [expr {$core_ux - $width}] 0.048] $y R0
+    set y [expr {$y - $gap}]
+  }
+
+  # Link pins on the south edge, receive to the west and transmit to the east
+  set middle [expr {$die_ux / 2.0}]
+  pin_group bottom 0.5 [expr {$middle - 0.5}] {rx_clk rx_rst_n rx_valid rx_frame rx_flit*}
+  pin_group bottom [expr {$middle + 0.5}] [expr {$die_ux - 0.5}] {tx_valid tx_frame tx_flit*}
+
+  # Crossbar, schedule, configuration, status and test pins on the north edge
+  set third [expr {$die_ux / 3.0}]
+  pin_group top 0.5 [expr {$third + 4.0}] {xb_out_*}
+  pin_group top [expr {$third + 4.5}] [expr {2 * $third - 4.5}] \
+    {core_clk core_rst_n sched_* cfg_* stat_* scan_* test_mode}
+  pin_group top [expr {2 * $third - 4.0}] [expr {$die_ux - 0.5}] {xb_in_*}
+}
+
+# Local port: eleven macros in a row along the south edge, in pairs that
+# face each other across a channel, so that every macro's pins face logic.
+# The flit buffer and slot table take the west part, the ejection buffer
+# the east part; the last ejection macro stands alone against the east edge.
+if {$level eq "local_port"} {
+  set buffers {}
+  set tables {}
+  set ejection {}
+  foreach inst $macros {
+    switch [memory_kind $inst] {
+      table {lappend tables $inst}
+      buffer {lappend buffers $inst}
+      ejection {lappend ejection $inst}
+    }
+  }
+  if {[llength $buffers] != 5 || [llength $tables] != 1 || [llength $ejection] != 5} {
+    error "floorplan: expected five buffer, five ejection and one table macro in $level"
+  }
+  set row [concat [order_by_bus $buffers xb_out_flit] $tables [order_by_bus $ejection ej_data]]
+
+  # Share the free width of the row out among the six channels
+  set used 0.0
+  foreach inst $row {
+    set used [expr {$used + [microns [[$inst getMaster] getWidth]]}]
+  }
+  set channel [snap [expr {($core_ux - $core_lx - $used) / 6.0}] 0.048]
+  if {$channel < 4.0} {
+    error "floorplan: the row of macros leaves channels of only $channel um"
+  }
+
+  set x $core_lx
+  foreach {first second} [lrange $row 0 9] {
+    place_fixed $first $x $core_ly MY
+    set x [snap_up [expr {$x + [microns [[$first getMaster] getWidth]] + $channel}] 0.048]
+    place_fixed $second $x $core_ly R0
+    set x [snap_up [expr {$x + [microns [[$second getMaster] getWidth]]}] 0.048]
+  }
+  set last [lindex $row 10]
+  place_fixed $last [snap [expr {$core_ux - [microns [[$last getMaster] getWidth]]}] 0.048] $core_ly R0
+
+  # Fabric pins on the north edge: injection over the flit buffer,
+  # ejection over the ejection buffer
+  set middle [expr {$die_ux / 2.0}]
+  pin_group top 0.5 [expr {$middle - 0.5}] {inj_*}
+  pin_group top [expr {$middle + 0.5}] [expr {$die_ux - 0.5}] {ej_*}
+
+  # Crossbar and control pins along the south edge, on M5, which passes
+  # over the macros
+  set third [expr {$die_ux / 3.0}]
+  pin_group bottom 0.5 [expr {$third + 4.0}] {xb_out_*}
+  pin_group bottom [expr {$third + 4.5}] [expr {2 * $third - 4.5}] \
+    {core_clk core_rst_n sched_* cfg_* stat_* scan_* test_mode}
+  pin_group bottom [expr {2 * $third - 4.0}] [expr {$die_ux - 0.5}] {xb_in_*}
+}
+
+# Top: the link row on the south edge west of the notch, the local port
+# centred over it. Each link is found by the receive clock port that
+# drives it, so link N stands over the pins of link N.
+if {$level eq "router"} {
+  set links {}
+  set locals {}
+  foreach inst $macros {
+    set clock [$inst findITerm rx_clk]
+    if {$clock eq "NULL"} {
+      lappend locals $inst
+      continue
+    }
+    set bterms [[$clock getNet] getBTerms]
+    if {[llength $bterms] != 1 || ![regexp {^lnk(\d)_rx_clk$} [[lindex $bterms 0] getName] -> number]} {
+      error "floorplan: [$inst getName] is not driven by a link receive clock port"
+    }
+    lappend links [list $number $inst]
+  }
+  if {[llength $links] != 4 || [llength $locals] != 1} {
+    error "floorplan: expected four link ports and one local port in $level"
+  }
+  set links [lsort -integer -index 0 $links]
+  set local [lindex $locals 0]
+
+  # Find the notch's inner corner in the die outline
+  set notch_x {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point px py
+    set px [microns $px]
+    set py [microns $py]
+    if {$px > 0 && $px < $die_ux && $py > 0 && $py < $die_uy} {
+      set notch_x $px
+      set notch_y $py
+    }
+  }
+  if {$notch_x eq {}} {
+    error "floorplan: the die outline of $level has no notch"
+  }
+
+  # Channel widths that keep partition pins on the tracks of the top, and
+  # the margin that holds the port buffers of the link and fabric pins
+  set channel_x 11.664
+  set channel_y 11.88
+  set margin 3.24
+
+  set link_master [[lindex $links 0 1] getMaster]
+  set link_width [microns [$link_master getWidth]]
+  set link_height [microns [$link_master getHeight]]
+  set local_width [microns [[$local getMaster] getWidth]]
+  set local_height [microns [[$local getMaster] getHeight]]
+
+  # Stand link 3 one channel from the notch and the others to its west
+  set row_width [expr {4 * $link_width + 3 * $channel_x}]
+  set x [snap [expr {$notch_x - $channel_x - $row_width}] 0.432]
+  if {$x < $margin} {
+    error "floorplan: the link row does not fit west of the notch at $notch_x um"
+  }
+  set row_start $x
+  foreach item $links {
+    lassign $item number inst
+    place_fixed $inst $x $margin R0
+    set link_x($number) $x
+    set x [expr {$x + $link_width + $channel_x}]
+  }
+  set row_end [expr {$x - $channel_x}]
+
+  set local_x [snap [expr {($row_start + $row_end - $local_width) / 2.0}] 0.432]
+  set local_y [expr {$margin + $link_height + $channel_y}]
+  place_fixed $local $local_x $local_y R0
+  if {$local_y + $local_height > $die_uy} {
+    error "floorplan: the local port overruns the north edge by [expr {$local_y + $local_height - $die_uy}] um"
+  }
+
+  # Keep the top's cells in the channels and in the area over the notch's
+  # inside corner. Left open, the wide areas beside the local port draw the
+  # crossbar away from the junction of the channels. The blockages are
+  # soft, so that the taps of the rows beneath them stay legal.
+  set corner_reach 30.0
+  set local_right [expr {$local_x + $local_width}]
+  set blockages [list \
+    [list 0 $local_y $local_x $die_uy] \
+    [list $local_right $local_y $die_ux $die_uy] \
+    [list [expr {$notch_x + $corner_reach}] $notch_y $die_ux $local_y]]
+  foreach area $blockages {
+    lassign $area x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
+    $blockage setSoft
+    puts "floorplan: no top cells in ([format %.2f $x1], [format %.2f $y1]) to ([format %.2f $x2], [format %.2f $y2])"
+  }
+
+  # Link pins straight below each link port and fabric pins straight
+  # above the local port, each at the x of the partition pin that it feeds
+  set aligned 0
+  foreach item [concat $links [list [list local $local]]] {
+    set inst [lindex $item 1]
+    lassign [$inst getLocation] origin_x origin_y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+        continue
+      }
+      set bterm [lindex [$net getBTerms] 0]
+      if {![regexp {^(lnk\d_|inj_|ej_)} [$bterm getName]]} {
+        continue
+      }
+      set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+      set x [microns [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]]
+      set edge [expr {[string match lnk* [$bterm getName]] ? "bottom" : "top"}]
+      edge_pin [$bterm getName] $edge $x
+      incr aligned
+    }
+  }
+  puts "floorplan: $aligned link and fabric ports aligned with their partition pins"
+
+  # Clock, reset and status on the notch's north edge, test on its west
+  # edge. The pin placer leaves a notch's edges out, so these pins are set
+  # one by one on the tracks, spread evenly.
+  set names [ports_matching {core_clk core_rst_n stat_*}]
+  set step [expr {$corner_reach / ([llength $names] + 1)}]
+  set x $notch_x
+  foreach name $names {
+    set x [expr {$x + $step}]
+    set track [expr {[snap [expr {$x - 0.012}] 0.048] + 0.012}]
+    place_pin -pin_name $name -layer M5 -location [list $track [expr {$notch_y + 0.1}]] -pin_size {0.024 0.2}
+  }
+  puts "floorplan: [llength $names] clock, reset and status ports on the notch's north edge"
+
+  set names [ports_matching {scan_* test_mode}]
+  set step [expr {$notch_y / ([llength $names] + 1)}]
+  set y 0.0
+  foreach name $names {
+    set y [expr {$y + $step}]
+    set track [expr {[snap [expr {$y - 0.012}] 0.048] + 0.012}]
+    place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x + 0.1}] $track] -pin_size {0.2 0.024}
+  }
+  puts "floorplan: [llength $names] test ports on the notch's west edge"
+}
+
+# Every port must have a place by now
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    error "floorplan: port [$bterm getName] has no place in the floorplan"
+  }
+}
+
+# Fix the pins, so that the placement steps keep them where they are
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}
+clear_io_pin_constraints
