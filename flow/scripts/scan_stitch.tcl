@@ -212,7 +212,13 @@ dict for {domain index} $chain_of {
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+
+  # Rename the old port net, which synthesis may have kept as a tie net for other loads, so that
+  # a netlist written from the layout has one driver on the port's name
   if {$old ne "NULL"} {
+    if {[$old getName] eq [$scan_out getName]} {
+      $old rename "scan_out_tie_$index"
+    }
     remove_dead_drivers $old
   }
   puts "scan stitch: chain $index on $domain has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
