@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) in
+``func`` mode with the 25 ps setup uncertainty, 5% derates and 10% on the memories, whose timing is
+typical-only, so every slack here is an estimate. Placement figures use ideal clocks and no
+parasitics. The record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Die area (um2)
+   * - synthesis_first
+     - link_port (depth 6)
+     - 37cac84
+     - synthesis
+     - -19 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,121
+     - n/a
+   * - synthesis_first
+     - local_port
+     - 37cac84
+     - synthesis
+     - -16 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,206
+     - n/a
+   * - synthesis_first
+     - router
+     - 37cac84
+     - synthesis
+     - +2 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,366
+     - n/a
+   * - placement_first
+     - link_port
+     - 1ecb396
+     - detailed placement
+     - +49.3
+     - 0
+     - -31 (ideal clock)
+     - n/a
+     - n/a
+     - 19,017
+     - 8,783
+   * - placement_first
+     - local_port
+     - 1ecb396
+     - detailed placement
+     - +47.6
+     - 0
+     - -31 (ideal clock)
+     - n/a
+     - n/a
+     - n/a
+     - 9,392
+   * - placement_first
+     - router
+     - 1ecb396
+     - detailed placement
+     - -11.0
+     - -11.0
+     - +15 (ideal clock)
+     - n/a
+     - n/a
+     - n/a
+     - 84,530
