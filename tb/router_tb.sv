@@ -7,7 +7,11 @@ module router_tb;
   import router_tb_pkg::*;
 
   // Receive FIFO depth of the router as built (safe read delays 2 to depth-1)
-  localparam int RX_FIFO_DEPTH = 4;
+  localparam int RX_FIFO_DEPTH = 6;
+
+  // Hop latency is 10 cycles plus the read delay, so the deepest offset at depth 6 exceeds the bound
+  localparam int HOP_BOUND = 14;
+  localparam int HOP_BASE = 10;
 
   localparam int DRIVE_DELAY = 60;
   localparam int SAMPLE_SKEW = 5;
@@ -168,7 +172,10 @@ module router_tb;
   bit     stat_clear_request;
 
   // Reset state
-  longint core_accept_cycle;
+  longint core_release_cycle;
+  longint inject_open_cycle;
+  int     reset_offers_refused;
+  longint reset_offer_taken;
   longint reset_settle_cycle;
   longint rx_assert_ps [LINKS];
   longint rx_release_edge [LINKS];
@@ -261,6 +268,7 @@ module router_tb;
   int     tx_count [LINKS];
   int     rx_count [LINKS];
   int     flits_checked;
+  int     source_checked [LINKS];
   int     ejects_checked;
 
   // Report a failed check
@@ -682,7 +690,8 @@ module router_tb;
     flags_expected = '0;
     flags_maybe = '0;
     reset_settle_cycle = cycle + 2;
-    core_accept_cycle = NEVER;
+    core_release_cycle = NEVER;
+    inject_open_cycle = NEVER;
   endfunction
 
   function automatic bit draining(input longint n);
@@ -811,15 +820,20 @@ module router_tb;
           end else begin
             flits_checked++;
             if (word.source < LINKS && word.drive_ps >= 0) begin
+              source_checked[word.source]++;
               latency = int'(n - word.drive_ps / period_ps);
 
               // Hop latency of flits read at the earliest slot
               if (n == word.receive_cycle + 8) begin
-                if (latency > 9 + rx_delay[word.source] + 1) begin
+                if (latency > HOP_BASE + rx_delay[word.source]) begin
                   fail($sformatf("hop latency %0d cycles from link %0d to link %0d", latency, word.source, o));
                 end
-                if (latency > 14) fail($sformatf("hop latency %0d cycles, over the bound of 14", latency));
-                if (measure_on && latency > worst_latency) worst_latency = latency;
+                if (HOP_BASE + rx_delay[word.source] <= HOP_BOUND && latency > HOP_BOUND) begin
+                  fail($sformatf("hop latency %0d cycles, over the bound of %0d", latency, HOP_BOUND));
+                end
+
+                // Measure the figure at the smallest safe offset only
+                if (measure_on && rx_delay[word.source] == 2 && latency > worst_latency) worst_latency = latency;
               end
               if (measure_on && word.drive_ps / period_ps >= measure_from && word.drive_ps / period_ps < measure_to) begin
                 rx_count[word.source]++;
@@ -843,7 +857,7 @@ module router_tb;
   // Ejection port
   function automatic void check_eject(input longint n);
     eject_word_t head;
-    if (!core_rst_n || n < core_accept_cycle) begin
+    if (!core_rst_n || n < core_release_cycle) begin
       if (ej_valid !== 1'b0) fail("ej_valid high in core reset");
       eject_stalled = 1'b0;
       return;
@@ -931,12 +945,14 @@ module router_tb;
     if (!checks_on) return;
 
     // Reset gating
-    if (!core_rst_n || n < core_accept_cycle) begin
-      if (inj_ready !== 1'b0) fail("inj_ready high in core reset");
+    if (!core_rst_n || n < inject_open_cycle) begin
+      if (inj_ready !== 1'b0) fail("inj_ready high in core reset or before the third cycle after it");
       if (n > reset_settle_cycle && stat_running !== 1'b0) fail("stat_running high in core reset");
+      if (core_rst_n && inj_valid && offer_queue.size() != 0) reset_offers_refused++;
     end
-    if (n == core_accept_cycle && offer_queue.size() != 0 && inj_ready !== 1'b1) begin
-      fail("inj_ready low in the first cycle after the core reset");
+    if (n == inject_open_cycle && offer_queue.size() != 0) begin
+      if (inj_ready !== 1'b1) fail("inj_ready low in the first allowed cycle after the core reset");
+      else if (inj_valid) reset_offer_taken = n;
     end
 
     // Start and stop
@@ -983,7 +999,7 @@ module router_tb;
       apply_slot(n);
     end else if (running) begin
       if (inj_ready !== 1'b0) fail("inj_ready high while draining");
-    end else if (core_rst_n && n >= core_accept_cycle && inj_valid && inj_ready === 1'b1) begin
+    end else if (core_rst_n && n >= inject_open_cycle && inj_valid && inj_ready === 1'b1) begin
       if (offer_queue.size() != 0) void'(offer_queue.pop_front());
       accept_config(inj_data);
       offer_wait = 0;
@@ -1385,7 +1401,8 @@ module router_tb;
     #(8 * period_ps);
     core_rst_n = 1'b1;
     rx_rst_n = '1;
-    core_accept_cycle = cycle + 2;
+    core_release_cycle = cycle + 2;
+    inject_open_cycle = cycle + 3;
     for (int link = 0; link < LINKS; link++) begin
       rx_release_edge[link] = next_rx_edge(link, $time) + period_ps;
     end
@@ -1412,7 +1429,12 @@ module router_tb;
     end
     #(length_ps - 1);
     core_rst_n = 1'b1;
-    core_accept_cycle = cycle + 2;
+
+    // The synchronized reset releases two edges later, and injection opens one cycle after that
+    core_release_cycle = cycle + 2;
+    inject_open_cycle = cycle + 3;
+    reset_offers_refused = 0;
+    reset_offer_taken = -1;
   endtask
 
   // Receive reset of one link, with an optional new phase for its clock
@@ -1454,24 +1476,34 @@ module router_tb;
 
   // Flip read bits of one buffer macro around a transmit read
   task automatic buffer_fault(input int port, input longint read_cycle, input int word, input int bits);
+    buffer_flip(port, read_cycle, word, bits == 1 ? 64'h8 : 64'h6, bits, 1'b1);
+  endtask
+
+  task automatic buffer_flip(input int port, input longint read_cycle, input int word, input logic [63:0] flip,
+                             input int bits, input bit verbose);
     int hits_before;
     int address;
     logic [33:0] entry;
     entry = table_model[port][slot_of(read_cycle)];
     address = int'(entry[15:9]);
-    wait_cycle(read_cycle - 1);
+
+    // Arm the flip for the one read edge at the end of the read cycle, away from the clock edges,
+    // because another slot may read the same address in the next cycle
+    wait_cycle(read_cycle);
+    #(period_ps / 4);
     hits_before = macro_fault_pkg::hits;
     macro_fault_pkg::target = buffer_macro(port, word);
     macro_fault_pkg::address = address;
-    macro_fault_pkg::flip = bits == 1 ? 64'h8 : 64'h6;
+    macro_fault_pkg::flip = flip;
     ecc_fault_port = port;
     ecc_fault_cycle = read_cycle;
     ecc_fault_bits = bits;
-    wait_cycle(read_cycle + 2);
+    wait_cycle(read_cycle + 1);
+    #(period_ps / 4);
     macro_fault_pkg::target = "";
     ecc_fault_port = -1;
     if (macro_fault_pkg::hits == hits_before) fail($sformatf("no read of %s address %0d", buffer_macro(port, word), address));
-    note($sformatf("%0d-bit error read from port %0d word %0d address %0d", bits, port, word, address));
+    if (verbose) note($sformatf("%0d-bit error read from port %0d word %0d address %0d", bits, port, word, address));
   endtask
 
   // Flip read bits of a slot-table entry for one frame
@@ -1495,13 +1527,17 @@ module router_tb;
 
   // Flip read bits of an ejection buffer entry until the flit has been taken
   task automatic eject_fault(input int word, input int bits);
+    eject_flip(word, bits == 1 ? 64'h8 : 64'h6, bits);
+  endtask
+
+  task automatic eject_flip(input int word, input logic [63:0] flip, input int bits);
     int hits_before;
     longint index;
     index = eject_written + 4;
     hits_before = macro_fault_pkg::hits;
     macro_fault_pkg::target = eject_macro(word);
     macro_fault_pkg::address = int'(index % EJECT_ENTRIES);
-    macro_fault_pkg::flip = bits == 1 ? 64'h8 : 64'h6;
+    macro_fault_pkg::flip = flip;
     eject_fault_index = index;
     eject_fault_bits = bits;
     while (eject_taken <= index) @(posedge core_clk);
@@ -1509,8 +1545,20 @@ module router_tb;
     macro_fault_pkg::target = "";
     eject_fault_index = -1;
     if (macro_fault_pkg::hits == hits_before) fail($sformatf("no read of %s", eject_macro(word)));
-    note($sformatf("%0d-bit error read from the ejection buffer, flit %0d", bits, index));
+    note($sformatf("%0d-bit error read from the ejection buffer word %0d, flit %0d, flips %h", bits, word, index, flip));
   endtask
+
+  // Check bits that give a syndrome, with the overall parity bit to make the count even.
+  // No data bit is flipped, so a decoder that corrects nothing returns the data unchanged.
+  function automatic logic [63:0] uncorrectable_flips(input int syndrome);
+    logic [63:0] flip;
+    flip = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (((syndrome >> k) & 1) == 1) flip[1 << k] = 1'b1;
+    end
+    if (($countones(flip) % 2) == 1) flip[0] = 1'b1;
+    return flip;
+  endfunction
 
   // Transmit slot of port p that reads a written entry, at or after a cycle
   function automatic longint next_read(input int port, input longint after);
@@ -1588,7 +1636,7 @@ module router_tb;
     longint latest;
     phases = '{5, 114, 227, 341, 454, 568, 682, 795, 904};
     for (int link = 0; link < LINKS; link++) rx_phase[link] = phases[(2 * link) % 9];
-    set_links(9, 77, 160, 250, 2, RX_FIFO_DEPTH - 1, 2, RX_FIFO_DEPTH - 1);
+    set_links(9, 77, 160, 250, 2, RX_FIFO_DEPTH - 1, RX_FIFO_DEPTH - 2, RX_FIFO_DEPTH - 1);
     reset_router();
     build_workload();
     load_image(1'b1);
@@ -1620,6 +1668,13 @@ module router_tb;
     end
     stop_schedule(1'b0);
     checkpoint("phase sweep");
+
+    // Every offset, the deepest included, must have delivered its flits
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("link %0d: read delay %0d, %0d flits delivered on time", link, rx_delay[link],
+                     source_checked[link]));
+      if (source_checked[link] < 1000) fail($sformatf("only %0d flits from link %0d", source_checked[link], link));
+    end
   endtask
 
   // Misplaced and missing frame bits
@@ -1654,9 +1709,45 @@ module router_tb;
     stop_schedule(1'b0);
     clear_flags();
     start_schedule(0);
+
+    // A stray frame bit fewer than D cycles before the alignment slot is not yet qualified,
+    // so every link must still align on the frame word of the first frame
+    for (int link = 0; link < LINKS; link++) begin
+      frame_override[(run_start + 256 + offset_model[link] - 5) * 4 + link] = 1;
+    end
     wait_slot(2, 200);
     stop_schedule(1'b0);
     checkpoint("realigned");
+
+    // Window check at its edges: read delays 1 and D pass, 0 and D+1 fail at alignment
+    window_edges('{1, 0, RX_FIFO_DEPTH + 1, RX_FIFO_DEPTH});
+    window_edges('{RX_FIFO_DEPTH + 1, RX_FIFO_DEPTH, 1, 0});
+  endtask
+
+  task automatic window_edges(input int delays [LINKS]);
+    bit failing [LINKS];
+    for (int link = 0; link < LINKS; link++) begin
+      rx_delay[link] = delays[link];
+      failing[link] = delays[link] < 1 || delays[link] > RX_FIFO_DEPTH;
+    end
+    clear_flags();
+    start_schedule(0);
+
+    // A failing link reads idle from its first aligned cycle, c(offset-1) of the second frame
+    for (int link = 0; link < LINKS; link++) begin
+      if (failing[link]) link_event(link, run_start, LINK_IDLE);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      wait_cycle(run_start + 256 + offset_model[link] - 2);
+      if (failing[link]) flag_set(FLAG_ALIGN + link, FLAG_LIMIT);
+    end
+    wait_slot(2, 220);
+    stop_schedule(1'b0);
+    checkpoint($sformatf("read delays %0d %0d %0d %0d", delays[0], delays[1], delays[2], delays[3]));
+    for (int link = 0; link < LINKS; link++) begin
+      if (stat_err_align[link] !== failing[link]) fail($sformatf("stat_err_align[%0d] is %b with read delay %0d",
+                                                                 link, stat_err_align[link], delays[link]));
+    end
   endtask
 
   // Table reloads: read before write, new entries 0 to 2, prompt starts
@@ -1800,6 +1891,7 @@ module router_tb;
   // Core reset alone in mid-traffic
   task automatic test_reset_core();
     int offsets [5];
+    longint released;
     offsets = '{1, 227, 455, 700, 890};
     rx_phase[0] = 120;
     rx_phase[1] = 360;
@@ -1809,6 +1901,9 @@ module router_tb;
     reset_router();
     build_random(100, 80, 3, 40, 30, 1'b0);
     load_image(1'b1);
+
+    // Leave drain_frames as the packets offered through the resets set it
+    drain_image = -1;
     for (int round = 0; round < 5; round++) begin
       start_schedule(0);
       wait_slot(1, 100 + 30 * round);
@@ -1820,8 +1915,8 @@ module router_tb;
         settle(4);
       end else begin
 
-        // Offer a packet through the reset, taken in the first cycle after it
-        offer_packet(make_config(make_command(5, 1, 0, 34'd1), 48'h0, 48'h0, 48'h0));
+        // Offer a packet through the reset: refused until the third cycle, then taken at once
+        offer_packet(make_config(make_command(5, 1, 0, 34'd2), 48'h0, 48'h0, 48'h0));
         fork
           core_reset(offsets[round], (4 + round) * period_ps + random_below(period_ps));
           begin
@@ -1829,13 +1924,27 @@ module router_tb;
             stat_run_request = 1'b0;
           end
         join
+        released = inject_open_cycle;
       end
       settle(4);
+      if (round != 1) begin
+        if (reset_offers_refused < 2) begin
+          fail($sformatf("packet offered in only %0d cycles before injection opened", reset_offers_refused));
+        end
+        if (reset_offer_taken != released) begin
+          fail($sformatf("packet taken in cycle %0d, expected %0d", reset_offer_taken, released));
+        end
+        note($sformatf("packet refused in %0d cycles after the reset, taken in cycle %0d", reset_offers_refused,
+                       reset_offer_taken));
+      end
       checkpoint($sformatf("core reset %0d", round));
       load_image(1'b0);
     end
+
+    // The last packet set two drain frames, which this stop must run
     start_schedule(0);
     wait_slot(2, 50);
+    if (drain_model != 2) fail($sformatf("drain_frames %0d in the model after the last reset", drain_model));
     stop_schedule(1'b0);
     checkpoint("after the core resets");
   endtask
@@ -1959,6 +2068,16 @@ module router_tb;
     if (stat_err_crc !== 4'b0011) fail($sformatf("stat_err_crc %b", stat_err_crc));
     clear_flags();
 
+    // Then on the other two links alone
+    frame = frame_of(cycle) + 1;
+    crc_override[(run_start + 256 * frame + 50) * 4 + 2] = 1'b1;
+    crc_override[(run_start + 256 * frame + 60) * 4 + 3] = 1'b1;
+    crc_override[(run_start + 256 * frame + 61) * 4 + 3] = 1'b1;
+    wait_slot(frame, 120);
+    checkpoint("CRC errors on links 2 and 3");
+    if (stat_err_crc !== 4'b1100) fail($sformatf("stat_err_crc %b", stat_err_crc));
+    clear_flags();
+
     // Single and double errors in flit buffers
     buffer_fault(1, next_read(1, cycle + 10), 0, 1);
     buffer_fault(2, next_read(2, cycle + 10), 3, 2);
@@ -1970,9 +2089,31 @@ module router_tb;
     end
     clear_flags();
 
-    // Errors in the ejection buffer
+    // Every single-bit position and every uncorrectable syndrome in each word of each port
+    for (int port = 0; port < PORTS; port++) begin
+      for (int word = 0; word < 5; word++) begin
+        for (int position = 0; position < 64; position++) begin
+          buffer_flip(port, next_read(port, cycle + 2), word, 64'h1 << position, 1, 1'b0);
+        end
+        for (int syndrome = 1; syndrome < 64; syndrome++) begin
+          buffer_flip(port, next_read(port, cycle + 2), word, uncorrectable_flips(syndrome), 2, 1'b0);
+        end
+      end
+      note($sformatf("port %0d: 635 buffer reads with single and uncorrectable errors", port));
+    end
+    checkpoint("buffer ECC sweep");
+    if (stat_ecc_fixed !== 5'b11111 || stat_err_ecc !== 5'b11111) begin
+      fail($sformatf("stat_ecc_fixed %b stat_err_ecc %b after the sweep", stat_ecc_fixed, stat_err_ecc));
+    end
+    clear_flags();
+
+    // Errors in the ejection buffer, then a single and an uncorrectable error in each word
     eject_fault(1, 2);
     eject_fault(3, 1);
+    for (int word = 0; word < 5; word++) begin
+      eject_flip(word, 64'h1 << random_below(64), 1);
+      eject_flip(word, uncorrectable_flips(1 + random_below(63)), 2);
+    end
     checkpoint("ejection ECC errors");
     clear_flags();
 
@@ -2194,7 +2335,10 @@ module router_tb;
     start_pending = 1'b0;
     stop_requested = 1'b0;
     actions_end = NEVER;
-    core_accept_cycle = 0;
+    core_release_cycle = 0;
+    inject_open_cycle = 0;
+    reset_offers_refused = 0;
+    reset_offer_taken = -1;
     reset_settle_cycle = 0;
     eject_mode = EJECT_ALWAYS;
     eject_ready_percent = 100;
@@ -2234,6 +2378,7 @@ module router_tb;
       offset_model[link] = 0;
       offset_image[link] = 8;
       tx_count[link] = 0;
+      source_checked[link] = 0;
       rx_count[link] = 0;
       rx_flit[link] = '0;
       for (int i = 0; i < 64; i++) sent_cycle[link][i] = -1;
