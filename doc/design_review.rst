@@ -142,3 +142,12 @@ notes.
      - The synchronized write count is held one more core cycle before the window check, so the
        reset always arrives first and drops the alignment without a flag.
      - test=reset_rx
+   * - 19
+     - The window check compares a write count that is uncertain by one cycle, so a read one cycle
+       outside the safe window (a read delay of 1 or D cycles) passes it. At the worst phase such a
+       read can take an entry as it is rewritten.
+     - medium
+     - None in the base, because a tighter check would flag safe offsets at some phase. The
+       specification states the blind spot, and the compiler must choose offsets from the safe
+       table. Drift of two cycles or more is flagged.
+     - test=align_error (both edges of the check)

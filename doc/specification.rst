@@ -469,6 +469,11 @@ Window check
    before the jump in the count that it causes. Its difference from the read count (read pointer
    and lap), taken modulo 2D, is an error when it lies in [D-2, 2D-3]. For D = 6 the differences
    10, 11 and 0 to 3 pass. The check runs in every aligned cycle, also after the schedule stops.
+   Note that the synchronized count is uncertain by one cycle, so the check cannot tell a safe
+   read from one that is a single cycle outside the safe window (a read delay of 1 or D core
+   cycles after the write passes it). It catches drift of two cycles or more beyond the window,
+   and it never flags a safe offset. The compiler must therefore choose offsets inside the window
+   from the table below, and a drift of exactly one cycle beyond the tolerance is not reported.
 
 A failed check sets ``stat_err_align[N]``, and the link reads idle until the next alignment, which
 comes after the next start or after the end of a core or receive reset.
