@@ -35,3 +35,21 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree. The memories' clock pins come off the tree while it is
+# built and join the register tree after it. Skew is bounded so that the
+# port registers stay near the mean arrival that the budgets count from.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_detach.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_finish.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+
+# Timing repair after the tree and at global route, both corners. The
+# hold margin covers the flat timing at the top, which reads hold inside
+# a partition a few picoseconds worse than the partition alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Report each stage from inside it, where the stage's own parasitics are
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/report_stage.tcl

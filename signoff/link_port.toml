@@ -27,6 +27,11 @@ sdc = ["constraints/link_port.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
+# Ejection buffer words, used only by the bench's local port
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/macro_fault_pkg.sv", "tb/macros/fakeregfile_64x64.sv"]
+
 # Slot table
 [[macro]]
 name = "fakeram7_256x34"
@@ -106,7 +111,7 @@ reason = "a toggle per frame word, and a pointer that changes one bit at a time"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_receive.u_rx_reset.stage2*"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "assertion and release both pass a two-flop synchronizer before the read side sees them"
 
 # Raw receive reset into the receive reset synchronizer

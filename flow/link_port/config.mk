@@ -28,3 +28,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Detailed routing seed. The default seed left one wire of a flit buffer
+# read pin on the memory's M4 supply bar beside it, where the pin is
+# reached by a via; this seed reaches it along M4.
+export OR_SEED = 3

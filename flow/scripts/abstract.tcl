@@ -1,4 +1,4 @@
-# Abstract of a placed partition, one corner a session
+# Abstract of a partition, one corner a session
 
 # Read only this corner's libraries, so the view cannot take the other
 # corner's delays
@@ -6,17 +6,29 @@ set corner $::env(ABSTRACT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$::env(LAYOUT_STAGE).odb
+set stage $::env(LAYOUT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+set routed [string match 6_* $stage]
 
 # Read the constraints without driving cells, which the view would
-# otherwise count into every arc
-read_sdc $::env(SDC_FILE)
+# otherwise count into every arc. A routed partition is timed with its
+# tree, so ports count from the mean arrival as in sign-off.
+set ::clock_tree_built $routed
+set sdc [expr {[info exists ::env(ABSTRACT_SDC)] ? $::env(ABSTRACT_SDC) : $::env(SDC_FILE)}]
+read_sdc $sdc
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
-
-set folder $::env(RESULTS_DIR)/abstract
+set folder [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$::env(RESULTS_DIR)/abstract"}]
 file mkdir $folder
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $folder/$::env(DESIGN_NAME)_$corner.spef
+  puts "abstract: wrote $folder/$::env(DESIGN_NAME)_$corner.spef"
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
+
 write_timing_model $folder/$::env(DESIGN_NAME)_$corner.lib
 puts "abstract: wrote $folder/$::env(DESIGN_NAME)_$corner.lib"
 if {$corner eq "slow"} {

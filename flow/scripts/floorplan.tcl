@@ -157,6 +157,19 @@ proc on_strap {x} {
   return [expr {$offset < 0.44 || $offset > $::layout_strap_pitch - 0.1}]
 }
 
+# Tell whether an M5 track at x lies over a channel between macros that
+# stand on this edge
+set ::layout_channels {}
+proc in_channel {edge x} {
+  foreach channel $::layout_channels {
+    lassign $channel channel_edge from to
+    if {$channel_edge eq $edge && $x > $from && $x < $to} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Place a port on M5 at the top or bottom edge, centred on a track
 proc edge_pin {name edge x} {
   if {$edge eq "top"} {
@@ -177,7 +190,7 @@ proc pin_group {edge from to patterns} {
   set tracks {}
   set k [expr {int(ceil(($from - 0.012) / 0.048))}]
   for {set x [expr {0.012 + $k * 0.048}]} {$x <= $to} {set x [expr {$x + 0.048}]} {
-    if {![on_strap $x]} {
+    if {![on_strap $x] && ![in_channel $edge $x]} {
       lappend tracks $x
     }
   }
@@ -250,7 +263,13 @@ if {$level eq "link_port"} {
   # Give the west column the low words, which feed the west end of the crossbar bus
   set buffers [order_by_bus $buffers xb_out_flit]
   set gap 0.54
-  set y $core_uy
+
+  # Stand the columns 4.32 um below the north core edge. The macros block
+  # every horizontal layer, so the wires of the north pins over a column
+  # would otherwise detour round its far end; the band above the columns
+  # gives them horizontal tracks to the logic and rows for the port buffers.
+  set top_band 4.32
+  set y [expr {$core_uy - $top_band}]
   foreach inst [lrange $buffers 0 2] {
     set height [microns [[$inst getMaster] getHeight]]
     set y [snap [expr {$y - $height}] 0.048]
@@ -258,7 +277,7 @@ if {$level eq "link_port"} {
     set y [expr {$y - $gap}]
   }
 
-  set y $core_uy
+  set y [expr {$core_uy - $top_band}]
   foreach inst [concat $tables [lreverse [lrange $buffers 3 4]]] {
     set master [$inst getMaster]
     set height [microns [$master getHeight]]
@@ -311,15 +330,56 @@ if {$level eq "local_port"} {
     error "floorplan: the row of macros leaves channels of only $channel um"
   }
 
+  # Stand the row just under 0.5 um above the south core edge, on the M4
+  # track grid that the macros' M4 pins need for their access points. The
+  # strip below gives the lowest pins of each channel, beside the macros'
+  # supply bars, room for their wires.
+  set y [snap [expr {$core_ly + 0.5}] 0.048]
+  # Widen the three channels of the flit buffer and slot table by 1 um,
+  # taken from the last channel, which has macro pins on one side only.
+  # The flit buffer's read and write buses leave their channels more
+  # crowded than the ejection buffer's.
+  set widen [list 1.0 1.0 1.0 0.0 0.0]
+  set pair 0
   set x $core_lx
   foreach {first second} [lrange $row 0 9] {
-    place_fixed $first $x $core_ly MY
-    set x [snap_up [expr {$x + [microns [[$first getMaster] getWidth]] + $channel}] 0.048]
-    place_fixed $second $x $core_ly R0
+    # Put the mirrored macro's pin edge where an M3 and an M5 track both
+    # cross its pins, as the unmirrored one's left edge is on the 0.048 grid
+    set width [microns [[$first getMaster] getWidth]]
+    set x [expr {round(([snap_up [expr {$x + $width - 0.024}] 0.144] + 0.024 - $width) * 1000) / 1000.0}]
+    place_fixed $first $x $y MY
+    set x [snap_up [expr {$x + $width + $channel + [lindex $widen $pair]}] 0.048]
+    incr pair
+    place_fixed $second $x $y R0
     set x [snap_up [expr {$x + [microns [[$second getMaster] getWidth]]}] 0.048]
   }
   set last [lindex $row 10]
-  place_fixed $last [snap [expr {$core_ux - [microns [[$last getMaster] getWidth]]}] 0.048] $core_ly R0
+  place_fixed $last [snap [expr {$core_ux - [microns [[$last getMaster] getWidth]]}] 0.048] $y R0
+
+  # Keep the south pins over the macros, whose M5 is free, and off the
+  # channels and the macros' pin edges. Every wire that leaves a channel's
+  # macro pins climbs out on the M3 and M5 tracks there, which a pin wire
+  # over them would take.
+  set edges {}
+  foreach inst $row {
+    set box [$inst getBBox]
+    lappend edges [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  set edges [lsort -real -index 0 $edges]
+  for {set index 1} {$index < [llength $edges]} {incr index} {
+    lassign [lindex $edges [expr {$index - 1}]] - left left_top
+    lassign [lindex $edges $index] right - right_top
+    lappend ::layout_channels [list bottom [expr {$left - 1.0}] [expr {$right + 1.0}]]
+
+    # Keep placement out of the channel beside the macros, so that the
+    # south pins' port buffers stand north of the row and their wires run
+    # up over the macros, not through the channel. The blockage leaves the
+    # taps at the row ends beside the keep-out clear.
+    set top [expr {min($left_top, $right_top)}]
+    set inset [expr {$halo_x + 0.3}]
+    odb::dbBlockage_create $block [to_dbu [expr {$left + $inset}]] [$core yMin] \
+      [to_dbu [expr {$right - $inset}]] [to_dbu $top]
+  }
 
   # Fabric pins on the north edge: injection over the flit buffer,
   # ejection over the ejection buffer

@@ -17,7 +17,11 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set image $::env(REPORTS_DIR)/$::env(LAYOUT_STAGE).png
-save_image -area $area -resolution 0.1 $image
+
+# Keep the picture within 1200 pixels across
+set width [expr {[lindex $area 2] - [lindex $area 0]}]
+set resolution [expr {max(0.1, $width / 1200.0)}]
+save_image -area $area -resolution $resolution $image
 if {![file exists $image]} {
   error "picture: no image was written"
 }

@@ -67,3 +67,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan swap: $swapped flops swapped to scan flops, $left left plain"
+
+# Read the constraints again, since the exceptions that named the plain
+# flops went with them
+source $::env(LAYOUT_SDC_FILE)

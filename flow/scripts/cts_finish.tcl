@@ -1,0 +1,160 @@
+# Memory clock pins on the register tree, then timing repair
+
+set block [ord::get_db_block]
+
+# Follow a clock net down through the tree and return the nets that
+# drive register clock pins, each with its driving tree cell
+proc register_leaves {root} {
+  set leaves {}
+  set frontier [list $root]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    set driver "NULL"
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$master isSequential] && [$master getType] ne "BLOCK"} {
+        incr sinks
+      } elseif {[$iterm isInputSignal] && [$master getType] ne "BLOCK"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+    if {$sinks > 0 && $driver ne "NULL"} {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Group the detached pins by memory and clock net
+set groups [dict create]
+foreach entry $::detached_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend groups [list $inst_name $net_name] $pin_name
+}
+
+# Give each memory a buffer of the leaf's size on the leaf's own input
+# net, next to the memory's clock pins, so the memory is clocked as late
+# as the registers around it
+set count 0
+dict for {key pins} $groups {
+  lassign $key inst_name net_name
+  set inst [$block findInst $inst_name]
+  set root [$block findNet $net_name]
+  set xs {}
+  set ys {}
+  foreach pin_name $pins {
+    set box [[$inst findITerm $pin_name] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+
+  set best ""
+  set best_distance 0
+  foreach leaf [register_leaves $root] {
+    lassign $leaf net driver
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no register leaf below [$root getName] for $inst_name"
+  }
+  lassign $best leaf_net leaf_driver
+  set parent [[signal_iterm $leaf_driver INPUT] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkmacro_$count"]
+  set clock_net [odb::dbNet_create $block "clkmacro_net_$count"]
+  $clock_net setSigType CLOCK
+  [signal_iterm $buffer INPUT] connect $parent
+  [signal_iterm $buffer OUTPUT] connect $clock_net
+  foreach pin_name $pins {
+    [$inst findITerm $pin_name] connect $clock_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: $inst_name [join $pins /] on [$parent getName] beside leaf [$leaf_driver getName]"
+  incr count
+}
+detailed_placement
+puts "clock tree: $count memory clock buffers added"
+
+# Put a delay cell before the asynchronous resets of the reset
+# synchronizers. In the test modes the bypass takes the raw reset port
+# straight to these pins, and their removal check, which the function-mode
+# constraints of the flow leave out, needs more than the bypass's own delay.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set resets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  foreach pin_name {RESETN SETN} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend resets [[$iterm getNet] getName] $iterm
+  }
+}
+set count 0
+dict for {net_name iterms} $resets {
+  set delay [odb::dbInst_create $block $delay_master "reset_delay_$count"]
+  set delayed [odb::dbNet_create $block "reset_delay_net_$count"]
+  [signal_iterm $delay INPUT] connect [$block findNet $net_name]
+  [signal_iterm $delay OUTPUT] connect $delayed
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  lassign [[lindex $iterms 0] getInst] first
+  lassign [$first getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set_dont_touch [get_cells "reset_delay_$count"]
+  puts "clock tree: delay cell before [llength $iterms] asynchronous reset pins on $net_name"
+  incr count
+}
+detailed_placement
+
+# Time ports against the built tree, as sign-off does, then repair setup
+# and hold at both corners
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
