@@ -809,6 +809,14 @@ sequencer. The local port's eleven macros stand in a row along its south edge. P
 to M5 and the top M1 to M7. The outline, channel widths and utilization are derived in the
 floorplan document.
 
+Revisions and RTL freeze
+------------------------
+
+The base RTL is frozen. It is the RTL of every level with the receive FIFO at six entries, as
+synthesized, placed and routed in the run records. From the freeze on, an RTL change of the base
+needs a reason from a report, a review or a failing test, and the commit that makes it names that
+reason. The final drop is built from the frozen base as a patch, so that the base still rebuilds.
+
 Final drop
 ----------
 
@@ -819,3 +827,9 @@ entry s's buffer read, and it goes to entry s's ``tx_port``. The flit is in the 
 register in c(s)+2 and on the transmit pins in c(s)+5, so the bypassed hop is 9 cycles, within the
 bound of 11. The mux lands on the path from the buffer read to the crossbar input register, which
 the base closes with at least 100 ps of setup slack at the slow corner. The base ignores bit 19.
+
+The final drop's testbench must show, with the bypass set on some entries: a flit bypassed in
+slot s leaves on entry s's output at the 9-cycle hop; a buffered flit read by another port for
+the same output in the same cycle collides by the crossbar rule (lowest input wins, flag); an
+entry with the bypass set and an idle word in slot s sends an idle slot; and a bypassed flit with a
+bad CRC leaves poisoned with a fresh CRC.
