@@ -16,7 +16,7 @@ module fakeram7_256x34 (
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
     end else if (ce_in) begin
-      if (macro_fault_pkg::target == $sformatf("%m") && macro_fault_pkg::address == int'(addr_in)) begin
+      if (macro_fault_pkg::selected($sformatf("%m")) && macro_fault_pkg::address == int'(addr_in)) begin
         rd_out <= mem[addr_in] ^ macro_fault_pkg::flip[33:0];
         macro_fault_pkg::hits <= macro_fault_pkg::hits + 1;
       end else begin

@@ -24,7 +24,7 @@ module fakeregfile_128x64 (
   // Read the entry as it was before a write in the same cycle
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      if (macro_fault_pkg::target == $sformatf("%m") && macro_fault_pkg::address == int'(raddr_in)) begin
+      if (macro_fault_pkg::selected($sformatf("%m")) && macro_fault_pkg::address == int'(raddr_in)) begin
         rdata_out <= mem[raddr_in] ^ macro_fault_pkg::flip;
         macro_fault_pkg::hits <= macro_fault_pkg::hits + 1;
       end else begin

@@ -10,4 +10,30 @@ package macro_fault_pkg;
   // Count the reads that took the flip
   int unsigned hits = 0;
 
+  // Reduce an instance path to a form that RTL and flattened netlists share
+  // A flattened gate-level netlist escapes the names and may prefix each instance with another
+  // "u_", so backslashes, spaces and every "u_" are dropped before two paths are compared.
+  function automatic string plain_path(string path);
+    string result;
+    int i;
+    result = "";
+    i = 0;
+    while (i < path.len()) begin
+      if (path[i] == "\\" || path[i] == " ") begin
+        i = i + 1;
+      end else if (i + 1 < path.len() && path[i] == "u" && path[i + 1] == "_") begin
+        i = i + 2;
+      end else begin
+        result = {result, string'(path[i])};
+        i = i + 1;
+      end
+    end
+    return result;
+  endfunction
+
+  // Tell whether the calling model instance is the one selected
+  function automatic bit selected(string path);
+    return target != "" && plain_path(target) == plain_path(path);
+  endfunction
+
 endpackage
