@@ -10,6 +10,7 @@ include tools/flow.mk
 -include mk/synth.mk
 -include mk/layout.mk
 -include mk/checks.mk
+-include mk/top.mk
 
 .PHONY: help model-test unit bench ci
 

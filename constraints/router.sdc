@@ -46,6 +46,16 @@ set fabric_outputs [get_ports -filter "direction == output" {inj_* ej_*}]
 set_output_delay {*}$core_outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$core_outside -min 0 $fabric_outputs
 
+# Reset gates of the ready and valid outputs
+if {$mode eq "func"} {
+    # The core reset reaches inj_ready, ej_valid and lnkN_tx_valid through
+    # each partition's output gates, after registers that reset to 0. The
+    # release therefore cannot change these outputs, and the assertion acts
+    # asynchronously by design, so these paths need no setup budget.
+    set_false_path -through [get_pins {u_link*/core_rst_n u_local/core_rst_n}] \
+        -to [get_ports {inj_ready ej_valid lnk*_tx_valid}]
+}
+
 # Status
 set status_inputs [get_ports -filter "direction == input" stat_*]
 set_input_delay {*}$core_outside -max $status_budget $status_inputs

@@ -1,0 +1,17 @@
+# Timing repair of the top on global routes
+
+# Repair setup and hold alone, without repair_design. On this top the
+# design repair buffers some 45,000 nets that cross or enter the partitions
+# against crosstalk, which no limit asks for, and the buffers overflow the
+# crossbar junction. Slew and capacitance were repaired at placement.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Report the stage with the shared report
+set ::env(LAYOUT_STAGE) 5_1_grt
+source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
