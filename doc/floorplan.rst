@@ -37,13 +37,13 @@ floorplan, and ``SDFHx1`` is 0.0729 um2 larger than ``DFFHQNx1``.
      - 51%
      - 8,601
    * - ``local_port``
-     - 10,206
-     - 2,035
-     - 1,496.5
-     - 148.4
+     - 10,184
+     - 2,037
+     - 1,499.7
+     - 148.5
      - 2,949.9
      - 50%
-     - 9,190
+     - 9,196
 
 The logic area is the synthesized area less the memories' Liberty areas. The memories are five
 ``fakeregfile_128x64`` (8.36 x 33.6 um) and one ``fakeram7_256x34`` (8.93 x 42 um) in each port,
@@ -62,10 +62,13 @@ The link port is 64.8 x 135.54 um, with a core of 63.936 x 134.46 um (8,597 um2,
 is the plan's, and it holds the two memory columns and about 45 um of logic between them. The
 south edge carries 582 PCS pins and the north edge 618 crossbar and control pins, which fill about
 half of the free M5 tracks. The height follows from the area, and it exceeds the taller column
-(42 + 2 x 33.6 um with two 0.54 um gaps) by about 24 um, which holds the receive front end along
-the south edge.
+(42 + 2 x 33.6 um with two 0.54 um gaps) by about 24 um. Of that, 4.32 um is a band over the
+columns, and the rest holds the receive front end along the south edge.
 
-The six memories stand in two columns, flush with the north core edge. Their pins are all on the
+The six memories stand in two columns whose tops lie 4.32 um below the north core edge, rounded
+down to the 0.048 um M4 grid (4.344 um). The memories block every layer up to M4, so without the
+band the wires of the north pins over a column would detour round its far end. The band gives
+them horizontal tracks to the logic and rows for their port buffers. The pins are all on the
 west edge, on M4, so the west column is mirrored (``MY``) and the east column is not, and every pin
 edge faces the logic. The slot table stands at the north end of the east column, next to the
 schedule pins. The five buffer words are found from the data flow: the floorplan script follows
@@ -76,18 +79,64 @@ slot table.
 Local port
 ----------
 
-The local port is 142.56 x 65.88 um, with a core of 141.696 x 64.8 um (9,182 um2, 50.0%). The plan's
+The local port is 142.56 x 65.88 um, with a core of 141.696 x 64.8 um (9,182 um2, 50.1%). The plan's
 230 x 46 um outline cannot be kept, because the 42 um slot table would leave no room for logic above
 the row of memories. Here the row sets the width and the area sets the height. The eleven memories
 are 92.53 um wide together, and with six channels of at least 8 um the core must be at least
-140.5 um wide. The area then gives a core 64.8 um high, which leaves a band of about 21.7 um of
+140.5 um wide. The area then gives a core 64.8 um high, which leaves a band of about 22.3 um of
 logic over the slot table and more over the shorter memories.
 
-The memories stand in a row on the south core edge. From the west, the five buffer words and the
-slot table form three pairs, and the ejection words form two pairs and one single at the east edge.
-In each pair the west memory is mirrored, so the two face each other across a channel of about
-8.2 um, and the pairs stand back to back. Every pin edge thus faces a channel that leads to the
-logic band.
+The memories stand in a row at y = 1.008 um, 0.468 um above the south core edge, so that their
+M4 pins lie on the M4 tracks. The strip below the row gives the lowest pins of each channel room
+for their wires. From the west, the five buffer words and the slot table form three pairs, and
+the ejection words form two pairs and one single at the east edge. In each pair the west memory is
+mirrored, so the two face each other across a channel, and the pairs stand back to back. Every pin
+edge thus faces a channel that leads to the logic band. The channels are not equal. The read and
+write buses of the flit buffer crowd their channels more than the ejection buffer's do, so the
+first three channels are 1 um wider, and the last one, which has pins on one side only, is
+narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - West side
+     - East side
+     - Width (um)
+   * - 1
+     - buffer word 0 (``MY``)
+     - buffer word 1
+     - 9.192
+   * - 2
+     - buffer word 2 (``MY``)
+     - buffer word 3
+     - 9.192
+   * - 3
+     - buffer word 4 (``MY``)
+     - slot table
+     - 9.192
+   * - 4
+     - ejection word 0 (``MY``)
+     - ejection word 1
+     - 8.184
+   * - 5
+     - ejection word 2 (``MY``)
+     - ejection word 3
+     - 8.184
+   * - 6
+     - back of ejection word 3
+     - ejection word 4
+     - 4.552
+
+A hard placement blockage fills each channel up to the top of the lower memory beside it, 1.38 um
+clear of both memories, so the port buffers of the south pins stand north of the row. The taps at
+the row ends beside the memories' keep-out stay free.
+
+The flit buffer and slot table macros start their M4 supply bars 0.048 um inside the pin edge, and
+some pins lie level with a bar. A via from M5 onto such a pin leaves its M4 landing 0.013 um from
+the bar, and the router's minimum-area patch on the landing can run onto it. M5 is therefore kept
+off a 0.084 um strip over the pin edge of every memory by a routing obstruction that is made before
+global routing, and each memory pin is reached along M4 from its channel.
 
 Top
 ---
@@ -197,7 +246,9 @@ the margin.
      - notch, west edge
      - ``scan_*``, ``test_mode``
 
-The local port's crossbar pins pass over the memories on M5, which the memories leave free.
+The local port's south pins pass over the memories on M5, which the memories leave free. They
+keep off each channel and 1 um beyond its sides, because the wires from the memory pins in a
+channel climb out on the M3 and M5 tracks there.
 
 Power grid
 ----------

@@ -18,15 +18,15 @@ link_port,wire_length_um,166860
 local_port,bench_cycles,3844
 local_port,bench_hop_latency_cycles,12
 local_port,bench_payload_gbps,281.63
-local_port,cell_area_um2,1947.09
+local_port,cell_area_um2,1953.6
 local_port,core_area_um2,9181.9
 local_port,die_area_um2,9391.85
 local_port,excepted_endpoints,2
 local_port,exceptions,4
-local_port,hold_slack_ns,0.013637
+local_port,hold_slack_ns,0.0095
 local_port,period_ns,0.909
-local_port,power_mw,69.4509
-local_port,setup_slack_ns,0.037197
-local_port,synth_cells,10195
-local_port,timed_endpoints,16470
-local_port,wire_length_um,143263
+local_port,power_mw,69.3636
+local_port,setup_slack_ns,0.045431
+local_port,synth_cells,10173
+local_port,timed_endpoints,16482
+local_port,wire_length_um,143387

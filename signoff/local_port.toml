@@ -91,3 +91,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Test mode reaches every partition, but the local port has no reset synchronizer to bypass
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode only selects the raw reset at a reset synchronizer, and the local port has none"

@@ -30,3 +30,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Memory pin access, before both routers
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/local_port/pin_access.tcl
