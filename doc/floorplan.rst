@@ -195,8 +195,18 @@ centered over the link row, one channel above it, and ends at the north margin.
      - R0
 
 Each link port is found by the receive clock port that drives it, so link N always stands over
-the pins of link N. The band between the link row and the local port is the crossbar junction. It
-is 11.88 um high and 294 um long, and it holds the crossbar's registers and muxes. The ten crossbar
+the pins of link N. The band between the link row and the local port is the crossbar junction, and
+it holds the crossbar's registers and muxes.
+
+At 11.88 um the junction could not be routed: global routing overflowed by 24,836 tracks and
+detailed routing left over 100,000 markers, all in the band. The layout therefore makes the die
+27 um taller (439.56 x 246.78 um) and stands the local port against the north margin at
+y = 177.66 um, which opens the junction to 38.88 um. The partitions, the link row and the notch
+are unchanged. This misses the requirement of channels of at most 12 um and the 2:1 outline, and
+it stands open in the sign-off pending list. The fix that keeps the 12 um channel is to spread
+the crossbar by output: each output's five-way select and its 272 output registers stand in the
+channel beside the partition pins that they feed, so the input buses run along the channel and over
+the partitions on M6, and no point of the band takes all ten buses. The ten crossbar
 buses reach it over the partitions on M6 and M7, and the top's wire estimates assume those layers.
 Soft placement blockages keep the top's cells out of the wide areas beside the local port and over
 the notch, except a 30 um area over the notch's inside corner, which holds the status registers and

@@ -86,3 +86,47 @@ parasitics. The record of each run is beside this table.
      - n/a
      - n/a
      - 84,530
+   * - partitions_route (link run 5)
+     - link_port
+     - 1a065a0
+     - final, sign-off PASS
+     - +49.0 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 8,783
+   * - partitions_route (local run 10)
+     - local_port
+     - 6721b9d
+     - final, sign-off PASS
+     - +45.4 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 9,392
+   * - router_layout_first r6
+     - router
+     - 1a065a0
+     - detailed route gave up
+     - n/a
+     - n/a
+     - n/a
+     - 24,836 tracks
+     - 116,287
+     - n/a
+     - 84,530
+   * - router_layout_first r10
+     - router
+     - 9e9a6e9
+     - final, partial sign-off
+     - +20.5 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 2 tracks
+     - 0
+     - n/a
+     - 96,399

@@ -137,7 +137,9 @@ def read_def(path):
     nets = {}
     for statement in statements(text, "NETS"):
         words = statement.split()
-        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        # Read the connections only, ahead of any routing, whose points look alike
+        head = statement.split(" + ")[0]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         nets[words[1]] = connections
 
     rows = []

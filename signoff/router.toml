@@ -72,6 +72,14 @@ from = ["lnk*_rx_rst_n"]
 modes = ["func"]
 reason = "each link port synchronizes its receive reset, and its own configuration checks that crossing"
 
+# Synchronized core reset into each link port, where it also asserts the receive reset
+[[crossing]]
+scheme = "other"
+from = ["u_reset.stage2"]
+to = ["u_link*.core_rst_n"]
+modes = ["func", "capture"]
+reason = "inside each link port the core reset asserts the receive reset synchronizer asynchronously and is released through it; the link port's own run checks that chain as a reset crossing"
+
 # Bump feed points. The supply bumps stand in a checkerboard over the
 # crossings of the M8 and M9 straps, 43.2 um apart, so that each rail has a
 # bump about every 61 um. Each bump feeds its M9 strap at three points under

@@ -1,0 +1,37 @@
+# Whole rebuild and sign-off of every level
+
+SIGNOFF_THREADS ?= 4
+
+.PHONY: signoff signoff-partitions
+
+# Build and sign off both partitions, each with its own whole run
+signoff-partitions:
+	@status=0; \
+	for level in link_port local_port; do \
+		echo "== $$level: layout and views"; \
+		$(MAKE) --no-print-directory place-$$level final-$$level views-$$level || status=1; \
+		echo "== $$level: sign-off"; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+		echo "== $$level: buffer-read reserve"; \
+		$(MAKE) --no-print-directory bypass-$$level || status=1; \
+	done; \
+	exit $$status
+
+# Rebuild every level from a clean build, sign each off, and run the project's own checks.
+# Every step runs even after a failure, and the target fails if any step did.
+signoff:
+	@status=0; \
+	echo "== synthesis"; $(MAKE) --no-print-directory synth || status=1; \
+	echo "== cell counts"; $(MAKE) --no-print-directory cell-count || status=1; \
+	echo "== four-state simulation"; $(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory signoff-partitions || status=1; \
+	echo "== top: layout"; $(MAKE) --no-print-directory layout-router final-router || status=1; \
+	echo "== top: floorplan and scan check"; \
+	python3 scripts/check_floorplan.py --level router --def build/router/final/router.def \
+		--config flow/router/config.mk --lef build/link_port/final/link_port.lef \
+		--lef build/local_port/final/local_port.lef || status=1; \
+	echo "== top: flat timing"; $(MAKE) --no-print-directory flat-timing || status=1; \
+	echo "== top: sign-off"; \
+	signoff run signoff/router.toml -j $(SIGNOFF_THREADS) --out build/signoff/router || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: some steps failed"; fi; \
+	exit $$status

@@ -7,42 +7,52 @@ arbitrates: a 256-slot frame repeats, and each input's slot table says where an 
 written and which buffered flit leaves for which output. The design is implemented in ASAP7 as a
 top (`router`) over four `link_port` partitions and one `local_port`, with 35 memory macros.
 
-![The top level after placement](runs/pictures/router_place.png)
+![The routed top level](runs/pictures/router_route.png)
 
 ## Targets and results
 
-Figures are at the slow corner in `func` mode and rest on the memories' typical-only timing, so
-the slacks are estimates. Each names the run in `runs/` that made it and that run's commit.
+Slack is at the slow corner in `func` mode. The memories have typical-only timing and power
+views, so every slack, power and IR figure that touches them is an estimate. Each figure names
+the run in `runs/` that made it and the commit of that run's layout or code.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 909 ps (1.1 GHz) at SS | placed: link port +49 ps, local port +48 ps, top -11 ps | placement_first (1ecb396) |
-| Buffer read to crossbar input slack | at least 100 ps | 49 ps placed (open) | placement_first (1ecb396) |
-| Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s (testbench workload) | bench (869b554) |
-| Hop latency, buffered | at most 14 cycles | 12 cycles | bench (869b554) |
-| Hop latency, bypassed (final drop) | at most 11 cycles | 9 cycles by the specification; not built | none |
-| SLVT share per level | at most 28% | 0.8%, 2.3%, 0.4% synthesized; 1.5%, 11.4%, 7.6% placed | synthesis_first (37cac84), placement_first (1ecb396) |
-| Utilization at the base | about 51% link, 50% local | 52.9%, 51.8% placed | placement_first (1ecb396) |
-| Channels between partitions | at most 12 um | 11.664 um and 11.88 um | placement_first (1ecb396) |
-| Cells per level | about 21,000, 18,000, 13,000 | 15,121, 10,206, 7,366 synthesized | synthesis_first (37cac84) |
-| Static IR drop | 3% (2.0% top, 1.0% each partition) | not yet measured | none |
-| Routing layers | M1-M5 partitions, M1-M7 top | not yet routed | none |
+| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top not yet run whole | link_port_signoff (f737567), local_port_signoff (6721b9d) |
+| Core clock, setup | 909 ps at SS | link port +49.0 ps, local port +45.4 ps, top +20.5 ps | sign-off runs; router_layout_first r10 (9e9a6e9) |
+| Hold | at SS and FF, 8 ps uncertainty | link port +5.1 ps, local port +9.5 ps, top +1.2 ps | as above |
+| Buffer read to crossbar input | at least 100 ps of setup slack | link port 129.4 ps, local port 143.3 ps | link_port_signoff, local_port_signoff |
+| Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | testbench workload (8600193) |
+| Hop latency, buffered | at most 14 cycles | 12 cycles | testbench workload (8600193) |
+| Hop latency, bypassed (final drop) | at most 11 cycles | 9 cycles by the specification; final drop not built | none |
+| SLVT share per level | at most 28% | 1.5%, 11.4%, 7.6% placed | placement_first (1ecb396) |
+| Utilization, base | about 51% link, 50% local | 56% and 54% routed (52.9% and 51.8% placed) | partitions_route (1a065a0, 6721b9d) |
+| Channels between partitions | at most 12 um | 11.664 um between link ports; **38.88 um** crossbar band (open) | router_layout_first (9e9a6e9) |
+| Top outline | 2:1 with the notch | 439.56 x 246.78 um (open) | router_layout_first (9e9a6e9) |
+| Routing layers | M1-M5 partitions, M1-M7 top | met | sign-off routing check |
+| Static IR drop | 1.0% per partition, 2.0% top | partitions pass sign-off's ir check; top not yet run | link_port_signoff, local_port_signoff |
+| Cells per level | about 21,000, 18,000, 13,000 | 15,064, 10,184, 7,366 synthesized | synthesis_first, local_port_signoff |
+| Flat timing across the hierarchy | no negative slack | fails: setup -63.3 ps, hold -46.2 ps (open) | router_layout_first r10 |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of every level, the testbench (twelve
-runs, all passing), synthesis of every level with early sign-off PARTIAL at each, and placement of
-every level on its designed floorplan with the project's floorplan and scan check passing.
+Closed: the specification, the reference model, the RTL of every level (frozen), the testbench
+(twelve runs, mutants 30 of 30 and 20 of 20, line and branch coverage 100%), both partitions
+routed and signed off with `SIGNOFF PASS` from the `signoff` command, and the top routed with no
+router marker.
 
-Open: the top misses timing after placement by 11 ps on `ej_valid` (a reset path that needs the
-same cut as inside the local port), the buffer read to crossbar input path has 49 ps of the
-100 ps reserve, and clock trees, routing, GDS and the whole sign-off run are not done. Nothing is
-signed off: only a `SIGNOFF PASS` from the `signoff` command counts, and no level has one yet.
-The open sign-off items stand in `signoff/pending` and `tb/pending`.
+Open, as listed in `signoff/pending`:
+- The top's crossbar band is 38.88 um, against the 12 um channel limit, and the top is no longer
+  2:1. At 11.88 um the band could not be routed. The floorplan document describes the intended
+  fix (the crossbar spread by output along the channel).
+- Flat timing of the routed hierarchy fails in every mode.
+- The top's whole sign-off run.
+- The final drop (cut-through bypass) is not built yet.
 
-The locked planned sizes in the sign-off limits (42,000, 36,000 and 26,000 cells) are twice the
-requirements' estimates. The project's own cell-count script holds each level to the requirements'
-figure.
+Other known limits: the receive window check cannot see a read one cycle outside the safe window
+(the specification, section Window check), and scan capture relies on the integration notes' rule
+of one clock domain per capture cycle, which no simulation checks yet. The locked planned sizes in
+the sign-off limits (42,000, 36,000 and 26,000 cells) are twice the requirements' estimates, so
+the project's own cell-count script holds each level to the requirements' figure.
 
 ## Using the repository
 
@@ -58,7 +68,11 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make fourstate` | four-state simulation, no control output unknown after reset |
 | `make synth` | synthesis of every level, with the SLVT share |
 | `make place` | floorplan and placement of every level, with the floorplan and scan check |
-| `make cell-count` | cell count of every level against the requirements' estimates |
+| `make final-link_port views-link_port` | the link port to routed GDS and its hand-off views (likewise `local_port`) |
+| `make layout-router final-router` | the top to routed GDS on the partitions' final views |
+| `make bypass-link_port` | the buffer-read reserve check on the routed layout |
+| `make flat-timing` | flat timing of the routed hierarchy in every mode and corner |
+| `make signoff` | every level from a clean build to GDS, then sign-off and the project's checks |
 | `bash .ci/run` | what CI runs |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the
