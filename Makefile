@@ -11,6 +11,7 @@ include tools/flow.mk
 -include mk/layout.mk
 -include mk/checks.mk
 -include mk/top.mk
+-include mk/scan.mk
 -include mk/signoff.mk
 
 .PHONY: help model-test unit bench ci

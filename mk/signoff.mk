@@ -30,6 +30,7 @@ signoff:
 	python3 scripts/check_floorplan.py --level router --def build/router/final/router.def \
 		--config flow/router/config.mk --lef build/link_port/final/link_port.lef \
 		--lef build/local_port/final/local_port.lef || status=1; \
+	echo "== scan shift of every chain"; $(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "== top: flat timing"; $(MAKE) --no-print-directory flat-timing || status=1; \
 	echo "== top: sign-off"; \
 	signoff run signoff/router.toml -j $(SIGNOFF_THREADS) --out build/signoff/router || status=1; \
