@@ -130,3 +130,14 @@ parasitics. The record of each run is beside this table.
      - 0
      - n/a
      - 96,399
+   * - router_signoff
+     - router
+     - 6721b9d
+     - final, whole sign-off FAIL
+     - -12.7 (sign-off)
+     - -13.1
+     - met (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,399

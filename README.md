@@ -17,9 +17,9 @@ the run in `runs/` that made it and the commit of that run's layout or code.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top not yet run whole | link_port_signoff (f737567), local_port_signoff (6721b9d) |
-| Core clock, setup | 909 ps at SS | link port +49.0 ps, local port +45.4 ps, top +20.5 ps | sign-off runs; router_layout_first r10 (9e9a6e9) |
-| Hold | at SS and FF, 8 ps uncertainty | link port +5.1 ps, local port +9.5 ps, top +1.2 ps | as above |
+| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top FAIL (slack, IR drop, crossings) | link_port_signoff (f737567), local_port_signoff (6721b9d), router_signoff (6721b9d) |
+| Core clock, setup | 909 ps at SS | link port +49.0 ps, local port +45.4 ps, top -12.7 ps (ej_ready into the local port) | sign-off runs |
+| Hold | at SS and FF, 8 ps uncertainty | link port +5.1 ps, local port +9.5 ps, top met | sign-off runs |
 | Buffer read to crossbar input | at least 100 ps of setup slack | link port 129.4 ps, local port 143.3 ps | link_port_signoff, local_port_signoff |
 | Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | testbench workload (8600193) |
 | Hop latency, buffered | at most 14 cycles | 12 cycles | testbench workload (8600193) |
@@ -29,7 +29,7 @@ the run in `runs/` that made it and the commit of that run's layout or code.
 | Channels between partitions | at most 12 um | 11.664 um between link ports; **38.88 um** crossbar band (open) | router_layout_first (9e9a6e9) |
 | Top outline | 2:1 with the notch | 439.56 x 246.78 um (open) | router_layout_first (9e9a6e9) |
 | Routing layers | M1-M5 partitions, M1-M7 top | met | sign-off routing check |
-| Static IR drop | 1.0% per partition, 2.0% top | partitions pass sign-off's ir check; top not yet run | link_port_signoff, local_port_signoff |
+| Static IR drop | 1.0% per partition, 2.0% top | partitions pass; top **17.8%** (open) | link_port_signoff, local_port_signoff, router_signoff |
 | Cells per level | about 21,000, 18,000, 13,000 | 15,064, 10,184, 7,366 synthesized | synthesis_first, local_port_signoff |
 | Flat timing across the hierarchy | no negative slack | fails: setup -63.3 ps, hold -46.2 ps (open) | router_layout_first r10 |
 
@@ -37,15 +37,20 @@ the run in `runs/` that made it and the commit of that run's layout or code.
 
 Closed: the specification, the reference model, the RTL of every level (frozen), the testbench
 (twelve runs, mutants 30 of 30 and 20 of 20, line and branch coverage 100%), both partitions
-routed and signed off with `SIGNOFF PASS` from the `signoff` command, and the top routed with no
-router marker.
+routed and signed off with `SIGNOFF PASS` from the `signoff` command, the top routed with no
+router marker, and the scan shift simulation passing through every chain of every level. The top's
+first whole sign-off run passes its bench, coverage, mutants, gate simulation, equivalence, LVS,
+routing, clock and constraint checks.
 
 Open, as listed in `signoff/pending`:
 - The top's crossbar band is 38.88 um, against the 12 um channel limit, and the top is no longer
   2:1. At 11.88 um the band could not be routed. The floorplan document describes the intended
   fix (the crossbar spread by output along the channel).
 - Flat timing of the routed hierarchy fails in every mode.
-- The top's whole sign-off run.
+- The top's sign-off: setup -12.7 ps from `ej_ready` into the local port, static IR drop 17.8%
+  against 2.0% (the top's grid and bump feed are too weak for the partitions' current), and a
+  crossing entry added after the run and not yet rerun.
+- The routed partitions fill 56.3% and 54.1% of their cores, above the utilization targets.
 - The final drop (cut-through bypass) is not built yet.
 
 Other known limits: the receive window check cannot see a read one cycle outside the safe window
@@ -72,6 +77,7 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make layout-router final-router` | the top to routed GDS on the partitions' final views |
 | `make bypass-link_port` | the buffer-read reserve check on the routed layout |
 | `make flat-timing` | flat timing of the routed hierarchy in every mode and corner |
+| `make scan-shift` | scan shift simulation through every chain of every level's routed netlist |
 | `make signoff` | every level from a clean build to GDS, then sign-off and the project's checks |
 | `bash .ci/run` | what CI runs |
 
