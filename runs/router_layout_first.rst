@@ -86,15 +86,16 @@ Whole sign-off of the top
 
 The first whole run on the rebuilt top (commit 6721b9d) passed the bench, coverage, mutants, gate
 simulation, equivalence, structure, LVS, routing, clocks, electrical, constraints and exceptions,
-and failed three checks::
+the DRC deck (3,405 s), levels and goals, and failed four checks::
 
     FAIL  slack   setup/func/SS: -0.012663 ns, ej_ready to u_local/ej_ready; 2 of 6030 endpoints
     FAIL  ir      drop/VDD: 17.257 % (at most 2), 121 mV at u_link1 (132.192, 71.01)
     FAIL  crossings  unlisted/func and unlisted/capture: u_reset.stage2 to u_linkN.core_rst_n
+    ERROR record  runs/signoff.csv has no row for router
 
 The setup miss came with the local port's rebuilt netlist, whose ``ej_ready`` input needs more time
 than the port budget leaves to the top's wire. The IR drop comes from the top's grid: each partition's
 current (47.95 mW per link port, 69.36 mW for the local port, from their own runs) enters it at one
 node, and the top's own cells also fall to 0.605 V, so the M6 to M9 grid and the bump feed must be
-strengthened for about 2.8 W/mm2. The crossing was listed in the configuration after the run. All
-three stand in the sign-off pending list.
+strengthened for about 2.8 W/mm2. The crossing was listed in the configuration after the run, and the top's figures are not
+recorded while it fails. All four stand in the sign-off pending list.

@@ -17,7 +17,7 @@ the run in `runs/` that made it and the commit of that run's layout or code.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top FAIL (slack, IR drop, crossings) | link_port_signoff (f737567), local_port_signoff (6721b9d), router_signoff (6721b9d) |
+| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top FAIL (slack, IR drop, crossings, record), DRC passes | link_port_signoff (f737567), local_port_signoff (6721b9d), router_signoff (6721b9d) |
 | Core clock, setup | 909 ps at SS | link port +49.0 ps, local port +45.4 ps, top -12.7 ps (ej_ready into the local port) | sign-off runs |
 | Hold | at SS and FF, 8 ps uncertainty | link port +5.1 ps, local port +9.5 ps, top met | sign-off runs |
 | Buffer read to crossbar input | at least 100 ps of setup slack | link port 129.4 ps, local port 143.3 ps | link_port_signoff, local_port_signoff |
