@@ -55,7 +55,9 @@ Open, as listed in `signoff/pending`:
 
 Other known limits: the receive window check cannot see a read one cycle outside the safe window
 (the specification, section Window check), and scan capture relies on the integration notes' rule
-of one clock domain per capture cycle, which no simulation checks yet. The locked planned sizes in
+of one clock domain per capture cycle, which no simulation checks yet. A second draw of mutants
+(seed 2) leaves three survivors without new tests: a receive reset bypass seen only with
+`test_mode` high, and two idle-write mutants of buffer words 2 and 3 that no output may show. The locked planned sizes in
 the sign-off limits (42,000, 36,000 and 26,000 cells) are twice the requirements' estimates, so
 the project's own cell-count script holds each level to the requirements' figure.
 
