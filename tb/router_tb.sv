@@ -14,6 +14,7 @@ module router_tb;
   localparam int HOP_BASE = 10;
 
   localparam int DRIVE_DELAY = 60;
+  localparam int RELEASE_MARGIN = 20;
   localparam int SAMPLE_SKEW = 5;
   localparam int FLAG_LIMIT = 10;
   localparam int CONFIG_FLAG_LIMIT = 24;
@@ -179,6 +180,7 @@ module router_tb;
   longint reset_settle_cycle;
   longint rx_assert_ps [LINKS];
   longint rx_release_edge [LINKS];
+  bit     rx_release_exact [LINKS];
   bit     awaiting_realign [LINKS];
 
   // Receive clocks and senders
@@ -389,7 +391,7 @@ module router_tb;
   function automatic int capture_status(input int link, input longint capture_ps);
     if (capture_ps + period_ps < rx_assert_ps[link]) return CAPTURE_KEPT;
     if (capture_ps < rx_release_edge[link]) return CAPTURE_LOST;
-    if (capture_ps == rx_release_edge[link]) return CAPTURE_MAYBE;
+    if (capture_ps == rx_release_edge[link]) return rx_release_exact[link] ? CAPTURE_LOST : CAPTURE_MAYBE;
     return CAPTURE_KEPT;
   endfunction
 
@@ -1046,9 +1048,12 @@ module router_tb;
     if (fabric_pattern[slot] == FABRIC_NORMAL && fabric_wants(slot) && random_below(100) < local_fill) present = 1'b1;
     if (fabric_pattern[previous] == FABRIC_LATE && fabric_wants(previous)) present = 1'b1;
     if (fabric_pattern[next] == FABRIC_EARLY && fabric_wants(next)) present = 1'b1;
+    // Read the payload table only under exists(), because the simulator evaluates both arms of a
+    // conditional and a read of a missing key adds it with a default value
     if (present) begin
       inj_valid = 1'b1;
-      inj_data = fabric_payload.exists(slot) ? fabric_payload[slot] : random256();
+      if (fabric_payload.exists(slot)) inj_data = fabric_payload[slot];
+      else inj_data = random256();
     end
   endfunction
 
@@ -1397,6 +1402,7 @@ module router_tb;
     for (int link = 0; link < LINKS; link++) begin
       rx_assert_ps[link] = $time;
       rx_release_edge[link] = NEVER;
+      rx_release_exact[link] = 1'b0;
     end
     #(8 * period_ps);
     core_rst_n = 1'b1;
@@ -1458,7 +1464,13 @@ module router_tb;
       #(length_ps);
     end
     rx_rst_n[link] = 1'b1;
-    rx_release_edge[link] = next_rx_edge(link, $time) + period_ps;
+
+    // The release edge still refuses its word, unless the pin rose too close to an edge to tell.
+    // Test mode bypasses the synchronizer, so the first edge after the pin rises already captures.
+    rx_release_exact[link] = next_rx_edge(link, $time) - $time > RELEASE_MARGIN &&
+                             $time - (next_rx_edge(link, $time) - period_ps) > RELEASE_MARGIN;
+    if (test_mode === 1'b1) rx_release_edge[link] = next_rx_edge(link, $time) - period_ps;
+    else rx_release_edge[link] = next_rx_edge(link, $time) + period_ps;
   endtask
 
   // Read cycle of the next frame word of a link after a cycle
@@ -1957,6 +1969,7 @@ module router_tb;
     longint assert_ps;
     longint release_ps;
     int point;
+    int forwarded;
     rx_phase[0] = 250;
     rx_phase[1] = 500;
     rx_phase[2] = 750;
@@ -1988,8 +2001,30 @@ module router_tb;
         wait_cycle(frame_read + 256 + 30);
       end
     end
-    stop_schedule(1'b0);
     checkpoint("receive resets");
+
+    // Repeat with the reset synchronizers bypassed
+    test_mode = 1'b1;
+    note("test_mode high, so each receive reset follows its pin");
+    for (int link = 0; link < LINKS; link++) begin
+      frame_read = next_frame_read(link, cycle + 60);
+      write_edge = write_edge_of(link, frame_read);
+
+      // Hold the reset over 40 words and release it half a cycle before the edge that drives the
+      // frame word. Only the bypass keeps the frame word captured one edge later, and the link must
+      // realign on it.
+      assert_ps = write_edge - 42 * period_ps + period_ps / 2;
+      release_ps = write_edge - 2 * period_ps - period_ps / 2;
+      note($sformatf("receive reset of link %0d in test mode, frame word read in cycle %0d", link, frame_read));
+      receive_reset(link, assert_ps, release_ps - assert_ps, -1);
+      wait_cycle(frame_read + 256);
+      forwarded = source_checked[link];
+      wait_cycle(frame_read + 256 + 30);
+      if (source_checked[link] == forwarded) fail($sformatf("no flit from link %0d after it realigned in test mode", link));
+    end
+    test_mode = 1'b0;
+    stop_schedule(1'b0);
+    checkpoint("receive resets in test mode");
   endtask
 
   // Minimum reset lengths from a random start state
@@ -2374,6 +2409,7 @@ module router_tb;
       link_stray[link] = 0;
       rx_assert_ps[link] = -1;
       rx_release_edge[link] = -1;
+      rx_release_exact[link] = 1'b0;
       awaiting_realign[link] = 1'b0;
       offset_model[link] = 0;
       offset_image[link] = 8;
