@@ -39,6 +39,8 @@ if {$spef ne "" && [file exists $spef]} {
   puts "bypass reserve: wires from $spef"
 } elseif {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/bypass_reserve.spef
+  read_spef $::env(RESULTS_DIR)/bypass_reserve.spef
   puts "bypass reserve: wires extracted from the routed layout"
 } else {
   estimate_parasitics -placement

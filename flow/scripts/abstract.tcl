@@ -24,6 +24,10 @@ if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $folder/$::env(DESIGN_NAME)_$corner.spef
   puts "abstract: wrote $folder/$::env(DESIGN_NAME)_$corner.spef"
+
+  # Time the model on the written extraction. The router's timer keeps
+  # its wire estimates after extract_parasitics until the SPEF is read.
+  read_spef $folder/$::env(DESIGN_NAME)_$corner.spef
 } else {
   estimate_parasitics -placement
   set_clock_latency -source 0 [all_clocks]

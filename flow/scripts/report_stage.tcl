@@ -14,8 +14,10 @@ if {[[ord::get_db] getChip] eq "NULL"} {
     source $::env(LAYOUT_SDC_FILE)
     set_propagated_clock [all_clocks]
   }
-  if {[string match 6_* $stage] || [string match 5_route* $stage]} {
+  if {[string match 6_* $stage] || [string match 5_*route* $stage]} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${stage}_report.spef
+    read_spef $::env(RESULTS_DIR)/${stage}_report.spef
   } else {
     estimate_parasitics -placement
   }
