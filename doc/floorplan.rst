@@ -3,9 +3,9 @@ Forecourt-RTR floorplan
 
 The router is laid out as a top with five placed partitions. The four link ports stand in a row
 along the die's south edge, west of a notch in the southeast corner that is kept for the clock
-generator, and the local port stands on the north edge, centered over the link row. Every gap
-between two partitions is a channel of at most 12 um, and the top's own cells live in those
-channels and over the notch's inside corner. This document derives the outlines from the
+generator, and the local port stands in the northeast corner over the notch. Every gap between
+two partitions is a channel of at most 12 um. The crossbar stands in the open area north of the
+link row, and the status logic over the notch's inside corner. This document derives the outlines from the
 synthesized areas, and describes the memory placement, the pins, the power grid and the scan
 chains that the layout scripts in ``flow/`` build.
 
@@ -166,11 +166,16 @@ The top is therefore 439.56 x 219.78 um, and the notch is 109.89 x 109.89 um. Th
 400 x 200 um grows with the taller link port and local port. The margins hold the buffers of the
 582 link pins below each link port in six rows, about half full.
 
-The link ports are 64.8 um wide with 11.664 um channels between them, so the row is 294.19 um long.
-It ends one channel west of the notch, so ``u_link3`` stands beside the notch, and ``u_link0``
-starts 23.76 um from the west edge. The channels are 11.664 um wide (27 grid steps of 0.432 um) and
-11.88 um high (44 rows), which keeps every partition pin on the top's tracks. The local port is
-centered over the link row, one channel above it, and ends at the north margin.
+Every partition's origin is a multiple of 4.32 um, the supply strap pitch of every level. The
+top's M5 straps then continue each partition's own straps through the margins, on the tracks that
+the partition pins keep off, and the margin cells are fed from straps every 4.32 um. The link ports
+are 64.8 um wide with 8.64 um channels between them (two strap pitches), so the row is 285.12 um
+long. It starts at 34.56 um, the last pitch that leaves ``u_link3`` within a channel of the notch
+(9.99 um from it).
+
+The local port stands in the northeast corner, against the north margin and 3.24 um from the east
+edge, over the notch and one 11.88 um channel above the east end of ``u_link3``. Its crossbar pins
+face the open area over the notch, and its fabric pins face the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -179,38 +184,36 @@ centered over the link row, one channel above it, and ends at the north margin.
      - Origin (um)
      - Orientation
    * - ``u_link0``
-     - 23.760, 3.240
+     - 34.560, 3.240
      - R0
    * - ``u_link1``
-     - 100.224, 3.240
+     - 108.000, 3.240
      - R0
    * - ``u_link2``
-     - 176.688, 3.240
+     - 181.440, 3.240
      - R0
    * - ``u_link3``
-     - 253.152, 3.240
+     - 254.880, 3.240
      - R0
    * - ``u_local``
-     - 99.360, 150.660
+     - 293.760, 150.660
      - R0
 
 Each link port is found by the receive clock port that drives it, so link N always stands over
-the pins of link N. The band between the link row and the local port is the crossbar junction, and
-it holds the crossbar's registers and muxes.
+the pins of link N. The only channels between partitions are the three 8.64 um channels of the link
+row and the 11.88 um channel between ``u_link3`` and ``u_local``, which face each other over
+25.92 um.
 
-At 11.88 um the junction could not be routed: global routing overflowed by 24,836 tracks and
-detailed routing left over 100,000 markers, all in the band. The layout therefore makes the die
-27 um taller (439.56 x 246.78 um) and stands the local port against the north margin at
-y = 177.66 um, which opens the junction to 38.88 um. The partitions, the link row and the notch
-are unchanged. This misses the requirement of channels of at most 12 um and the 2:1 outline, and
-it stands open in the sign-off pending list. The fix that keeps the 12 um channel is to spread
-the crossbar by output: each output's five-way select and its 272 output registers stand in the
-channel beside the partition pins that they feed, so the input buses run along the channel and over
-the partitions on M6, and no point of the band takes all ten buses. The ten crossbar
-buses reach it over the partitions on M6 and M7, and the top's wire estimates assume those layers.
-Soft placement blockages keep the top's cells out of the wide areas beside the local port and over
-the notch, except a 30 um area over the notch's inside corner, which holds the status registers and
-the core reset synchronizer.
+The crossbar stands in the open area north of the link row, west of the local port. Every link
+port's crossbar pins face that area directly, and the local port's buses reach it over the notch.
+The first layout placed the local port over the middle of the link row, as the plan does, so that
+the crossbar had to stand in the 11.88 um channel under it. There the ten buses and the crossbar's
+registers overflowed global routing by 24,836 tracks, and detailed routing left over 100,000
+markers, all in that channel. In the open area the same netlist routes with no marker. The
+placement density of the top is 0.7, which keeps the crossbar within about 150 um of the middle of
+the link row. At 0.55 it spread over 200 um, and each output's grant nets needed five buffer levels
+to reach their 272 multiplexers. The status registers and the core reset synchronizer stand by the
+notch's inside corner, next to their pins.
 
 Pins
 ----
@@ -250,11 +253,19 @@ the margin.
      - north
      - ``inj_*`` and ``ej_*`` above the local port
    * - ``router``
+     - north
+     - ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]`` above link port
+       N's scan pins, on the nearest M5 track clear of the top's straps
+   * - ``router``
      - notch, north edge
      - ``core_clk``, ``core_rst_n``, ``stat_*``, within 30 um of the inside corner
    * - ``router``
      - notch, west edge
-     - ``scan_*``, ``test_mode``
+     - ``scan_en``, ``test_mode``, ``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]``, ``scan_out[9]``
+
+The link ports' scan ports stand on the north edge because the functional mode gives every scan
+input 20% of the period. From the notch's west edge, the receive chain's input ran 300 um to
+``u_link0`` and missed that budget by 73 ps in flat timing.
 
 The local port's south pins pass over the memories on M5, which the memories leave free. They
 keep off each channel and 1 um beyond its sides, because the wires from the memory pins in a
@@ -265,11 +276,46 @@ Power grid
 
 A partition has rails on M1 and M2 and straps on M5, 0.12 um wide in VSS and VDD pairs at a
 4.32 um pitch. The straps cross the memories' M4 supply bars, two pairs over each memory, and they
-are the partition's supply pins. The top adds M5 straps in its channels, M6 across the whole block
-to join the partitions' straps, and M7, M8 and M9 above, with the via pitches that the ASAP7 rules
-need between M6 and M7 and between M8 and M9. In the margins between a partition and the die edge,
-only the rails are kept, so no strap crosses the straight link and fabric wires. Those rails are fed
-from the straps in the channels beside.
+are the partition's supply pins. The top adds M5 straps on the same pitch, which line up with the
+partitions' straps in the margins, M6 across the whole block to join the partitions' straps, and
+M7, M8 and M9 above, with the via pitches that the ASAP7 rules need between M6 and M7 and between
+M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VSS and VDD pair (um)
+     - Share of the layer
+   * - M5 (top)
+     - 0.12
+     - 4.32
+     - 6%
+   * - M6
+     - 0.288
+     - 4.32
+     - 13%
+   * - M7
+     - 0.544
+     - 8.64
+     - 13%
+   * - M8, M9
+     - 1.96
+     - 5.92
+     - 66%
+
+The partitions draw 5 to 7 W/mm2 over their own area and the top about 3 W/mm2 over the die, so the
+upper layers carry far more current than a channel grid would. M8 and M9 are therefore nearly
+covered: 1.96 um straps, just under the rules' 2 um limit, at the 1 um spacing that the rules ask of
+wide wires side by side. M6 and M7
+stay below 15% of their tracks, because the top's signals route on them.
+
+The supply bumps stand in a checkerboard 43.2 um apart, with VDD where the row and column numbers
+add up to an even number, so each rail has a bump about every 61 um. Each bump is a 16 um pad over
+the M9 straps of its net. Sign-off feeds the grid at the crossings of those straps with the M8 straps
+of the same net under each pad. ``scripts/bump_sources.py`` writes these points into the top's
+sign-off configuration from the routed DEF, so they follow the grid.
 
 Scan chains
 -----------

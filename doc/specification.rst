@@ -791,19 +791,20 @@ Clocking and floorplan
 ----------------------
 
 One ``core_clk`` tree serves the top, with its root at the crossbar. Each partition has its own tree
-from a clock pin on its edge facing the channel, and the top's tree is balanced to the partitions'
-timing views. Macro clock pins hang on the register tree. Each receive clock runs from the south
-edge straight to its port's pin, and its tree keeps the receive pin register close to the pin.
+from a clock pin on its edge facing the crossbar, and the top's tree is balanced to the
+partitions' registers, as the integration notes describe. Macro clock pins hang on the register
+tree. Each receive clock runs from the south edge straight to its port's pin, and its tree keeps
+the receive pin register close to the pin.
 
 The top is a 2:1 rectangle along the die's south edge, with its southeast corner notched for the
 clock generator. The four link ports stand in a row along the south edge, west of the notch, with
-``u_link3`` beside it, and take their PCS pins on their south edges. The local port stands along
-the north edge, centered over the link row, with its fabric pins on its north edge. Every gap
-between two partitions is at most 12 um, and the top's own logic lives in those channels. The
-crossbar, the slot counter and the clock root sit where the channel between the link row and the
-local port meets the middle of the row. The ten crossbar buses reach it over the partitions on M6
-and M7. Clock, reset, status and test pins use the notch edges, and the status logic and the core
-reset synchronizer stand over the notch's inside corner. In each link port the six macros stand in
+``u_link3`` beside it, and take their PCS pins on their south edges. The local port stands in the
+northeast corner along the north edge, over the notch and one channel above ``u_link3``, with its
+fabric pins on its north edge. Every gap between two partitions is at most 12 um. The crossbar, the
+slot counter and the clock root stand in the open area north of the link row, which every link
+port's crossbar pins face, and the local port's buses reach it over the notch. Clock, reset and
+status pins use the notch edges, the link ports' scan pins the north edge above each link port,
+and the status logic and the core reset synchronizer stand over the notch's inside corner. In each link port the six macros stand in
 two columns against the west and east edges, with the slot table at the north end beside the
 sequencer. The local port's eleven macros stand in a row along its south edge. Partitions route M1
 to M5 and the top M1 to M7. The outline, channel widths and utilization are derived in the

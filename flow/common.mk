@@ -21,7 +21,6 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
 # blockage that empties the channels and the logic beside the memory pins.
 export MACRO_PLACE_HALO = 1.08 1.08
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export SUPPLY_STRAP_PITCH = 4.32
 export SUPPLY_STRAP_OFFSET = 1.08
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/wire_rc.tcl

@@ -34,6 +34,7 @@ PIN_SIDES = {
         (r"^lnk\d_", "S"),
         (r"^(inj_|ej_)", "N"),
         (r"^(core_|stat_)", "notch north"),
+        (r"^scan_(in|out)\[[0-7]\]", "N"),
         (r"^(scan_|test_mode)", "notch west"),
     ],
 }
@@ -492,10 +493,22 @@ def check_top(components, masters, pins, die_box, notch, failures):
                 failures.add(f"port {name} at x {pin['x']:.3f} um is not within {owner}")
     log(f"{misplaced} link and fabric ports outside their partition's span")
 
+    # A 2:1 outline, notched a quarter of the width and half the height
+    width = die_box[2] - die_box[0]
+    height = die_box[3] - die_box[1]
+    log(f"outline {width:.3f} x {height:.3f} um")
+    if abs(width - 2.0 * height) > TOLERANCE_UM:
+        failures.add(f"the outline {width:.3f} x {height:.3f} um is not 2:1")
+
     # Nothing of the top in the notch
     if notch is None:
         failures.add("the die has no notch")
         return
+    notch_width = notch[2] - notch[0]
+    notch_height = notch[3] - notch[1]
+    log(f"notch {notch_width:.3f} x {notch_height:.3f} um")
+    if abs(notch_width - width / 4.0) > TOLERANCE_UM or abs(notch_height - height / 2.0) > TOLERANCE_UM:
+        failures.add(f"the notch {notch_width:.3f} x {notch_height:.3f} um is not a quarter of the width by half the height")
     for name, component in components.items():
         if component["placed"] and masters[component["master"]]["class"] in ("CORE", "BLOCK"):
             if overlap(footprint(component, masters), notch):

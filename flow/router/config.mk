@@ -36,11 +36,9 @@ export ADDITIONAL_GDS = $(call PARTITION_VIEWS,link_port)/link_port.gds \
                         $(call PARTITION_VIEWS,local_port)/local_port.gds
 endif
 
-# Outline with the southeast notch, derived in the floorplan document, and
-# 27 um taller for the crossbar junction, which the local port leaves free
-# by standing against the north margin
-export DIE_AREA = 0 0 329.67 0 329.67 109.89 439.56 109.89 439.56 246.78 0 246.78
-export CORE_AREA = 0.432 0.54 329.238 0.54 329.238 110.43 439.128 110.43 439.128 246.24 0.432 246.24
+# Outline with the southeast notch, derived in the floorplan document
+export DIE_AREA = 0 0 329.67 0 329.67 109.89 439.56 109.89 439.56 219.78 0 219.78
+export CORE_AREA = 0.432 0.54 329.238 0.54 329.238 110.43 439.128 110.43 439.128 219.24 0.432 219.24
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/router_floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/router_pdn.tcl
 
@@ -53,8 +51,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/router_global_route.t
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/router_global_route_repair.tcl
 
-# Placement
-export PLACE_DENSITY = 0.55
+# Placement. Keep the crossbar compact in the open area north of the link
+# row: at 0.55 it spread over 200 um, and the grant nets of each output
+# took five buffer levels to reach their 272 multiplexers.
+export PLACE_DENSITY = 0.7
 
 # Clock tree: one tree below a root buffer in the crossbar junction, with
 # skew bounded for the port budgets, which count from the mean arrival

@@ -397,8 +397,9 @@ if {$level eq "local_port"} {
 }
 
 # Top: the link row on the south edge west of the notch, the local port
-# centred over it. Each link is found by the receive clock port that
-# drives it, so link N stands over the pins of link N.
+# in the northeast corner over the notch, one channel above link 3. Each
+# link is found by the receive clock port that drives it, so link N
+# stands over the pins of link N.
 if {$level eq "router"} {
   set links {}
   set locals {}
@@ -436,10 +437,14 @@ if {$level eq "router"} {
   }
 
   # Channel widths that keep partition pins on the tracks of the top, and
-  # the margin that holds the port buffers of the link and fabric pins
-  set channel_x 11.664
+  # the margin that holds the port buffers of the link and fabric pins.
+  # Every partition stands on the top's 4.32 um supply strap pitch, so the
+  # top's M5 straps continue each partition's own straps through the
+  # margins, on the tracks that the partition pins keep off.
+  set channel_x 8.64
   set channel_y 11.88
   set margin 3.24
+  set strap_step $::env(SUPPLY_STRAP_PITCH)
 
   set link_master [[lindex $links 0 1] getMaster]
   set link_width [microns [$link_master getWidth]]
@@ -447,9 +452,9 @@ if {$level eq "router"} {
   set local_width [microns [[$local getMaster] getWidth]]
   set local_height [microns [[$local getMaster] getHeight]]
 
-  # Stand link 3 one channel from the notch and the others to its west
+  # Stand link 3 within a channel of the notch and the others to its west
   set row_width [expr {4 * $link_width + 3 * $channel_x}]
-  set x [snap [expr {$notch_x - $channel_x - $row_width}] 0.432]
+  set x [expr {floor(($notch_x - $channel_x - $row_width) / $strap_step + 1e-6) * $strap_step}]
   if {$x < $margin} {
     error "floorplan: the link row does not fit west of the notch at $notch_x um"
   }
@@ -462,29 +467,21 @@ if {$level eq "router"} {
   }
   set row_end [expr {$x - $channel_x}]
 
-  set local_x [snap [expr {($row_start + $row_end - $local_width) / 2.0}] 0.432]
+  # Stand the local port against the north and east margins. The crossbar
+  # then has the open area north of the link row, where every link port's
+  # crossbar pins face it directly, and the local port's buses reach it
+  # over the notch.
+  set local_x [expr {floor(($die_ux - $margin - $local_width) / $strap_step + 1e-6) * $strap_step}]
   set local_y [expr {$margin + $link_height + $channel_y}]
   place_fixed $local $local_x $local_y R0
-  if {$local_y + $local_height > $die_uy} {
-    error "floorplan: the local port overruns the north edge by [expr {$local_y + $local_height - $die_uy}] um"
+  if {$local_y + $local_height > $die_uy - $margin + 0.001} {
+    error "floorplan: the local port overruns the north margin by [expr {$local_y + $local_height - $die_uy + $margin}] um"
   }
-
-  # Keep the top's cells in the channels and in the area over the notch's
-  # inside corner. Left open, the wide areas beside the local port draw the
-  # crossbar away from the junction of the channels. The blockages are
-  # soft, so that the taps of the rows beneath them stay legal.
-  set corner_reach 30.0
-  set local_right [expr {$local_x + $local_width}]
-  set blockages [list \
-    [list 0 $local_y $local_x $die_uy] \
-    [list $local_right $local_y $die_ux $die_uy] \
-    [list [expr {$notch_x + $corner_reach}] $notch_y $die_ux $local_y]]
-  foreach area $blockages {
-    lassign $area x1 y1 x2 y2
-    set blockage [odb::dbBlockage_create $block [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]]
-    $blockage setSoft
-    puts "floorplan: no top cells in ([format %.2f $x1], [format %.2f $y1]) to ([format %.2f $x2], [format %.2f $y2])"
+  if {$local_x >= $row_end - 1.0} {
+    error "floorplan: the local port at x $local_x um does not face link 3"
   }
+  puts [format "floorplan: local port at (%.3f, %.3f), facing link 3 over %.3f um" \
+    $local_x $local_y [expr {$row_end - $local_x}]]
 
   # Link pins straight below each link port and fabric pins straight
   # above the local port, each at the x of the partition pin that it feeds
@@ -510,9 +507,48 @@ if {$level eq "router"} {
   }
   puts "floorplan: $aligned link and fabric ports aligned with their partition pins"
 
-  # Clock, reset and status on the notch's north edge, test on its west
-  # edge. The pin placer leaves a notch's edges out, so these pins are set
-  # one by one on the tracks, spread evenly.
+  # Scan ports of each link port's chains on the north edge, above the
+  # link port's scan pins, on the nearest M5 track clear of the top's
+  # straps. On the notch's west edge the receive chains' inputs ran 300 um
+  # to link 0, too far for their functional-mode budget.
+  set strap_pitch $::env(SUPPLY_STRAP_PITCH)
+  set strap_origin [expr {$core_lx + $::env(SUPPLY_STRAP_OFFSET)}]
+  set north_scan {}
+  set used_tracks [dict create]
+  foreach item $links {
+    set inst [lindex $item 1]
+    lassign [$inst getLocation] origin_x origin_y
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+        continue
+      }
+      set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+      set x [microns [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]]
+      set track [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
+      for {set step 1} {1} {incr step} {
+        set offset [expr {fmod($track - $strap_origin, $strap_pitch)}]
+        set key [format %.3f $track]
+        if {$offset >= 0.44 && $offset <= $strap_pitch - 0.1 && ![dict exists $used_tracks $key]} {
+          break
+        }
+        set track [expr {$track + ($step % 2 ? $step : -$step) * 0.048}]
+      }
+      dict set used_tracks [format %.3f $track] 1
+      set name [[lindex [$net getBTerms] 0] getName]
+      edge_pin $name top $track
+      lappend north_scan $name
+    }
+  }
+  puts "floorplan: [llength $north_scan] link port scan ports on the north edge"
+
+  # Clock, reset and status on the notch's north edge, the remaining test
+  # ports on its west edge. The pin placer leaves a notch's edges out, so these pins are set
+  # one by one on the tracks, spread evenly over the notch's inside corner.
+  set corner_reach 30.0
   set names [ports_matching {core_clk core_rst_n stat_*}]
   set step [expr {$corner_reach / ([llength $names] + 1)}]
   set x $notch_x
@@ -523,7 +559,9 @@ if {$level eq "router"} {
   }
   puts "floorplan: [llength $names] clock, reset and status ports on the notch's north edge"
 
-  set names [ports_matching {scan_* test_mode}]
+  set names [lmap name [ports_matching {scan_* test_mode}] {
+    expr {$name in $north_scan ? [continue] : $name}
+  }]
   set step [expr {$notch_y / ([llength $names] + 1)}]
   set y 0.0
   foreach name $names {

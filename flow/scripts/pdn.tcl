@@ -3,65 +3,6 @@
 set block [ord::get_db_block]
 set level [$block getName]
 
-# The flow sources this file twice: to define the grid before pdngen, and
-# after it to clear the top's margins between the die edge and the
-# partitions of all but the rails. There the link and fabric wires run
-# straight on M5 to the partition pins; the rails are fed from the straps
-# in the channels beside.
-set built 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "POWER" && [llength [$net getSWires]] > 0} {
-    set built 1
-  }
-}
-if {$built} {
-  if {$level ne "router"} {
-    return
-  }
-  set cleared 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set die [$block getDieArea]
-    if {[$box yMin] - [$die yMin] < [$die yMax] - [$box yMax]} {
-      set margin [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
-    } else {
-      set margin [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
-    }
-    lassign $margin x1 y1 x2 y2
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} {
-        continue
-      }
-      foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-          if {[$sbox xMin] < $x1 || [$sbox xMax] > $x2 || [$sbox yMin] < $y1 || [$sbox yMax] > $y2} {
-            continue
-          }
-          if {[$sbox isVia]} {
-            set via [$sbox getTechVia]
-            if {$via eq "NULL"} {
-              set via [$sbox getBlockVia]
-            }
-            set bottom [[$via getBottomLayer] getName]
-          } else {
-            set bottom [[$sbox getTechLayer] getName]
-          }
-          if {$bottom in {M1 M2} && !([$sbox isVia] && $bottom eq "M2")} {
-            continue
-          }
-          odb::dbSBox_destroy $sbox
-          incr cleared
-        }
-      }
-    }
-  }
-  puts "pdn: cleared $cleared supply shapes from the margins outside the partitions"
-  return
-}
-
 # Connect supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
