@@ -1,11 +1,11 @@
 # Top layout, flat timing and sign-off
 
 ROUTER_THREADS ?= 4
-ROUTER_DIR := $(CURDIR)/build/router/layout
+ROUTER_DIR ?= $(CURDIR)/build/router/layout
 ROUTER_RESULTS := $(ROUTER_DIR)/results/asap7/router/base
 ROUTER_REPORTS := $(ROUTER_DIR)/reports/asap7/router/base
 ROUTER_LOGS := $(ROUTER_DIR)/logs/asap7/router/base
-ROUTER_FINAL := $(CURDIR)/build/router/final
+ROUTER_FINAL ?= $(CURDIR)/build/router/final
 
 # Partition views for the whole run: final once both are written
 ROUTER_PARTITIONS ?= $(if $(and $(wildcard build/link_port/final/link_port.lef),$(wildcard build/local_port/final/local_port.lef)),final,abstract)
@@ -15,7 +15,7 @@ router_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ROUTER_THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ROUTER_PARTITIONS=$(ROUTER_PARTITIONS)
 
-.PHONY: layout-router cts-router grt-router route-router finish-router final-router flat-timing signoff-router
+.PHONY: layout-router cts-router grt-router route-router eco-router finish-router final-router flat-timing signoff-router
 
 # Whole top from the floorplan, on the partitions' final views
 layout-router:
@@ -25,7 +25,9 @@ layout-router:
 	$(call router_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/export_def.tcl LAYOUT_STAGE=3_place
 	$(call router_flow) do-cts
 	$(call router_flow) do-grt LAYOUT_STAGE=5_1_grt
-	$(call router_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call router_flow) do-5_2_route
+	$(MAKE) --no-print-directory eco-router
+	$(call router_flow) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Clock tree and repair after it
 cts-router:
@@ -41,7 +43,28 @@ grt-router:
 
 route-router:
 	@test -f $(ROUTER_RESULTS)/5_1_grt.odb || $(MAKE) --no-print-directory grt-router
-	$(call router_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call router_flow) do-5_2_route
+	$(MAKE) --no-print-directory eco-router
+	$(call router_flow) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Setup and hold repair on the routed and extracted top, with the repaired
+# nets routed again. The router's own database is kept as
+# 5_2_route_pre_eco.odb, and the repaired one takes its name, which the
+# filler stage reads. The report reads the repaired layout in a session of
+# its own, with the functional mode's constraints alone.
+eco-router:
+	@test -f $(ROUTER_RESULTS)/5_2_route.odb || { echo "no routed top: run make route-router"; exit 1; }
+	@test -f $(ROUTER_RESULTS)/5_2_route.eco -a ! $(ROUTER_RESULTS)/5_2_route.odb -nt $(ROUTER_RESULTS)/5_2_route.eco || \
+		cp $(ROUTER_RESULTS)/5_2_route.odb $(ROUTER_RESULTS)/5_2_route_pre_eco.odb
+	rm -f $(ROUTER_RESULTS)/5_2_route.eco
+	$(call router_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/router_route_eco.tcl LAYOUT_STAGE=5_2_route \
+		> $(ROUTER_LOGS)/5_2_route_eco.log 2>&1 || { tail -20 $(ROUTER_LOGS)/5_2_route_eco.log; exit 1; }
+	@grep -A2 '^route eco:' $(ROUTER_LOGS)/5_2_route_eco.log | grep -v '^--'
+	cp $(ROUTER_RESULTS)/5_1_grt.sdc $(ROUTER_RESULTS)/5_2_route.sdc
+	$(call router_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl LAYOUT_STAGE=5_2_route \
+		> $(ROUTER_LOGS)/5_2_route_report.log 2>&1 || { tail -20 $(ROUTER_LOGS)/5_2_route_report.log; exit 1; }
+	@head -3 $(ROUTER_REPORTS)/5_2_route_timing.rpt
+	touch $(ROUTER_RESULTS)/5_2_route.eco
 
 # Final database, netlist and the GDS merged with the partitions' layouts
 finish-router:

@@ -121,6 +121,14 @@ proc partition_constraints {mode} {
       set_false_path -hold -from $cells -to $core
     }
 
+    if {$mode ne "func"} {
+      # The tester holds the raw receive reset steady around every capture,
+      # as the link port's own crossing list states, so it races no edge of
+      # the core clock, which reaches the link port's core registers about
+      # 150 ps after the receive clock reaches its pin
+      set_false_path -hold -from [get_ports lnk${link}_rx_rst_n] -to $core
+    }
+
     if {$mode eq "func"} {
       # Bound the core reset into the receive reset synchronizer
       set pin [get_pins $instance/core_rst_n]

@@ -31,8 +31,11 @@ foreach port {test_mode scan_en} {
   puts "test enables: $port buffered at the port and at each partition"
 }
 
-# Repair setup and hold, then legalize the new cells
-repair_timing_helper
+# Repair setup, then legalize the new cells. Hold waits for the routed and
+# extracted layout: on placement estimates the local port's clock pin reads
+# far enough ahead of the top's registers that the repair put 120 ps of
+# hold buffers on fabric outputs that need none.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,118 @@
+# Timing repair of the routed top
+
+# The routed clock is the first that reads true: on global routes the clock
+# nets read about twice their extracted delay. Setup and hold are therefore
+# repaired here on the extracted wires, and only the repaired nets and the
+# nets of cells that the legalizer moved are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Time the routed wires, recovery and removal included
+set ::clock_tree_built 1
+set sta_recovery_removal_checks_enabled 1
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+
+# Read the functional mode's constraints
+set ::SIGNOFF_MODE func
+read_sdc $::env(ROUTER_SDC)
+set_propagated_clock [all_clocks]
+puts "route eco: func mode before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Delay the local port's clock pin while its fabric inputs miss setup and
+# its fabric outputs and the hold of its inputs have room. The fabric
+# budgets count from the top's registers, and the tree builder leaves the
+# local port's pin within about 40 ps of where they need it, either way.
+proc worst_slack_to {delay endpoints} {
+  set path [lindex [find_timing_paths -path_delay $delay -to $endpoints] 0]
+  return [expr {$path eq "" ? 1e6 : [get_property $path slack]}]
+}
+set fabric_in [get_pins -filter "direction == input" {u_local/inj_* u_local/ej_*}]
+set fabric_out [get_ports -filter "direction == output" {inj_* ej_*}]
+set local_clock [get_pins u_local/core_clk]
+set clock_box [[[$block findInst u_local] findITerm core_clk] getBBox]
+set clock_x [expr {[$clock_box xCenter] / double([$block getDbUnitsPerMicron])}]
+set clock_y [expr {[$clock_box yCenter] / double([$block getDbUnitsPerMicron]) - 1.0}]
+for {set count 0} {$count < 6} {incr count} {
+  set setup_in [worst_slack_to max $fabric_in]
+  set setup_out [worst_slack_to max $fabric_out]
+  set hold_in [worst_slack_to min $fabric_in]
+  puts [format "route eco: fabric inputs %.1f ps, outputs %.1f ps, input hold %.1f ps" \
+    $setup_in $setup_out $hold_in]
+  if {$setup_in >= 10.0 || $setup_out < $setup_in + 40.0 || $hold_in < 25.0} {
+    break
+  }
+  insert_buffer -load_pins $local_clock -buffer_cell BUFx4f_ASAP7_75t_R -location [list $clock_x $clock_y]
+}
+puts "route eco: u_local's clock pin delayed by $count buffers"
+
+# Repair setup, then hold, in the functional mode
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Repair hold in the capture mode, whose core reset the tester drives into
+# the core reset synchronizer. The functional mode's exception on that
+# reset is taken back first, since read_sdc adds to the constraints.
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set ::SIGNOFF_MODE capture
+read_sdc $::env(ROUTER_SDC)
+set_propagated_clock [all_clocks]
+puts "route eco: capture mode before repair"
+report_worst_slack -min -digits 1
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Take up the wires of the nets on each cell that the legalizer moved
+set moved 0
+set unwired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+}
+puts "route eco: $moved cells moved, $unwired of their nets to route again"
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+set markers [detailed_route_num_drvs]
+puts "route eco: $markers router markers"
+if {$markers > 0} {
+  error "route eco: the route of the repaired top has $markers markers"
+}
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "route eco: wrote $::env(RESULTS_DIR)/5_2_route.odb"
