@@ -4,7 +4,7 @@ ifndef EQUIV_SCRIPT
 include tools/flow.mk
 endif
 
-.PHONY: fourstate equiv-place-link_port cell-count
+.PHONY: fourstate equiv-place-link_port cell-count ir-router
 
 # Run the router from unknown state and check its control outputs after reset
 fourstate:
@@ -27,3 +27,23 @@ cell-count: $(foreach level,$(CELL_COUNT_LEVELS),build/$(level)/synth/$(level).v
 	@for level in $(CELL_COUNT_LEVELS); do \
 		python3 scripts/cell_count.py build/$$level/synth/$$level.v || exit 1; \
 	done
+
+# Static IR drop of the top, with each partition's power spread evenly over
+# the vias where the top's M6 straps join its M5 supply straps. Set
+# IR_ROUTER_LOADS=lumped to put it on the partition instance instead.
+IR_ROUTER_LAYOUT ?= build/router/final
+IR_ROUTER_POWER ?= build/signoff/router/power/instances.tsv
+IR_ROUTER_RECORD ?= runs/signoff.csv
+IR_ROUTER_SOURCES ?= signoff/router.toml
+IR_ROUTER_LOADS ?= distributed
+IR_ROUTER_DIR ?= build/ir-own/router
+
+ir-router:
+	@mkdir -p $(IR_ROUTER_DIR)
+	@echo "ir distributed: log in $(IR_ROUTER_DIR)/ir.log"
+	@IR_LAYOUT=$(IR_ROUTER_LAYOUT) IR_POWER=$(IR_ROUTER_POWER) IR_RECORD=$(IR_ROUTER_RECORD) \
+	  IR_SOURCES=$(IR_ROUTER_SOURCES) IR_LOADS=$(IR_ROUTER_LOADS) IR_OUT=$(IR_ROUTER_DIR) \
+	  $(OPENROAD_EXE) -threads 4 -no_init -exit scripts/ir_distributed.tcl > $(IR_ROUTER_DIR)/ir.log 2>&1; \
+	  status=$$?; grep -E '^(ir distributed|FAIL)' $(IR_ROUTER_DIR)/ir.log; \
+	  test $$status -eq 0 && grep -q '^ir distributed: PASS' $(IR_ROUTER_DIR)/ir.log || \
+	  { echo "FAIL: ir-router (exit $$status)"; exit 1; }
