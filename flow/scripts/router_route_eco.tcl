@@ -70,6 +70,12 @@ unset_path_exceptions -hold -from [get_ports core_rst_n]
 set ::SIGNOFF_MODE capture
 read_sdc $::env(ROUTER_SDC)
 set_propagated_clock [all_clocks]
+
+# Keep 25 ps more in hand at the synchronizer's reset pins. Flat timing
+# counts the port's budget from the mean of every register, the
+# partitions' too, which stand earlier than the top's, and reads this
+# removal check about 20 ps worse than the top alone.
+set_input_delay {*}[at_mean_arrival core_clk] -min -25 [get_ports core_rst_n]
 puts "route eco: capture mode before repair"
 report_worst_slack -min -digits 1
 repair_timing_helper -hold
