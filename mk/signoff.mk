@@ -32,7 +32,11 @@ signoff:
 		--lef build/local_port/final/local_port.lef || status=1; \
 	echo "== scan shift of every chain"; $(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "== top: flat timing"; $(MAKE) --no-print-directory flat-timing || status=1; \
+	echo "== top: bump feed points"; \
+	python3 scripts/bump_sources.py --def build/router/final/router.def --toml signoff/router.toml --check || status=1; \
 	echo "== top: sign-off"; \
 	signoff run signoff/router.toml -j $(SIGNOFF_THREADS) --out build/signoff/router || status=1; \
+	echo "== top: static drop with the partitions' current spread"; \
+	$(MAKE) --no-print-directory ir-router || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: some steps failed"; fi; \
 	exit $$status

@@ -108,6 +108,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
     parser.add_argument("--toml", required=True, help="sign-off configuration to update")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if the configuration's points differ, and write nothing")
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file)
@@ -124,9 +126,15 @@ def main():
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
     if not pattern.search(text):
         raise SystemExit(f"bump_sources: FAIL: {args.toml} has no block between the markers")
-    text = pattern.sub(lambda _: block(points), text)
+    updated = pattern.sub(lambda _: block(points), text)
+    if args.check:
+        if updated != text:
+            log(f"FAIL: the feed points in {args.toml} are not those of {args.def_file}")
+            return 1
+        log(f"PASS: the feed points in {args.toml} match the layout")
+        return 0
     with open(args.toml, "w") as handle:
-        handle.write(text)
+        handle.write(updated)
     log(f"wrote {args.toml}")
     return 0
 
