@@ -4,8 +4,8 @@ Forecourt-RTR design review
 Before design work began, the plan was reviewed by reviewers who had only the requirements and the
 plan, and who worked concrete cases through it. Findings 1 to 10 come from that review, and
 findings 11 to 15 from a second review after the plan had been refined. Findings 16 to 18 came up
-while the partitions were integrated. Each fix is recorded in the specification or the integration
-notes.
+while the partitions were integrated, and findings 20 to 22 from the top's first layouts. Each fix
+is recorded in the specification, the integration notes or the floorplan document.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,29 @@ notes.
        specification states the blind spot, and the compiler must choose offsets from the safe
        table. Drift of two cycles or more is flagged.
      - test=align_error (both edges of the check)
+   * - 20
+     - The plan puts the crossbar where the 12 um channel under the local port meets the middle of
+       the link row. There the ten 272-bit buses and the crossbar's 1,360 registers overflowed
+       global routing by 24,836 tracks, and detailed routing left over 100,000 markers.
+     - high
+     - The local port moves to the northeast corner, over the notch and one channel above
+       ``u_link3``, and the crossbar stands in the open area north of the link row, which every
+       link port's crossbar pins face. The outline stays 2:1 and every channel stays within 12 um.
+     - the top's layout and sign-off; the floorplan check
+   * - 21
+     - Each partition's timing view was written without its extracted wires, because the router's
+       timer keeps its wire estimates after an extraction until the SPEF is read. The local
+       port's view read the hold time of ``ej_ready`` 34 ps short and its setup time 23 ps long,
+       and the top passed paths that flat timing failed.
+     - high
+     - Each view is timed on the SPEF that its session writes from the extraction. The top's own
+       reports and its repair after routing read the SPEF in the same way.
+     - flat timing; the top's sign-off timing
+   * - 22
+     - Each partition's current reaches the top's grid at the supply pins all over the
+       partition, but the sign-off's ir check loads its whole power onto one node of the top's
+       grid. A link port then draws 68 mA through one M6 strap.
+     - medium
+     - The top's grid is designed for the real spread, and a check of the project's own loads each
+       partition's power over its supply pin connections. The sign-off item stays open.
+     - ``make ir-router``

@@ -172,10 +172,25 @@ Clocks
 ------
 
 ``core_clk`` enters at the notch and has one tree in the top, rooted at the crossbar. Each
-partition has its own tree from a clock pin on its edge facing the channel, and the top balances to
-the latency in each partition's timing view. Keep the partitions' insertion delays close to one
+partition has its own tree from a clock pin on its edge facing the crossbar, and the top balances
+to the latency in each partition's timing view. Keep the partitions' insertion delays close to one
 another, so that the top's balancing buffers stay few. Registers on partition ports must stay close
 to the partition's mean arrival, which is the reference of every budget above.
+
+A view gives the tree builder the latency of the partition's latest clock sink, a memory clock pin:
+249 ps in the link port and 261 ps in the local port at the slow corner, against 209 ps and 174 ps
+at their registers. The top's registers therefore clock after the partitions' registers. That
+suits the fabric inputs, which the local port takes into its ejection memories, its latest sinks.
+A top that delayed each partition's clock pin to line its registers up with the top's needed hold
+buffers on ``ej_ready``, which then missed setup by 56 ps, so the top keeps the tree builder's
+balance. Where that balance leaves the fabric inputs short of setup, the top's repair after routing
+delays the local port's clock pin by one buffer at a time, as long as the fabric outputs keep 40 ps
+more slack than the inputs and the inputs keep 25 ps of hold.
+
+Each view is written in a session with one corner, and it is timed on the SPEF that the same
+session writes from the extraction. Without the SPEF, the router's timer keeps its wire estimates,
+and the view of the local port read the hold time of ``ej_ready`` 34 ps short and its setup time
+23 ps long.
 
 Each ``lnkN_rx_clk`` runs from the south edge straight to its port. Because the receive budget
 counts from the clock at the partition pin, the receive clock's insertion delay counts against the
