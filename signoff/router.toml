@@ -80,54 +80,69 @@ to = ["u_link*.core_rst_n"]
 modes = ["func", "capture"]
 reason = "inside each link port the core reset asserts the receive reset synchronizer asynchronously and is released through it; the link port's own run checks that chain as a reset crossing"
 
-# Bump feed points. The supply bumps stand in a checkerboard over the
-# crossings of the M8 and M9 straps, 43.2 um apart, so that each rail has a
-# bump about every 61 um. Each bump feeds its M9 strap at three points under
-# its 16 um pad.
+# The supply bumps stand in a checkerboard 43.2 um apart, VDD where the
+# row and column numbers add up to an even number, so that each rail has a
+# bump about every 61 um. Each bump feeds the M9 straps of its net under
+# its 16 um pad, at their crossings with the M8 straps of that net.
+# Bump feed points (written by scripts/bump_sources.py)
 [power]
 sources.VDD = [
-    ["M9", 11.67, 11.48], ["M9", 11.67, 11.78], ["M9", 11.67, 17.78], ["M9", 11.67, 92.18],
-    ["M9", 11.67, 98.18], ["M9", 11.67, 104.18], ["M9", 11.67, 178.58], ["M9", 11.67, 184.58],
-    ["M9", 11.67, 190.58], ["M9", 54.87, 48.98], ["M9", 54.87, 54.98], ["M9", 54.87, 60.98],
-    ["M9", 54.87, 135.38], ["M9", 54.87, 141.38], ["M9", 54.87, 147.38], ["M9", 54.87, 221.78],
-    ["M9", 54.87, 227.78], ["M9", 54.87, 228.08], ["M9", 98.07, 11.48], ["M9", 98.07, 11.78],
-    ["M9", 98.07, 17.78], ["M9", 98.07, 92.18], ["M9", 98.07, 98.18], ["M9", 98.07, 104.18],
-    ["M9", 98.07, 178.58], ["M9", 98.07, 184.58], ["M9", 98.07, 190.58], ["M9", 141.27, 48.98],
-    ["M9", 141.27, 54.98], ["M9", 141.27, 60.98], ["M9", 141.27, 135.38], ["M9", 141.27, 141.38],
-    ["M9", 141.27, 147.38], ["M9", 141.27, 221.78], ["M9", 141.27, 227.78], ["M9", 141.27, 228.08],
-    ["M9", 184.47, 11.48], ["M9", 184.47, 11.78], ["M9", 184.47, 17.78], ["M9", 184.47, 92.18],
-    ["M9", 184.47, 98.18], ["M9", 184.47, 104.18], ["M9", 184.47, 178.58], ["M9", 184.47, 184.58],
-    ["M9", 184.47, 190.58], ["M9", 227.67, 48.98], ["M9", 227.67, 54.98], ["M9", 227.67, 60.98],
-    ["M9", 227.67, 135.38], ["M9", 227.67, 141.38], ["M9", 227.67, 147.38], ["M9", 227.67, 221.78],
-    ["M9", 227.67, 227.78], ["M9", 227.67, 228.08], ["M9", 270.87, 11.48], ["M9", 270.87, 11.78],
-    ["M9", 270.87, 17.78], ["M9", 270.87, 92.18], ["M9", 270.87, 98.18], ["M9", 270.87, 104.18],
-    ["M9", 270.87, 178.58], ["M9", 270.87, 184.58], ["M9", 270.87, 190.58], ["M9", 314.07, 48.98],
-    ["M9", 314.07, 54.98], ["M9", 314.07, 60.98], ["M9", 314.07, 135.38], ["M9", 314.07, 141.38],
-    ["M9", 314.07, 147.38], ["M9", 314.07, 221.78], ["M9", 314.07, 227.78], ["M9", 314.07, 228.08],
-    ["M9", 357.27, 178.58], ["M9", 357.27, 184.58], ["M9", 357.27, 190.58], ["M9", 400.47, 141.08],
-    ["M9", 400.47, 141.38], ["M9", 400.47, 147.38], ["M9", 400.47, 221.78], ["M9", 400.47, 227.78],
-    ["M9", 400.47, 228.08],
+    ["M9", 16.232, 16.340], ["M9", 16.232, 22.260], ["M9", 16.232, 28.180], ["M9", 22.152, 16.340],
+    ["M9", 22.152, 22.260], ["M9", 22.152, 28.180], ["M9", 28.072, 16.340], ["M9", 28.072, 22.260],
+    ["M9", 28.072, 28.180], ["M9", 16.232, 105.140], ["M9", 16.232, 111.060], ["M9", 22.152, 105.140],
+    ["M9", 22.152, 111.060], ["M9", 28.072, 105.140], ["M9", 28.072, 111.060], ["M9", 16.232, 188.020],
+    ["M9", 16.232, 193.940], ["M9", 16.232, 199.860], ["M9", 22.152, 188.020], ["M9", 22.152, 193.940],
+    ["M9", 22.152, 199.860], ["M9", 28.072, 188.020], ["M9", 28.072, 193.940], ["M9", 28.072, 199.860],
+    ["M9", 63.592, 63.700], ["M9", 63.592, 69.620], ["M9", 69.512, 63.700], ["M9", 69.512, 69.620],
+    ["M9", 63.592, 146.580], ["M9", 63.592, 152.500], ["M9", 69.512, 146.580], ["M9", 69.512, 152.500],
+    ["M9", 105.032, 16.340], ["M9", 105.032, 22.260], ["M9", 105.032, 28.180], ["M9", 110.952, 16.340],
+    ["M9", 110.952, 22.260], ["M9", 110.952, 28.180], ["M9", 105.032, 105.140], ["M9", 105.032, 111.060],
+    ["M9", 110.952, 105.140], ["M9", 110.952, 111.060], ["M9", 105.032, 188.020], ["M9", 105.032, 193.940],
+    ["M9", 105.032, 199.860], ["M9", 110.952, 188.020], ["M9", 110.952, 193.940], ["M9", 110.952, 199.860],
+    ["M9", 146.472, 63.700], ["M9", 146.472, 69.620], ["M9", 152.392, 63.700], ["M9", 152.392, 69.620],
+    ["M9", 146.472, 146.580], ["M9", 146.472, 152.500], ["M9", 152.392, 146.580], ["M9", 152.392, 152.500],
+    ["M9", 187.912, 16.340], ["M9", 187.912, 22.260], ["M9", 187.912, 28.180], ["M9", 193.832, 16.340],
+    ["M9", 193.832, 22.260], ["M9", 193.832, 28.180], ["M9", 199.752, 16.340], ["M9", 199.752, 22.260],
+    ["M9", 199.752, 28.180], ["M9", 187.912, 105.140], ["M9", 187.912, 111.060], ["M9", 193.832, 105.140],
+    ["M9", 193.832, 111.060], ["M9", 199.752, 105.140], ["M9", 199.752, 111.060], ["M9", 187.912, 188.020],
+    ["M9", 187.912, 193.940], ["M9", 187.912, 199.860], ["M9", 193.832, 188.020], ["M9", 193.832, 193.940],
+    ["M9", 193.832, 199.860], ["M9", 199.752, 188.020], ["M9", 199.752, 193.940], ["M9", 199.752, 199.860],
+    ["M9", 235.272, 63.700], ["M9", 235.272, 69.620], ["M9", 241.192, 63.700], ["M9", 241.192, 69.620],
+    ["M9", 235.272, 146.580], ["M9", 235.272, 152.500], ["M9", 241.192, 146.580], ["M9", 241.192, 152.500],
+    ["M9", 276.712, 16.340], ["M9", 276.712, 22.260], ["M9", 276.712, 28.180], ["M9", 282.632, 16.340],
+    ["M9", 282.632, 22.260], ["M9", 282.632, 28.180], ["M9", 276.712, 105.140], ["M9", 276.712, 111.060],
+    ["M9", 282.632, 105.140], ["M9", 282.632, 111.060], ["M9", 276.712, 188.020], ["M9", 276.712, 193.940],
+    ["M9", 276.712, 199.860], ["M9", 282.632, 188.020], ["M9", 282.632, 193.940], ["M9", 282.632, 199.860],
+    ["M9", 318.152, 146.580], ["M9", 318.152, 152.500], ["M9", 324.072, 146.580], ["M9", 324.072, 152.500],
+    ["M9", 329.992, 146.580], ["M9", 329.992, 152.500], ["M9", 365.512, 188.020], ["M9", 365.512, 193.940],
+    ["M9", 365.512, 199.860], ["M9", 371.432, 188.020], ["M9", 371.432, 193.940], ["M9", 371.432, 199.860],
+    ["M9", 406.952, 146.580], ["M9", 406.952, 152.500], ["M9", 412.872, 146.580], ["M9", 412.872, 152.500],
 ]
 sources.VSS = [
-    ["M9", 9.07, 46.38], ["M9", 9.07, 52.38], ["M9", 9.07, 58.38], ["M9", 9.07, 132.78],
-    ["M9", 9.07, 138.78], ["M9", 9.07, 144.78], ["M9", 9.07, 219.18], ["M9", 9.07, 225.18],
-    ["M9", 9.07, 225.48], ["M9", 52.27, 8.88], ["M9", 52.27, 9.18], ["M9", 52.27, 15.18],
-    ["M9", 52.27, 89.58], ["M9", 52.27, 95.58], ["M9", 52.27, 101.58], ["M9", 52.27, 175.98],
-    ["M9", 52.27, 181.98], ["M9", 52.27, 187.98], ["M9", 95.47, 46.38], ["M9", 95.47, 52.38],
-    ["M9", 95.47, 58.38], ["M9", 95.47, 132.78], ["M9", 95.47, 138.78], ["M9", 95.47, 144.78],
-    ["M9", 95.47, 219.18], ["M9", 95.47, 225.18], ["M9", 95.47, 225.48], ["M9", 138.67, 8.88],
-    ["M9", 138.67, 9.18], ["M9", 138.67, 15.18], ["M9", 138.67, 89.58], ["M9", 138.67, 95.58],
-    ["M9", 138.67, 101.58], ["M9", 138.67, 175.98], ["M9", 138.67, 181.98], ["M9", 138.67, 187.98],
-    ["M9", 181.87, 46.38], ["M9", 181.87, 52.38], ["M9", 181.87, 58.38], ["M9", 181.87, 132.78],
-    ["M9", 181.87, 138.78], ["M9", 181.87, 144.78], ["M9", 181.87, 219.18], ["M9", 181.87, 225.18],
-    ["M9", 181.87, 225.48], ["M9", 225.07, 8.88], ["M9", 225.07, 9.18], ["M9", 225.07, 15.18],
-    ["M9", 225.07, 89.58], ["M9", 225.07, 95.58], ["M9", 225.07, 101.58], ["M9", 225.07, 175.98],
-    ["M9", 225.07, 181.98], ["M9", 225.07, 187.98], ["M9", 268.27, 46.38], ["M9", 268.27, 52.38],
-    ["M9", 268.27, 58.38], ["M9", 268.27, 132.78], ["M9", 268.27, 138.78], ["M9", 268.27, 144.78],
-    ["M9", 268.27, 219.18], ["M9", 268.27, 225.18], ["M9", 268.27, 225.48], ["M9", 311.47, 8.88],
-    ["M9", 311.47, 9.18], ["M9", 311.47, 15.18], ["M9", 311.47, 89.58], ["M9", 311.47, 95.58],
-    ["M9", 311.47, 101.58], ["M9", 311.47, 175.98], ["M9", 311.47, 181.98], ["M9", 311.47, 187.98],
-    ["M9", 354.67, 138.48], ["M9", 354.67, 138.78], ["M9", 354.67, 144.78], ["M9", 354.67, 219.18],
-    ["M9", 354.67, 225.18], ["M9", 354.67, 225.48], ["M9", 397.87, 175.98], ["M9", 397.87, 181.98],
-    ["M9", 397.87, 187.98],
+    ["M9", 19.192, 60.740], ["M9", 19.192, 66.660], ["M9", 25.112, 60.740], ["M9", 25.112, 66.660],
+    ["M9", 19.192, 149.540], ["M9", 19.192, 155.460], ["M9", 25.112, 149.540], ["M9", 25.112, 155.460],
+    ["M9", 60.632, 19.300], ["M9", 60.632, 25.220], ["M9", 66.552, 19.300], ["M9", 66.552, 25.220],
+    ["M9", 60.632, 102.180], ["M9", 60.632, 108.100], ["M9", 60.632, 114.020], ["M9", 66.552, 102.180],
+    ["M9", 66.552, 108.100], ["M9", 66.552, 114.020], ["M9", 60.632, 190.980], ["M9", 60.632, 196.900],
+    ["M9", 66.552, 190.980], ["M9", 66.552, 196.900], ["M9", 102.072, 60.740], ["M9", 102.072, 66.660],
+    ["M9", 107.992, 60.740], ["M9", 107.992, 66.660], ["M9", 113.912, 60.740], ["M9", 113.912, 66.660],
+    ["M9", 102.072, 149.540], ["M9", 102.072, 155.460], ["M9", 107.992, 149.540], ["M9", 107.992, 155.460],
+    ["M9", 113.912, 149.540], ["M9", 113.912, 155.460], ["M9", 149.432, 19.300], ["M9", 149.432, 25.220],
+    ["M9", 155.352, 19.300], ["M9", 155.352, 25.220], ["M9", 149.432, 102.180], ["M9", 149.432, 108.100],
+    ["M9", 149.432, 114.020], ["M9", 155.352, 102.180], ["M9", 155.352, 108.100], ["M9", 155.352, 114.020],
+    ["M9", 149.432, 190.980], ["M9", 149.432, 196.900], ["M9", 155.352, 190.980], ["M9", 155.352, 196.900],
+    ["M9", 190.872, 60.740], ["M9", 190.872, 66.660], ["M9", 196.792, 60.740], ["M9", 196.792, 66.660],
+    ["M9", 190.872, 149.540], ["M9", 190.872, 155.460], ["M9", 196.792, 149.540], ["M9", 196.792, 155.460],
+    ["M9", 232.312, 19.300], ["M9", 232.312, 25.220], ["M9", 238.232, 19.300], ["M9", 238.232, 25.220],
+    ["M9", 244.152, 19.300], ["M9", 244.152, 25.220], ["M9", 232.312, 102.180], ["M9", 232.312, 108.100],
+    ["M9", 232.312, 114.020], ["M9", 238.232, 102.180], ["M9", 238.232, 108.100], ["M9", 238.232, 114.020],
+    ["M9", 244.152, 102.180], ["M9", 244.152, 108.100], ["M9", 244.152, 114.020], ["M9", 232.312, 190.980],
+    ["M9", 232.312, 196.900], ["M9", 238.232, 190.980], ["M9", 238.232, 196.900], ["M9", 244.152, 190.980],
+    ["M9", 244.152, 196.900], ["M9", 279.672, 60.740], ["M9", 279.672, 66.660], ["M9", 285.592, 60.740],
+    ["M9", 285.592, 66.660], ["M9", 279.672, 149.540], ["M9", 279.672, 155.460], ["M9", 285.592, 149.540],
+    ["M9", 285.592, 155.460], ["M9", 321.112, 190.980], ["M9", 321.112, 196.900], ["M9", 327.032, 190.980],
+    ["M9", 327.032, 196.900], ["M9", 362.552, 149.540], ["M9", 362.552, 155.460], ["M9", 368.472, 149.540],
+    ["M9", 368.472, 155.460], ["M9", 403.992, 190.980], ["M9", 403.992, 196.900], ["M9", 409.912, 190.980],
+    ["M9", 409.912, 196.900], ["M9", 415.832, 190.980], ["M9", 415.832, 196.900],
 ]
+# End of bump feed points
