@@ -377,8 +377,9 @@ A reset asserted at any time before a ``core_clk`` edge refuses the transfers of
      - r+3
 
 A flit offered in the first cycle in which ``inj_ready`` is high is taken. That flit goes to the
-parser, because the schedule is stopped after a reset. A receive reset releases on the second
-``lnkN_rx_clk`` edge after its pin rises. Link N's words are then written to the FIFO again, but the link reads idle
+parser, because the schedule is stopped after a reset. With ``test_mode`` low, a receive reset
+releases on the second ``lnkN_rx_clk`` edge after its pin rises. With ``test_mode`` high the
+synchronizer is bypassed, and it releases on the first edge. Link N's words are then written to the FIFO again, but the link reads idle
 until it has realigned. What each reset clears, and what the other domain sees, is given in the
 specification, section Resets.
 

@@ -340,8 +340,9 @@ Written-entry vector
 
 Beside each flit buffer, 128 flops record which entries hold a flit written in the current run. The
 vector is cleared by reset and at every start. A receive write of a flit sets the entry's bit, and
-a receive write of an idle word clears it. A transmit read of an entry whose bit is clear sends an
-idle slot and raises no flag, and its ECC result is ignored. The vector is read for transmit in the
+a receive write of an idle word clears it. The buffer words of an idle write are don't-care: the
+entry's bit is clear until a flit rewrites all five words. A transmit read of an entry whose bit is
+clear sends an idle slot and raises no flag, and its ECC result is ignored. The vector is read for transmit in the
 cycle of the read address, so it shows the state before a write in the same cycle. The clear at a
 start wins over a write that lands in the same cycle, and that entry's bit stays clear. A new table
 can therefore never send a stale entry from an earlier run or a random entry after power-up.
