@@ -141,3 +141,25 @@ parasitics. The record of each run is beside this table.
      - 0
      - n/a
      - 96,399
+   * - router_layout_second s9
+     - router
+     - f47feed
+     - final, flow report
+     - +1.7 (flow)
+     - 0
+     - +12.9 (flow)
+     - 6 tracks
+     - 0
+     - n/a
+     - 96,606
+   * - router_signoff run2
+     - router
+     - f47feed (layout), c0643c0 (configuration)
+     - final, whole sign-off OPEN (ir)
+     - +3.4 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606

@@ -30,3 +30,19 @@ local_port,setup_slack_ns,0.045431
 local_port,synth_cells,10173
 local_port,timed_endpoints,16482
 local_port,wire_length_um,143387
+router,bench_cycles,3844
+router,bench_hop_latency_cycles,12
+router,bench_payload_gbps,281.63
+router,cell_area_um2,2244.14
+router,core_area_um2,95942.8
+router,die_area_um2,96606.5
+router,excepted_endpoints,20
+router,exceptions,7
+router,hold_slack_ns,0.01206
+router,max_delays_ns,1.209
+router,period_ns,0.909
+router,power_mw,272.445
+router,setup_slack_ns,0.003424
+router,synth_cells,7361
+router,timed_endpoints,22486
+router,wire_length_um,432058
