@@ -356,8 +356,9 @@ After placement, ``scripts/check_floorplan.py`` holds the placed DEF and the lev
 this floorplan. It fails on a utilization outside 45% to 55% (link port) or 44% to 54% (local port),
 a cell within 1.08 um of a memory or partition, a memory whose pins face an edge or another memory,
 a port on the wrong edge, a routing layer above M5 (partitions) or M7 (top), a broken or mixed scan
-chain, and at the top on a partition outside the die or in the notch, or a channel between two
-partitions wider than 12 um. You can run it on its own::
+chain, and at the top on a partition outside the die or in the notch, a channel between two
+partitions wider than 12 um, or an outline that is not 2:1 with a notch a quarter of the width by
+half the height. You can run it on its own::
 
     python3 scripts/check_floorplan.py --level link_port \
         --def build/link_port/layout/results/asap7/link_port/base/3_place.def \
