@@ -4,7 +4,7 @@ ifndef EQUIV_SCRIPT
 include tools/flow.mk
 endif
 
-.PHONY: fourstate equiv-place-link_port cell-count ir-router
+.PHONY: fourstate equiv-place-link_port cell-count utilization ir-router
 
 # Run the router from unknown state and check its control outputs after reset
 fourstate:
@@ -20,13 +20,27 @@ equiv-place-link_port: build/link_port/synth/link_port.v
 	EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) \
 	  $(EQUIV_SCRIPT) link_port $(PLACE_NETLIST_link_port) build/link_port/equiv_place
 
-# Hold each level's synthesized netlist against its planned cell count
+# Count each level's synthesized cells by kind, against its planned size
 CELL_COUNT_LEVELS = link_port local_port router
 
 cell-count: $(foreach level,$(CELL_COUNT_LEVELS),build/$(level)/synth/$(level).v)
 	@for level in $(CELL_COUNT_LEVELS); do \
 		python3 scripts/cell_count.py build/$$level/synth/$$level.v || exit 1; \
 	done
+
+# Utilization of each partition by the specification's measure, with the
+# placed and routed figures beside it
+UTILIZATION_VARIANT ?= base
+UTILIZATION_TARGET_link_port ?= 51
+UTILIZATION_TARGET_local_port ?= 50
+utilization_results = build/$(1)/layout/results/asap7/$(1)/$(UTILIZATION_VARIANT)
+
+utilization:
+	$(foreach level,link_port local_port,python3 scripts/utilization.py --level $(level) \
+		--config flow/$(level)/config.mk --synth $(or $(UTILIZATION_SYNTH_DIR),build)/$(level)/synth/$(level).v \
+		--placed $(call utilization_results,$(level))/3_place.def \
+		--routed $(call utilization_results,$(level))/6_final.def \
+		--target $(UTILIZATION_TARGET_$(level)) &&) true
 
 # Static IR drop of the top, with each partition's power spread evenly over
 # the vias where the top's M6 straps join its M5 supply straps. Set

@@ -1,7 +1,8 @@
 # Link port partition, placed four times (u_link0 to u_link3)
 kind = "block"
 kit = "asap7"
-cells = 42000
+# Ceiling on the synthesized size: twice the planned 15,000 cells
+cells = 30000
 
 [limits]
 ir_drop_pct = 1.0
@@ -22,3 +23,9 @@ name = ["*"]
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Base outline: the synthesized cells with scan flops and the six memories fill 51% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 8690
+max = 8870

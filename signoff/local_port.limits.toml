@@ -1,7 +1,8 @@
 # Local port partition (u_local)
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Ceiling on the synthesized size: twice the planned 10,000 cells
+cells = 20000
 
 [limits]
 ir_drop_pct = 1.0
@@ -22,3 +23,9 @@ name = ["*"]
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Base outline: the synthesized cells with scan flops and the eleven memories fill 50% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 9300
+max = 9490

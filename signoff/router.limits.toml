@@ -1,7 +1,8 @@
 # Router top: crossbar, slot counter, table-write distribution and status
 kind = "block"
 kit = "asap7"
-cells = 26000
+# Ceiling on the synthesized size: twice the planned 7,500 cells
+cells = 15000
 
 [limits]
 ir_drop_pct = 2.0
