@@ -67,7 +67,7 @@ place: $(addprefix place-,$(LAYOUT_LEVELS))
 # Clock tree, routing and the final layout of a partition, each stage
 # started from the saved database of the stage before
 PARTITIONS := link_port local_port
-layout_final = $(CURDIR)/build/$(1)/final
+layout_final = $(CURDIR)/build/$(1)/final$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
 
 .PHONY: $(foreach stage,cts grt route final views bypass,$(addprefix $(stage)-,$(PARTITIONS)))
 

@@ -9,7 +9,8 @@ signoff-partitions:
 	@status=0; \
 	for level in link_port local_port; do \
 		echo "== $$level: layout and views"; \
-		$(MAKE) --no-print-directory place-$$level final-$$level views-$$level || status=1; \
+		$(MAKE) --no-print-directory floorplan-$$level place-$$level cts-$$level grt-$$level route-$$level \
+			final-$$level views-$$level || status=1; \
 		echo "== $$level: sign-off"; \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
 		echo "== $$level: buffer-read reserve"; \

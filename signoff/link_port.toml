@@ -39,6 +39,14 @@ model = ["tb/macros/fakeram7_256x34.sv"]
 
 # Port budgets. Paths to and from the top run register to register in one
 # cycle, and the PCS ports keep the top's budgets plus 20 ps of the top's wire.
+# The receive pin registers take the pins from a short clock branch of
+# their own, one tree latency ahead of the balanced tree, so that their
+# input hold needs little delay. Their budget counts from the receive clock
+# pin (against = "pin" below), not from the mean arrival.
+[[timing.offset]]
+name = ["u_receive.pin_*"]
+reason = "receive pin registers on an early branch of rx_clk; the receive inputs are timed against the clock pin"
+
 [[timing.port]]
 name = ["rx_valid", "rx_frame", "rx_flit*"]
 modes = ["func"]

@@ -29,7 +29,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 export PLACE_DENSITY = 0.62
 
-# Detailed routing seed. The default seed left one wire of a flit buffer
-# read pin on the memory's M4 supply bar beside it, where the pin is
-# reached by a via; this seed reaches it along M4.
-export OR_SEED = 3
+# Memory pin access, before both routers
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pin_access.tcl
+
+# Receive pin registers on a short clock branch of their own, off the tree
+export EARLY_CLOCK_SINKS = u_receive.pin_*
+export EARLY_CLOCK_PORT = rx_clk
+export EARLY_CLOCK_OUTPUT_DELAY = HB4xp67_ASAP7_75t_R
+export EARLY_CLOCK_ROOT = BUFx16f_ASAP7_75t_R
+export EARLY_CLOCK_LEAF = BUFx8_ASAP7_75t_R
+export EARLY_CLOCK_FANOUT = 36

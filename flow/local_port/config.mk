@@ -32,4 +32,4 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.62
 
 # Memory pin access, before both routers
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/local_port/pin_access.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pin_access.tcl

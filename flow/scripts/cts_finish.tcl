@@ -104,6 +104,119 @@ dict for {key pins} $groups {
 detailed_placement
 puts "clock tree: $count memory clock buffers added"
 
+# Move the receive pin registers off the tree onto a short branch of
+# their own: a root buffer at the clock port and leaf buffers beside them.
+# Their input hold then needs far less delay than with the tree's whole
+# latency. A delay cell at each register's output takes up the skew to
+# the FIFO entries once per bit, ahead of its fanout to every entry.
+if {[info exists ::env(EARLY_CLOCK_SINKS)]} {
+  set per_leaf [expr {[info exists ::env(EARLY_CLOCK_FANOUT)] ? $::env(EARLY_CLOCK_FANOUT) : 36}]
+  set leaf_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_LEAF)]
+  set delay_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_OUTPUT_DELAY)]
+
+  # Collect the registers and the port they are clocked from
+  set sinks {}
+  set port_net ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set match 0
+    foreach pattern $::env(EARLY_CLOCK_SINKS) {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend sinks [list $inst $x $y]
+  }
+  if {[llength $sinks] == 0} {
+    error "clock tree: no register matches $::env(EARLY_CLOCK_SINKS)"
+  }
+  set port_net [[$block findBTerm $::env(EARLY_CLOCK_PORT)] getNet]
+
+  # Take them off their leaves, and drop leaves left without a load
+  set emptied {}
+  foreach sink $sinks {
+    set iterm [[lindex $sink 0] findITerm CLK]
+    lappend emptied [$iterm getNet]
+    $iterm disconnect
+  }
+  set removed 0
+  foreach net [lsort -unique $emptied] {
+    if {[llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+
+  # Put a root buffer at the port where one is named, so that the port
+  # keeps one light load; else the leaves hang on the port's net
+  set trunk $port_net
+  if {$::env(EARLY_CLOCK_ROOT) ne ""} {
+    set port_box [lindex [[$block findBTerm $::env(EARLY_CLOCK_PORT)] getBPins] 0]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(EARLY_CLOCK_ROOT)] "clkearly_root"]
+    set trunk [odb::dbNet_create $block "clkearly_trunk"]
+    $trunk setSigType CLOCK
+    [signal_iterm $root INPUT] connect $port_net
+    [signal_iterm $root OUTPUT] connect $trunk
+    $root setLocation [[$port_box getBBox] xMin] [[$port_box getBBox] yMin]
+    $root setPlacementStatus PLACED
+  }
+
+  # Hang each run of registers along the edge on a leaf of its own
+  set sinks [lsort -integer -index 1 $sinks]
+  set leaves [expr {([llength $sinks] + $per_leaf - 1) / $per_leaf}]
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set group [lrange $sinks [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+    set gx [lmap sink $group {lindex $sink 1}]
+    set gy [lmap sink $group {lindex $sink 2}]
+    set buffer [odb::dbInst_create $block $leaf_master "clkearly_leaf_$leaf"]
+    set net [odb::dbNet_create $block "clkearly_net_$leaf"]
+    $net setSigType CLOCK
+    [signal_iterm $buffer INPUT] connect $trunk
+    [signal_iterm $buffer OUTPUT] connect $net
+    foreach sink $group {
+      [[lindex $sink 0] findITerm CLK] connect $net
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$gx] / double([llength $gx]))}] \
+      [expr {round([tcl::mathop::+ {*}$gy] / double([llength $gy]))}]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # Delay each register's output once, ahead of its fanout
+  set delayed 0
+  foreach sink $sinks {
+    set inst [lindex $sink 0]
+    set output [signal_iterm $inst OUTPUT]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set delay [odb::dbInst_create $block $delay_master "early_delay_$delayed"]
+    set after [odb::dbNet_create $block "early_delay_net_$delayed"]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        $iterm disconnect
+        $iterm connect $after
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      error "clock tree: [$inst getName] drives a port"
+    }
+    [signal_iterm $delay INPUT] connect $net
+    [signal_iterm $delay OUTPUT] connect $after
+    $delay setLocation [lindex $sink 1] [lindex $sink 2]
+    $delay setPlacementStatus PLACED
+    incr delayed
+  }
+  detailed_placement
+  puts "clock tree: [llength $sinks] receive pin registers from [$port_net getName] through $leaves leaves ($removed tree leaves removed), $delayed output delay cells"
+}
+
 # Put a delay cell before the asynchronous resets of the reset
 # synchronizers. In the test modes the bypass takes the raw reset port
 # straight to these pins, and their removal check, which the function-mode

@@ -184,6 +184,28 @@ dict for {domain index} $chain_of {
     lappend order [lindex $item 2]
   }
 
+  # Put the receive pin registers, which the layout clocks early, at the
+  # end of their chain, so that shift never passes from them to a later
+  # clocked flop and needs no hold delay there
+  if {[info exists ::env(EARLY_CLOCK_SINKS)]} {
+    set late {}
+    set early {}
+    foreach inst $order {
+      set is_early 0
+      foreach pattern $::env(EARLY_CLOCK_SINKS) {
+        if {[string match $pattern [$inst getName]]} {
+          set is_early 1
+        }
+      }
+      if {$is_early} {
+        lappend early $inst
+      } else {
+        lappend late $inst
+      }
+    }
+    set order [concat $late $early]
+  }
+
   # Move the last flop that is no synchronizer stage to the end of the chain
   set last [expr {[llength $order] - 1}]
   while {$last >= 0 && [is_first_stage [lindex $order $last] $domain]} {
