@@ -135,6 +135,9 @@ module rx_fifo #(
   logic       read_wrap;
   logic [3:0] read_count;
   logic [4:0] distance;
+  logic       count_error;
+  logic       lap_miss;
+  logic       lap_error;
   logic       window_error;
   logic       frame_error;
   logic       error_now;
@@ -241,7 +244,20 @@ module rx_fifo #(
     end
   end
 
-  assign window_error = aligned & (distance >= 5'(Depth - 2)) & (distance <= 5'(2 * Depth - 3));
+  assign count_error = (distance >= 5'(Depth - 2)) & (distance <= 5'(2 * Depth - 3));
+
+  // Flag an aligned read that found the wrong lap in its entry
+  // The lap can change at the read edge when the read is outside the window, so it passes two flops.
+  // These also let a receive reset reach the core side before the lap misses that it causes.
+  assign lap_miss = aligned & ~lap_match;
+
+  sync_2ff u_sync_lap (
+    .clk (core_clk),
+    .d   (lap_miss),
+    .q   (lap_error)
+  );
+
+  assign window_error = aligned & (count_error | lap_error);
 
   // Expect a frame word in slot offset and in no other slot
   assign frame_error = read_checked & run & (read_frame ^ (slot == offset));
