@@ -72,8 +72,11 @@ module slot_sequencer (
     entry_slot <= read_slot;
   end
 
-  // Check both parity bits and the output port
-  assign entry_good = ~(^entry[7:0] ^ entry[20]) & ~(^entry[19:8] ^ entry[21]) & (entry[18:16] <= 3'd4);
+  // Check both parity bits, the output port and the bypass bit
+  // Bit 19 passes parity in a table written for the final drop, so the base must reject it rather
+  // than send a buffered entry in its place.
+  assign entry_good = ~(^entry[7:0] ^ entry[20]) & ~(^entry[19:8] ^ entry[21]) & (entry[18:16] <= 3'd4)
+                      & ~entry[19];
 
   // Load the actions, suppressed on a bad entry or a stopped schedule
   always_ff @(posedge clk) begin
