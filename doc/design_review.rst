@@ -4,8 +4,10 @@ Forecourt-RTR design review
 Before design work began, the plan was reviewed by reviewers who had only the requirements and the
 plan, and who worked concrete cases through it. Findings 1 to 10 come from that review, and
 findings 11 to 15 from a second review after the plan had been refined. Findings 16 to 18 came up
-while the partitions were integrated, and findings 20 to 22 from the top's first layouts. Each fix
-is recorded in the specification, the integration notes or the floorplan document.
+while the partitions were integrated, and findings 20 to 22 from the top's first layouts. Findings
+23 to 27 come from a review of the final drop (cut-through bypass), made from the requirements,
+the specification, the interface and the integration notes. Each fix is recorded in the
+specification, the interface, the integration notes or the floorplan document.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +111,8 @@ is recorded in the specification, the integration notes or the floorplan documen
      - medium
      - The bit is a source select in the transmit action of entry s. It forwards the word received
        in slot s from the CRC check stage into the crossbar input register, in place of entry s's
-       buffer read, to entry s's output. The base ignores it.
+       buffer read, to entry s's output. The base ignores it, until finding 25 makes it illegal
+       there.
      - covered when the final drop is built
    * - 15
      - Scan capture with every clock pulsing raced at the receive FIFO crossings.
@@ -177,3 +180,53 @@ is recorded in the specification, the integration notes or the floorplan documen
      - The top's grid is designed for the real spread, and a check of the project's own loads each
        partition's power over its supply pin connections. The sign-off item stays open.
      - ``make ir-router``
+   * - 23
+     - In the final drop, a local bypass entry had no defined source when no flit was taken in its
+       slot. An injection register that samples every cycle sent a flit offered early in slot 8
+       on link 0, and slot 9 then took it and sent it again. One that holds its last flit sent it
+       again in every bypass slot without a transfer, also in a drain. Nor was it said that a
+       local bypass needs ``rx_we`` to take a flit, and so also writes it.
+     - high
+     - The local port's bypassed word is the transfer ``inj_valid & inj_ready`` at the end of
+       c(s), registered with a valid bit that is cleared in every cycle without a transfer.
+       ``inj_ready`` follows ``rx_we`` alone, so a local bypass entry with ``rx_we`` clear sends
+       an idle slot, and one with ``rx_we`` set also writes its flit to ``rx_addr``.
+     - test=bypass_local
+   * - 24
+     - A bypass entry's buffer read, ECC flags and poison were not defined. With ``tx_addr``
+       naming an entry that holds an uncorrectable word, a clean bypassed flit left poisoned and
+       set ``stat_err_ecc`` for a flit never sent. A bypassed flit with a bad CRC could leave
+       unpoisoned with a fresh CRC. A bypass with ``tx_re`` clear was not defined.
+     - medium
+     - The bypass acts only with ``tx_re``, and ``tx_addr`` is then don't-care. A bypass entry
+       makes no buffer read and no written-entry lookup, and its uncorrectable flags enter the
+       crossbar input register as 0. The CRC is checked in c(s) on the FIFO read register and
+       the poison bit is set as the CRC check register loads, so the buffer write and the bypass
+       both carry it.
+     - test=bypass_ecc, test=bypass_crc
+   * - 25
+     - A bypass table loaded into a base chip passed parity. Ignoring bit 19, the base sent a
+       stale buffer entry, or nothing, in each bypass slot and raised no flag.
+     - medium
+     - The base treats an entry with bit 19 set as illegal, like a parity failure. Both actions
+       are suppressed and ``stat_err_table`` is set. In the final drop the bit is the bypass
+       select. Pins are unchanged.
+     - test=errors and the slot-table sequencer's unit test, both on the base
+   * - 26
+     - The 100 ps reserve for the bypass mux was asserted rather than derived, was not marked as
+       an estimate, and was not given for the local port, whose memory clock lags its registers
+       by 87 ps against 40 ps in the link port.
+     - low
+     - The budget is derived per port in the integration notes, as estimates, from the base's
+       routed slack of 129.4 ps (link port) and 179.4 ps (local port). The final drop's sign-off
+       must report the path in both ports.
+     - the final drop's sign-off timing, and the buffer-read reserve check on both ports' routed
+       layouts
+   * - 27
+     - At D = 6 and offset A+3 the safe-offsets table allowed 3 cycles of earlier drift, which
+       stretches the buffered hop to 15 cycles and the bypassed hop to 12, over both bounds.
+     - low
+     - Both bounds are stated at the phase at alignment, and the safe-offsets table gives the
+       earlier drift that keeps both hops within them (A+3: 2, A+4: 1, A+5: 0 cycles).
+     - test=phase_sweep and test=bypass measure the hops at alignment. Drift after alignment is
+       not simulated.

@@ -5,7 +5,8 @@ The router is built as three hardened levels. The four link ports (``u_link0`` t
 the local port (``u_local``) are placed partitions, and the top ``router`` holds the crossbar, the
 slot counter, the table-write distribution, the status registers and the core reset synchronizer in
 the channels between them. These notes give the partitions' port budgets, the paths between the
-levels, the clocks, the scan hook-up and test rules, the torus restart, and the views handed over.
+levels, the clocks, the budget of the final drop's bypass path, the scan hook-up and test rules,
+the torus restart, and the views handed over.
 
 Paths between the levels
 ------------------------
@@ -198,6 +199,69 @@ counts from the clock at the partition pin, the receive clock's insertion delay 
 after the clock at the pin. Keep the receive pin register next to its pins on a short branch of the
 receive tree.
 
+Bypass path budget
+------------------
+
+The final drop's bypass mux stands on the path from each flit buffer memory's read clock through
+the SEC-DED decode to the crossbar input register, inside the link port and the local port. The
+memory clock pins are the latest sinks of the port's tree, so the read launches after the
+capturing register's clock. The table derives each port's budget at the slow corner. Every figure
+in it is an estimate, because the memory model is typical-only (218 ps from clock to data, 240 ps
+with the 10% derate) and the clock figures are the views' latencies. The decode and its wire are
+not estimated on their own, but taken as what the base's measured slack leaves (run record
+Partitions to routed layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Item (ps)
+     - Link port
+     - Local port
+   * - Clock period
+     - 909
+     - 909
+   * - Setup uncertainty
+     - 25
+     - 25
+   * - Memory clock after the register clock (249 - 209, 261 - 174)
+     - 40
+     - 87
+   * - Memory read, clock to data, with the derate
+     - 240
+     - 240
+   * - Register setup
+     - 35
+     - 35
+   * - Left for the decode, its wire and the mux
+     - 569
+     - 522
+   * - Setup slack of the base's routed layout at the slow corner
+     - 129.4
+     - 179.4
+   * - Decode and wire, by difference
+     - 440
+     - 343
+   * - Bypass mux, one AND-OR level with 5% OCV
+     - 50 to 75
+     - 50 to 75
+   * - Setup slack expected in the final drop
+     - 55 to 80
+     - 105 to 130
+
+The mux figure is the kit's AND-OR gate (two inputs of two) at the slow corner, for 20 to 40 ps of
+input slew and 3 to 6 fF of load. Its select is a register loaded one cycle ahead from the action,
+so only the data arc lies on the path, and the select's buffer tree to the 272 flit bits and the
+valid bit has a whole cycle. The 100 ps that the base keeps on this path in each port (the
+buffer-read reserve check on the routed layout) covers the mux with at least 25 ps to spare. The
+local port's memory clock lags its registers by 47 ps more than the link port's, yet its layout
+leaves it 50 ps more slack.
+
+The final drop's sign-off must report this path in both ports, from the routed layouts with
+extracted wires at the slow corner, and its setup timing must pass there. Run the buffer-read
+reserve check on both ports of the final drop with a reserve of 0 ps, so that it reports the
+worst bypass path of each port.
+
 Scan hook-up
 ------------
 
@@ -270,7 +334,9 @@ Hand-off views
 
 Each revision (the base and the final drop with bypass) is handed over with the views below, for
 the top and for each partition. The final drop keeps the base's outline, pins, macro placement and
-power grid, so its pin map must equal the base's.
+power grid, so its pin map must equal the base's. Slot tables that set the bypass bit run only on
+the final drop. A base chip rejects each such entry as illegal and sets ``stat_err_table``, so a
+table loaded into the wrong revision shows in the first frame.
 
 .. list-table::
    :header-rows: 1

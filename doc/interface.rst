@@ -306,7 +306,9 @@ over the flit of slot s in c(s). The transfer is ``inj_valid & inj_ready`` at th
 of the last frame in c(253). At all other times it is 0. ``inj_ready`` is high in c(s) only when
 entry s has a good receive action, the schedule is running and not draining, and the local port is
 out of reset. The router builds the header with poison 0, kind 0 and injection slot s. If the fabric
-has no flit for slot s, it leaves ``inj_valid`` low and the slot carries an idle.
+has no flit for slot s, it leaves ``inj_valid`` low and the slot carries an idle. In the final
+drop, the bypass bit of entry s does not change ``inj_ready``, and a bypassed flit is the one taken
+at the end of c(s) (specification, section Final drop).
 
 While the schedule is stopped (``stat_running`` low), every accepted flit goes to the configuration
 parser. ``inj_ready`` is then high whenever the parser can take a packet and ``stat_run`` was
@@ -445,7 +447,7 @@ Outcomes where requests meet
    * - A packet holds a valid command with an illegal target or kind
      - The whole packet is dropped and none of its commands is applied.
      - ``stat_err_config``
-   * - An entry fails parity or names output 5 to 7
+   * - An entry fails parity or names output 5 to 7, or has bit 19 set in the base
      - Both of its actions are suppressed. In the local port, ``inj_ready`` is low in that slot.
      - ``stat_err_table``
    * - A read of an entry that holds no flit
@@ -454,3 +456,36 @@ Outcomes where requests meet
    * - A flag event in the same cycle as ``stat_clear``
      - The flag is set.
      - that flag
+   * - In the final drop, a bypass entry whose received word in slot s is idle
+     - An idle slot is sent on the entry's output.
+     - none
+   * - In the final drop, a bypass entry and a transmit action of another port name one output
+       in one slot
+     - The lowest-numbered input is forwarded and the other's flit is dropped, whether the
+       bypassed word is a flit or idle.
+     - ``stat_err_collision``
+   * - In the final drop, a bypassed link word fails its CRC
+     - The flit leaves poisoned with a fresh CRC. A receive action of the same entry writes the
+       same poisoned flit.
+     - ``stat_err_crc``
+   * - In the final drop, a bypass entry's ``tx_addr`` names an entry that holds an
+       uncorrectable word
+     - No buffer read is made, so the bypassed flit leaves unpoisoned.
+     - none
+   * - In the final drop, a bypass entry with ``rx_we`` set
+     - The received word is sent and also written to ``rx_addr``. A read of that address two slots
+       later returns the old entry.
+     - none
+   * - In the final drop, a local bypass entry with ``rx_we`` clear
+     - ``inj_ready`` is low, nothing is taken and an idle slot is sent. A flit offered in that slot
+       is taken in the next slot with ``inj_ready`` high and leaves once, by that slot's actions.
+     - none
+   * - In the final drop, a local bypass entry with ``rx_we`` set and ``inj_valid`` low
+     - An idle slot is sent and an idle is written to ``rx_addr``.
+     - none
+   * - In the final drop, a local bypass entry while the schedule drains
+     - ``inj_ready`` is low, so an idle slot is sent.
+     - none
+   * - In the final drop, an entry with bit 19 set and ``tx_re`` clear
+     - No transmit action. The receive action applies as written.
+     - none

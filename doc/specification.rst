@@ -209,8 +209,11 @@ bytes taken from the most significant end. Known answers:
    * - flit of 272 one bits
      - 0x84B4
 
-The receive side checks the CRC of every valid word it reads while aligned. A failing flit is
-forwarded with its poison bit set, and ``stat_err_crc[N]`` is set. The transmit side computes a
+The receive side checks the CRC of every valid word it reads while aligned, whether or not the
+slot has an action. A failing flit is forwarded with its poison bit set, and ``stat_err_crc[N]``
+is set. The check is made in c(s) on the FIFO read register, and the poison bit is set as the word
+loads the CRC check register, so the buffer write and the final drop's bypass carry the same
+poisoned flit. The transmit side computes a
 fresh CRC over the flit as it leaves, poison bit included. The configuration packet uses the same
 CRC over part of its payload (section Configuration packet).
 
@@ -260,7 +263,8 @@ error in any word sets ``stat_err_ecc`` for the port, and the flit leaves with i
 The data bits of an uncorrectable word are passed on as read, without any correction, so only the
 poison bit tells that they are wrong.
 The five uncorrectable flags ride in the crossbar input register and are ORed into the poison bit
-one stage later, in the top's crossbar output register.
+one stage later, in the top's crossbar output register. They are 0 for a read of an entry whose
+written-entry bit is clear and for a bypass entry of the final drop, which makes no read.
 
 Slot table
 ----------
@@ -291,7 +295,8 @@ Each port's slot table holds 256 entries of 34 bits. Both actions of entry s app
      - Crossbar output: 0 to 3 for links 0 to 3, 4 for the local port. Values 5 to 7 are illegal.
    * - [19]
      - ``bypass``
-     - Reserved for the final drop (section Final drop). Ignored by the base.
+     - Illegal in the base. In the final drop, the source select of the transmit action (section
+       Final drop).
    * - [20]
      - parity
      - XOR of bits [7:0].
@@ -303,10 +308,14 @@ Each port's slot table holds 256 entries of 34 bits. Both actions of entry s app
      - Written as zero, not checked.
 
 With even parity, the XOR of the covered bits and their parity bit is 0. An entry that fails
-either parity check or names ``tx_port`` 5 to 7 (whether or not ``tx_re`` is set) has both of its
-actions suppressed, and ``stat_err_table`` is set for the port. The buffer address that it would
-have written keeps its old contents. For example, receive into address 5 and send address 9 to the
-local port is entry 0x14130B.
+either parity check, names ``tx_port`` 5 to 7 (whether or not ``tx_re`` is set) or, in the base,
+has bit 19 set has both of its actions suppressed, and ``stat_err_table`` is set for the port. The
+buffer address that it would have written keeps its old contents. For example, receive into
+address 5 and send address 9 to the local port is entry 0x14130B.
+
+The base rejects bit 19 because a table written for the final drop passes parity. A base chip that
+ignored the bit would send a stale buffer entry, or nothing, in each bypass slot, and no flag would
+tell that the table was meant for the other revision.
 
 Lookahead and start
 ~~~~~~~~~~~~~~~~~~~
@@ -351,8 +360,9 @@ Pipeline and latency
 --------------------
 
 The tables below follow a flit received on a link in slot s and read at slot s' for another link.
-The local port's injection register stands in place of the CRC check register (``inj_valid`` and
-``inj_data`` are sampled at the end of c(s)).
+The local port's injection register stands in place of the CRC check register. It is loaded by
+the transfer ``inj_valid & inj_ready`` at the end of c(s), and its valid bit is cleared at the end
+of every cycle without a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +405,9 @@ The local port's injection register stands in place of the CRC check register (`
 A read in the same cycle as the write of the same address returns the old entry. The write of slot
 s happens at the end of c(s)+2, so a read at s' = s+2 still gets the old entry and the earliest
 read slot is s+3. The hop latency from receive pins to transmit pins is then
-(c(s)+3+5) - (c(s)-4) = 12 cycles at every phase, within the bound of 14. A later offset adds one
-cycle for each step (section Receive alignment).
+(c(s)+3+5) - (c(s)-4) = 12 cycles at most, at any phase at alignment, within the bound of 14. A
+later offset adds one cycle for each step (section Receive alignment), and so does each cycle of
+earlier drift after alignment (section Safe offsets).
 
 Crossbar
 --------
@@ -405,7 +416,8 @@ For every output, the crossbar forwards the input whose transmit action names th
 and outputs are numbered 0 to 3 for links 0 to 3 and 4 for the local port. When two or more inputs
 name one output in one cycle, the lowest-numbered input is forwarded, the others' flits are
 dropped, and ``stat_err_collision`` is set. Collision is judged on actions (``tx_re`` of a good
-entry), whether the read entry holds a flit or not. Output 4 feeds the local port's ejection buffer.
+entry, a bypass entry of the final drop included), whether the read entry or the bypassed word
+holds a flit or not. Output 4 feeds the local port's ejection buffer.
 
 Link receive
 ------------
@@ -465,16 +477,38 @@ Frame check
    idle). A word that fails the check is itself read as idle.
 
 Window check
-   The write count (write pointer and lap, 0 to 2D-1) is synchronized into the core domain in Gray
-   code and held for one extra core cycle, so that a receive reset always reaches the core side
-   before the jump in the count that it causes. Its difference from the read count (read pointer
-   and lap), taken modulo 2D, is an error when it lies in [D-2, 2D-3]. For D = 6 the differences
-   10, 11 and 0 to 3 pass. The check runs in every aligned cycle, also after the schedule stops.
-   Note that the synchronized count is uncertain by one cycle, so the check cannot tell a safe
-   read from one that is a single cycle outside the safe window (a read delay of 1 or D core
-   cycles after the write passes it). It catches drift of two cycles or more beyond the window,
-   and it never flags a safe offset. The compiler must therefore choose offsets inside the window
-   from the table below, and a drift of exactly one cycle beyond the tolerance is not reported.
+   The window check makes two comparisons in every aligned cycle, also after the schedule stops.
+   Neither ever fails for a read inside the safe window (section Safe offsets).
+
+   The count comparison takes the write count (write pointer and lap, 0 to 2D-1), which is
+   synchronized into the core domain in Gray code and held for one extra core cycle, so that a
+   receive reset always reaches the core side before the jump in the count that it causes. Its
+   difference from the read count (read pointer and lap), taken modulo 2D, is an error when it
+   lies in [D-2, 2D-3]. For D = 6 the differences 10, 11 and 0 to 3 pass. The synchronized count
+   is uncertain by one cycle, so in simulation this comparison passes reads one cycle outside the
+   window and fails reads two or more cycles outside it.
+
+   The lap comparison fails when an aligned read finds a lap other than the expected one in its
+   entry, and that word is read as idle. A read inside the window always finds its lap, because
+   the word has had at least one core period to reach the read register and the next write comes
+   at least one period later. Outside the window the lap can change just as the read register
+   samples it, so the result passes a two-flop synchronizer. If the word in the read register in
+   cycle n was read with the wrong lap, the check fails in cycle n+1, the word of n+1 is still
+   taken if its own lap matches, and the link reads idle from n+2.
+
+   A read one cycle early (offset A+2) comes less than one cycle after the write of its word. It
+   finds the previous lap only if that write has not yet reached the read register. A read one
+   cycle late (offset A+D+1) comes less than one cycle before the next write of its entry, and it
+   finds the next lap only if that write has already reached the read register. Which of these
+   happens depends on the phase and on the delays of the two clock trees and of the read path. At
+   some phases every read finds its lap, and the link then runs without a flag. No check can flag
+   these two offsets at every phase. Where a read stops being safe within the cycle moves with
+   those delays, so a check that always flagged A+2 or A+D+1 would also flag A+3 or A+D at some
+   phase. The compiler must therefore choose offsets from the table in section Safe offsets.
+
+   A read at A+2 or A+D+1 that finds its lap while other bits of the entry are still changing
+   takes a word mixed from two writes. No alignment check sees it, and only the CRC check of a
+   valid word can catch it.
 
 A failed check sets ``stat_err_align[N]``, and the link reads idle until the next alignment, which
 comes after the next start or after the end of a core or receive reset.
@@ -498,7 +532,7 @@ phase.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 18 20 20 18
+   :widths: 8 10 14 16 16 16 20
 
    * - D
      - Offset
@@ -506,73 +540,123 @@ phase.
      - Later drift tolerated
      - Earlier drift tolerated
      - Bypassed hop (cycles)
+     - Earlier drift within both bounds
    * - 3
      - A+3
      - 12
      - 0
      - 0
      - 9
+     - 0
    * - 4
      - A+3
      - 12
      - 0
      - 1
      - 9
+     - 1
    * - 4
      - A+4
      - 13
      - 1
      - 0
      - 10
+     - 0
    * - 5
      - A+3
      - 12
      - 0
      - 2
      - 9
+     - 2
    * - 5
      - A+4
      - 13
      - 1
      - 1
      - 10
+     - 1
    * - 5
      - A+5
      - 14
      - 2
      - 0
      - 11
+     - 0
    * - 6
      - A+3
      - 12
      - 0
      - 3
      - 9
+     - 2
    * - 6
      - A+4
      - 13
      - 1
      - 2
      - 10
+     - 1
    * - 6
      - A+5
      - 14
      - 2
      - 1
      - 11
+     - 0
    * - 6
      - A+6
      - 15
      - 3
      - 0
      - 12
+     - none, both bounds broken
 
-Drift is in core cycles and counts from the phase at alignment. Hop latency is 9 + j cycles for
-offset A+j. A+6 at D = 6 breaks the 14-cycle bound, so it must not be used. With the chosen D = 6,
-the usable offsets are A+3 to A+5. A+3 gives the 12-cycle hop of section Pipeline and latency and
-tolerates up to 3 cycles of earlier drift, A+4 tolerates 1 cycle later and 2 earlier, and A+5 tolerates
-2 later and 1 earlier. If you know the arrival only to within two slots, the offset must be safe for
-both candidates, which leaves A+4 and A+5 for the earlier one.
+Drift is in core cycles and counts from the phase at alignment. Hop latency is 9 + j cycles and the
+bypassed hop 6 + j cycles for offset A+j, both at the worst phase at alignment, and the latency
+bounds of 14 and 11 cycles hold there. Earlier drift brings the word to the receive pins sooner
+while its read slot stays, so every cycle of it adds a cycle to both hops. The last column gives
+the earlier drift that keeps both hops within their bounds, and for D = 6 it is one cycle less than
+the window tolerates at every offset. If the link may drift earlier after alignment, choose the
+offset by the last column. A+6 at D = 6 breaks both bounds at alignment, so it must not be used.
+With the chosen D = 6, the usable offsets are A+3 to A+5. A+3 gives the 12-cycle hop of section
+Pipeline and latency and keeps both bounds with up to 2 cycles of earlier drift, A+4 with 1 cycle
+of earlier drift and 1 of later drift, and A+5 with no earlier drift and 2 cycles of later drift.
+If you know the arrival only to within two slots, the offset must be safe for both candidates,
+which leaves A+4 and A+5 for the earlier one.
+
+Offsets outside the safe range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In simulation, where no clock tree or path has a delay and the receive edge falls strictly
+inside a core cycle, the link does the following at the offsets next to the safe range. Cycles
+are those of the frame in which the link aligns, which for these offsets is the second frame
+after a start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Offset
+     - Result in simulation
+   * - A+1
+     - The count comparison fails in c(offset-1). ``stat_err_align[N]`` is high from c(offset+1),
+       and the link takes no word.
+   * - A+2
+     - Every read finds its lap. The link reads every word in its slot, as at a safe offset, and
+       ``stat_err_align[N]`` stays low.
+   * - A+D+1
+     - Every read finds its lap. The link reads every word in its slot, as at a safe offset, and
+       ``stat_err_align[N]`` stays low.
+   * - A+D+2
+     - The count comparison fails in c(offset-1). ``stat_err_align[N]`` is high from c(offset+1),
+       and the link takes no word.
+
+Offsets further out fail the count comparison or, at the latest, the frame check in c(offset).
+In silicon the delays of the clock trees and the read path shift the boundaries of both
+comparisons by part of a cycle with the phase, so a read one or even two cycles outside the window
+can pass them at some phases. At any offset, a read that finds the wrong lap in cycle n sets
+``stat_err_align[N]`` from n+3, unless the link has already failed another check.
 
 Lap bit and receive reset hazard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,6 +668,12 @@ the read side takes the entries written before the reset (they are genuine words
 laps that do not match, which it reads as idle. An entry would match again only after one more full
 lap, at least D+2 cycles after the write side stopped, and the synchronized reset has arrived by
 then. A PCS that loses its clock must assert its receive reset.
+
+These lap misses raise no window error. At a safe offset the first entry left unwritten is read at
+least one cycle after its write was due, and its lap miss then passes the two synchronizer flops.
+It therefore reaches the check no earlier than the jump in the write count would, and the
+synchronized reset has already dropped the alignment. A receive clock that stops without a reset
+is flagged by the lap comparison at the first read of an entry that it left unwritten.
 
 Schedule control
 ----------------
@@ -609,8 +699,9 @@ Stop
 
 Drain
    While ``stat_run`` is low and ``stat_running`` high, the schedule drains. The tables still apply,
-   ``inj_ready`` is low, the local port's receive actions write idle slots, the parser takes
-   nothing, and the transmit side keeps sending frame bits. If ``stat_run`` rises again during the
+   ``inj_ready`` is low, the local port's receive actions write idle slots and its bypass entries
+   of the final drop send idle slots, the parser takes nothing, and the transmit side keeps
+   sending frame bits. If ``stat_run`` rises again during the
    drain, the drain still completes, and the start follows in the first stopped cycle. ``stat_running``
    is then low for exactly four cycles, c(255)+8 to c(255)+11, and the new c(0) is c(255)+12.
 
@@ -631,9 +722,10 @@ While the schedule runs, ``inj_ready`` is high in c(s) when entry s has a receiv
 schedule is not draining and the port is out of reset. ``inj_slot`` announces each slot two cycles
 ahead, so the fabric can register it and hand over the flit of that slot exactly two cycles later.
 While the schedule is stopped, ``inj_slot`` is 0. A transfer in c(s) is stored for slot s. A slot
-whose ``inj_ready`` is high with ``inj_valid`` low writes an idle slot. While the schedule is
-stopped, every accepted flit goes to the configuration parser. The handshakes are given cycle by
-cycle in the interface document.
+whose ``inj_ready`` is high with ``inj_valid`` low writes an idle slot. The final drop's bypass
+select does not change ``inj_ready``, which follows the receive action alone (section Final drop).
+While the schedule is stopped, every accepted flit goes to the configuration parser. The
+handshakes are given cycle by cycle in the interface document.
 
 ``inj_ready`` is made only from registers in the local port: the receive action register, local
 copies of the top's running and draining registers, a register of the ``stat_run`` pin and the
@@ -735,6 +827,7 @@ wins over a clear. The last column gives the first cycle in which the flag is hi
      - e+2
    * - ``stat_err_ecc[4:0]``
      - an uncorrectable word in a written entry read for transmit from port N's buffer in c(s')
+       (a bypass entry of the final drop makes no read)
      - c(s')+3
    * - ``stat_ecc_fixed[4:0]``
      - a corrected word in the same reads
@@ -743,10 +836,11 @@ wins over a clear. The last column gives the first cycle in which the flag is hi
      - the same events on a read of the ejection buffer, which shares the local port's bits
      - at most one cycle after the flit is first offered
    * - ``stat_err_table[4:0]``
-     - a parity error or an illegal ``tx_port`` in entry s of port N applied by the schedule
+     - a parity error, an illegal ``tx_port`` or, in the base, bit 19 set in entry s of port N
+       applied by the schedule
      - c(s)+1
    * - ``stat_err_collision``
-     - two or more transmit actions naming one output in c(s')
+     - two or more transmit actions, bypass entries included, naming one output in c(s')
      - c(s')+4
    * - ``stat_err_overflow``
      - a valid flit dropped at a full ejection buffer, arriving in c(s')+3
@@ -811,6 +905,25 @@ sequencer. The local port's eleven macros stand in a row along its south edge. P
 to M5 and the top M1 to M7. The outline, channel widths and utilization are derived in the
 floorplan document.
 
+Planned size and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate the levels at about 21,000 (link port), 18,000 (local port) and 13,000
+(top) cells. With the receive FIFO at six entries, the largest depth accepted, the levels synthesize
+to 15,121, 10,184 and 7,366 cells, so the planned size is corrected to about 15,000, 10,000 and
+7,500 cells. The estimates were made before the RTL existed, and every function that the
+requirements name is in the design at these sizes. Nothing is added to reach a count. The sign-off
+ceiling on a synthesized netlist is twice its planned size (30,000, 20,000 and 15,000 cells), which
+bounds growth and is not a size to reach. ``make cell-count`` reports each level's cells by kind
+against its planned size.
+
+The utilization targets (51% for the link port and 50% for the local port at the base, 55% and 54%
+with the final drop) use one measure: the area of the synthesized cells, with every flop counted as
+its scan flop, plus the LEF outlines of the memories, over the core area. The outline is derived
+from this figure, and it does not move with the hold buffers, clock tree and repair cells that each
+layout run adds in different numbers. ``make utilization`` reports the measure for each partition,
+with the placed and routed figures (every cell but taps and fill, over the core) beside it.
+
 Revisions and RTL freeze
 ------------------------
 
@@ -822,16 +935,94 @@ reason. The final drop is built from the frozen base as a patch, so that the bas
 Final drop
 ----------
 
-The final drop adds cut-through bypass. Bit 19 of a slot-table entry becomes a source select in the
-transmit action of entry s. When it is set, the word received in slot s is taken from the CRC check
-stage (the injection register in the local port) into the crossbar input register in place of
-entry s's buffer read, and it goes to entry s's ``tx_port``. The flit is in the crossbar input
-register in c(s)+2 and on the transmit pins in c(s)+5, so the bypassed hop is 9 cycles, within the
-bound of 11. The mux lands on the path from the buffer read to the crossbar input register, which
-the base closes with at least 100 ps of setup slack at the slow corner. The base ignores bit 19.
+The final drop adds cut-through bypass. Bit 19 of a slot-table entry becomes the source select of
+the entry's transmit action, and it acts only together with ``tx_re``. When both are set in entry
+s, the word received in slot s goes into the crossbar input register in c(s)+2 in place of a
+buffer read, and on to entry s's ``tx_port``. ``tx_addr`` is then don't-care, although parity
+still covers it. With ``tx_re`` clear, bit 19 has no effect and raises no flag. The entry's receive
+action is unchanged. With ``rx_we`` set, the same word is written to ``rx_addr`` at the end of
+c(s)+2 and sets or clears its written-entry bit as in the base, and a read of that address at s+2
+still returns the old entry.
 
-The final drop's testbench must show, with the bypass set on some entries: a flit bypassed in
-slot s leaves on entry s's output at the 9-cycle hop; a buffered flit read by another port for
-the same output in the same cycle collides by the crossbar rule (lowest input wins, flag); an
-entry with the bypass set and an idle word in slot s sends an idle slot; and a bypassed flit with a
-bad CRC leaves poisoned with a fresh CRC.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Port
+     - Bypassed word in c(s)+1
+     - Valid when
+   * - link port
+     - The CRC check register. It holds the word read from the FIFO in c(s), with its poison bit
+       set if the CRC failed (section CRC-16).
+     - The word is valid and was read while aligned. An idle word, a word of the wrong lap and a
+       word that fails the frame check are idle.
+   * - local port
+     - The injection register, loaded by the transfer ``inj_valid & inj_ready`` at the end of
+       c(s), with the header of slot s.
+     - There was a transfer at the end of c(s). The valid bit is cleared at the end of every
+       cycle without a transfer.
+
+A bypassed word that is not valid sends an idle slot. A bypass entry makes no buffer read. The
+memories are not read, the written-entry bit is not looked up, and the five uncorrectable flags
+enter the crossbar input register as 0, so a bypass entry never sets ``stat_err_ecc`` or
+``stat_ecc_fixed``. A bypassed flit is poisoned only by a failed CRC check on this hop or by a
+poison bit already in its header, and the transmit side adds a fresh CRC as for any flit.
+
+A bypass entry is a transmit action, so the crossbar rule holds unchanged. When a bypass entry and
+a transmit action of another port name one output in slot s, the lowest-numbered input is
+forwarded, the other flit is dropped and ``stat_err_collision`` is high from c(s)+4, whether the
+bypassed word is valid or not.
+
+Local port
+   ``inj_ready`` follows the receive action alone, as in the base, and bit 19 does not change it.
+   To bypass an injected flit, set ``rx_we`` in the same entry. The flit is then sent to
+   ``tx_port`` and also written to ``rx_addr``, whose written-entry bit it sets. A local bypass
+   entry with ``rx_we`` clear has ``inj_ready`` low, takes nothing and sends an idle slot. A flit
+   offered in that slot stays on offer, is taken in the next slot with ``inj_ready`` high and
+   leaves once, by that slot's actions. For example, with local entry 8 at 0x80100 (bypass to
+   link 0, no receive action) and entry 9 at 0x5 (receive into address 2), a flit offered from
+   c(8) on is taken in c(9) and written to address 2, and slot 8 sends an idle slot on link 0.
+
+Drain and start
+   While the schedule drains, ``inj_ready`` is low, so local bypass entries send idle slots, and
+   link bypass entries keep forwarding their link's words. The links read idle in the first frame
+   after a start, so link bypass entries send idle slots there. A stop clears the bypass select
+   with the other action registers.
+
+Latency
+   The bypassed word is in the crossbar input register in c(s)+2 and on the transmit pins in
+   c(s)+5. From the receive pins in c(s)-4 the bypassed hop is 9 cycles at offset A+3, and 6+j
+   cycles at offset A+j, so it meets the bound of 11 for A+3 to A+5 at the phase at alignment
+   (section Safe offsets).
+
+Timing
+   The mux lands on the path from the buffer read through the SEC-DED decode to the crossbar input
+   register, the tightest path in each port. It is one AND-OR level per bit. Its select is a
+   register loaded at the end of c(s) from entry s's action, so only the data inputs lie on the
+   path. The base's routed layouts leave 129.4 ps of setup slack on this path in the link port and
+   179.4 ps in the local port at the slow corner, where the base needs at least 100 ps. The
+   integration notes, section Bypass path budget, derive each partition's budget and estimate that
+   about 55 ps and 105 ps remain after the mux. The final drop's sign-off must report this path
+   in both ports.
+
+Both revisions have the same pins. A table with bypass entries loaded into a base chip suppresses
+those entries and sets ``stat_err_table`` (section Slot table).
+
+The final drop's testbench keeps every run of the base and must also show the following, with
+the bypass set on some entries.
+
+- A link flit bypassed in slot s leaves on entry s's output in c(s)+5, a 9-cycle hop at offset
+  A+3. With ``rx_we`` set in the same entry, the flit is also written and a later read sends it
+  again.
+- A buffered flit read by another port for the same output in slot s collides by the crossbar
+  rule (lowest input wins, flag from c(s)+4), also when the bypassed word is idle.
+- An entry with the bypass set and an idle word in slot s sends an idle slot.
+- A bypassed flit with a bad CRC leaves poisoned with a fresh CRC, and ``stat_err_crc`` is set.
+- A bypass entry whose ``tx_addr`` names a written entry with an uncorrectable word sends the
+  bypassed flit unpoisoned and sets no ECC flag.
+- A local bypass entry with ``rx_we`` clear sends an idle slot, and a flit offered early in its
+  slot leaves once, by the next receive slot. With ``rx_we`` set, the injected flit leaves in
+  c(s)+5 and is written to ``rx_addr``.
+- During a drain, local bypass entries send idle slots and link bypass entries keep forwarding.
+- The base, loaded with a bypass entry, suppresses both of its actions (``inj_ready`` low in a
+  local slot) and sets ``stat_err_table`` from c(s)+1.

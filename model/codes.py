@@ -170,17 +170,27 @@ def make_table_entry(rx_we=0, rx_addr=0, tx_re=0, tx_addr=0, tx_port=0, bypass=0
     return entry
 
 
+REVISIONS = ("base", "final")
+
+
 class TableAction:
-    def __init__(self, entry):
+    """Decoded entry. Bit 19 is illegal in the base and the bypass select in the final drop."""
+
+    def __init__(self, entry, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %r" % revision)
         self.entry = entry & mask(34)
         self.rx_we = field(entry, 0, 0)
         self.rx_addr = field(entry, 7, 1)
         self.tx_re = field(entry, 8, 8)
         self.tx_addr = field(entry, 15, 9)
         self.tx_port = field(entry, 18, 16)
+        self.bypass = field(entry, 19, 19)
         low_good = parity(field(entry, 7, 0)) == field(entry, 20, 20)
         high_good = parity(field(entry, 19, 8)) == field(entry, 21, 21)
         self.error = not (low_good and high_good) or self.tx_port > LOCAL_PORT
+        if revision == "base" and self.bypass:
+            self.error = True
 
     @property
     def receive(self):
@@ -190,9 +200,14 @@ class TableAction:
     def transmit(self):
         return bool(self.tx_re) and not self.error
 
+    @property
+    def bypassed(self):
+        return self.transmit and bool(self.bypass)
+
     def __repr__(self):
-        return ("TableAction(rx_we=%d, rx_addr=%d, tx_re=%d, tx_addr=%d, tx_port=%d, error=%s)"
-                % (self.rx_we, self.rx_addr, self.tx_re, self.tx_addr, self.tx_port, self.error))
+        return ("TableAction(rx_we=%d, rx_addr=%d, tx_re=%d, tx_addr=%d, tx_port=%d, bypass=%d, error=%s)"
+                % (self.rx_we, self.rx_addr, self.tx_re, self.tx_addr, self.tx_port, self.bypass,
+                   self.error))
 
 
 # Configuration commands and packets

@@ -26,8 +26,8 @@ def check(condition, message):
         raise AssertionError(message)
 
 
-def setup(schedule, fifo_depth=6):
-    bench = Bench(fifo_depth=fifo_depth)
+def setup(schedule, fifo_depth=6, revision="base"):
+    bench = Bench(fifo_depth=fifo_depth, revision=revision)
     bench.reset_cycles.update(range(4))
     bench.run(8)
     bench.configure(table_commands(schedule))
@@ -131,6 +131,23 @@ def table_entry_parity():
         check(codes.TableAction(entry ^ (1 << position)).error, "flip of bit %d not seen" % position)
     illegal = codes.TableAction(codes.make_table_entry(tx_re=1, tx_port=5))
     check(illegal.error and not illegal.transmit, "port 5 is illegal")
+
+
+@test
+def table_entry_bypass_bit_by_revision():
+    entry = codes.make_table_entry(tx_re=1, tx_addr=0, tx_port=2, bypass=1)
+    check(entry == 0x2A0100, "bypass to link 2 is 0x2A0100, got 0x%x" % entry)
+    base = codes.TableAction(entry, "base")
+    check(base.error and not base.transmit and not base.bypassed, "bit 19 is illegal in the base")
+    local = codes.TableAction(codes.make_table_entry(rx_we=1, rx_addr=4, bypass=1), "base")
+    check(local.error and not local.receive, "the base suppresses the receive action too")
+    final = codes.TableAction(entry, "final")
+    check(not final.error and final.transmit and final.bypassed, "bit 19 selects the bypass in the final drop")
+    alone = codes.TableAction(codes.make_table_entry(rx_we=1, rx_addr=4, bypass=1), "final")
+    check(not alone.error and alone.receive and not alone.transmit and not alone.bypassed,
+          "bit 19 without tx_re does nothing in the final drop")
+    check(codes.make_table_entry(tx_re=1, tx_port=0, bypass=1) == 0x80100, "entry 0x80100")
+    check(codes.make_table_entry(rx_we=1, rx_addr=2) == 0x5, "entry 0x5")
 
 
 # Configuration packet
@@ -624,6 +641,213 @@ def config_errors_and_data_while_running():
     check(len(bench.ejected) == 1 and bench.ejected[0][1] == good, "ejected as data")
     check(bench.router.tables[LOCAL].entries[7] != 0, "table not written while running")
     check(flag(bench, "err_config") == 0, "no configuration error")
+
+
+# Final drop: cut-through bypass
+def bypass_link_setup(tables, revision="final", frames=2):
+    offset = 12
+    bench = setup({"offsets": [offset] * 4, "drain_frames": 0, "tables": tables}, revision=revision)
+    c0 = bench.start()
+    bench.stop_at(c0 + SLOTS * frames)
+    for link in range(LINKS):
+        bench.neighbour_frames(link, 0, frames)
+    return bench, c0, offset
+
+
+@test
+def bypass_link_hop_and_write():
+    offset = 12
+    bench, c0, _ = bypass_link_setup({"0": [
+        {"slot": 40 + offset, "rx_addr": 9, "bypass": 1, "tx_port": 2},
+        {"slot": 50 + offset, "tx_addr": 9, "tx_port": 3}]})
+    flit = codes.make_flit(codes.make_header(kind=2, injection_slot=5), 0xB1B1)
+    rx_cycle = bench.rx_pin_cycle(0, 1, 40)
+    bench.drive_rx(0, rx_cycle, flit)
+    run_to_end(bench, c0, 2)
+    bypassed = valid_tx(bench, 2)
+    check(len(bypassed) == 1, "one bypassed flit on link 2, saw %d" % len(bypassed))
+    cycle, word = bypassed[0]
+    check(cycle == bench.router.slot_cycle(1, 40 + offset) + TX_PIN_DELAY, "bypassed flit in c(s)+5")
+    check(cycle - rx_cycle == 9, "bypassed hop %d cycles" % (cycle - rx_cycle))
+    check(word.flit == flit and word.crc == codes.flit_crc(flit), "flit unchanged with a fresh CRC")
+    buffered = valid_tx(bench, 3)
+    check(len(buffered) == 1 and buffered[0][1].flit == flit, "the receive action also wrote the flit")
+    check(buffered[0][0] == bench.router.slot_cycle(1, 50 + offset) + TX_PIN_DELAY, "read in slot 62")
+    check(all(value == 0 for value in bench.router.flags.sticky.values()), "no flag")
+
+
+@test
+def bypass_idle_word_sends_idle():
+    offset = 12
+    bench, c0, _ = bypass_link_setup({"1": [{"slot": 30 + offset, "bypass": 1, "tx_port": 0}]})
+    run_to_end(bench, c0, 2)
+    check(valid_tx(bench, 0) == [], "idle slot for an idle word")
+    check(all(value == 0 for value in bench.router.flags.sticky.values()), "no flag")
+
+
+@test
+def bypass_collides_with_buffered_read():
+    offset = 12
+    slot = 70 + offset
+
+    # Link 0 reads a buffered flit for output 2 while link 3 bypasses its word there
+    bench, c0, _ = bypass_link_setup({
+        "0": [{"slot": 40 + offset, "rx_addr": 1}, {"slot": slot, "tx_addr": 1, "tx_port": 2}],
+        "3": [{"slot": slot, "bypass": 1, "tx_port": 2}]})
+    bench.drive_rx(0, bench.rx_pin_cycle(0, 1, 40), codes.make_flit(0, 0xA0))
+    bench.drive_rx(3, bench.rx_pin_cycle(3, 1, 70), codes.make_flit(0, 0xA3))
+    run_to_end(bench, c0, 2)
+    sent = [codes.flit_payload(word.flit) for _, word in valid_tx(bench, 2)]
+    check(sent == [0xA0], "buffered flit of link 0 wins: %r" % sent)
+    events = [event[0] for event in bench.router.flags.events if event[1] == "err_collision"]
+    check(events == [bench.router.slot_cycle(frame, slot) + 3 for frame in range(3)],
+          "a collision in slot %d of every frame: %r" % (slot, [cycle - c0 for cycle in events]))
+
+    # Link 1 bypasses an idle word for output 4 while the local port reads a flit for it
+    bench, c0, _ = bypass_link_setup({
+        "4": [{"slot": 20, "rx_addr": 5}, {"slot": slot, "tx_addr": 5, "tx_port": 4}],
+        "1": [{"slot": slot, "bypass": 1, "tx_port": 4}]})
+    bench.inject(bench.router.slot_cycle(1, 20), 0x44)
+    run_to_end(bench, c0, 2)
+    check(bench.ejected == [], "the idle bypass of link 1 wins output 4")
+    check(flag(bench, "err_collision") == 1, "stat_err_collision")
+
+
+@test
+def bypass_bad_crc_is_poisoned():
+    offset = 12
+    bench, c0, _ = bypass_link_setup({"2": [
+        {"slot": 40 + offset, "rx_addr": 7, "bypass": 1, "tx_port": 1},
+        {"slot": 60 + offset, "tx_addr": 7, "tx_port": 0}]})
+    flit = codes.make_flit(codes.make_header(injection_slot=9), 0xC0C0)
+    bench.drive_rx(2, bench.rx_pin_cycle(2, 1, 40), flit, crc=codes.flit_crc(flit) ^ 0x10)
+    run_to_end(bench, c0, 2)
+    for link in (1, 0):
+        sent = valid_tx(bench, link)
+        check(len(sent) == 1, "one flit on link %d" % link)
+        word = sent[0][1]
+        check(word.flit == codes.set_poison(flit), "link %d: poisoned flit" % link)
+        check(word.crc == codes.flit_crc(word.flit), "link %d: fresh CRC" % link)
+    check(flag(bench, "err_crc", 2) == 1, "stat_err_crc[2]")
+
+    # A bad word in a slot without any action is still flagged
+    bench, c0, _ = bypass_link_setup({}, revision="base")
+    bench.drive_rx(2, bench.rx_pin_cycle(2, 1, 90), flit, crc=codes.flit_crc(flit) ^ 1)
+    run_to_end(bench, c0, 2)
+    check(flag(bench, "err_crc", 2) == 1, "stat_err_crc[2] without an action")
+
+
+@test
+def bypass_makes_no_buffer_read():
+    offset = 12
+    tables = {"1": [{"slot": 30 + offset, "rx_addr": 0},
+                    {"slot": 40 + offset, "bypass": 1, "tx_addr": 0, "tx_port": 2},
+                    {"slot": 50 + offset, "tx_addr": 0, "tx_port": 3}]}
+    bench, c0, _ = bypass_link_setup(tables)
+    bench.router.buffers[1].faults[(2, 0)] = 0x6
+    stored = codes.make_flit(0, 0x5707)
+    fresh = codes.make_flit(0, 0xF2E5)
+    bench.drive_rx(1, bench.rx_pin_cycle(1, 1, 30), stored)
+    bench.drive_rx(1, bench.rx_pin_cycle(1, 1, 40), fresh)
+    bench.run(bench.router.slot_cycle(1, 50 + offset) - bench.router.cycle)
+    check(bench.router.flags.count("err_ecc") == 0 and bench.router.flags.count("ecc_fixed") == 0,
+          "no ECC event from the bypass entry")
+    run_to_end(bench, c0, 2)
+    sent = valid_tx(bench, 2)
+    check(len(sent) == 1 and sent[0][1].flit == fresh, "the bypassed flit leaves clean")
+    read = valid_tx(bench, 3)
+    check(len(read) == 1 and read[0][1].flit == codes.set_poison(stored), "a real read of the entry is poisoned")
+    check(bench.router.flags.count("err_ecc", 1) == 1, "one ECC event, from the buffered read")
+
+
+@test
+def base_rejects_bypass_entries():
+    offset = 12
+    tables = {"0": [{"slot": 30 + offset, "rx_addr": 0},
+                    {"slot": 40 + offset, "bypass": 1, "tx_addr": 0, "tx_port": 2}],
+              "4": [{"slot": 8, "rx_addr": 2, "bypass": 1, "tx_port": 1}]}
+    for revision in ("base", "final"):
+        bench, c0, _ = bypass_link_setup(tables, revision=revision)
+        bench.drive_rx(0, bench.rx_pin_cycle(0, 1, 30), codes.make_flit(0, 0x01D))
+        bench.drive_rx(0, bench.rx_pin_cycle(0, 1, 40), codes.make_flit(0, 0x0E))
+        bench.inject(bench.router.slot_cycle(1, 8), 0x1C)
+        run_to_end(bench, c0, 2)
+        link = [codes.flit_payload(word.flit) for _, word in valid_tx(bench, 2)]
+        local = [codes.flit_payload(word.flit) for _, word in valid_tx(bench, 1)]
+        ready = bench.outputs[bench.router.slot_cycle(1, 8)].inj_ready
+        if revision == "base":
+            check(link == [] and local == [], "the base sends nothing for a bypass entry")
+            check(ready == 0, "inj_ready low in the base's local bypass slot")
+            check(flag(bench, "err_table", 0) == 1 and flag(bench, "err_table", LOCAL) == 1,
+                  "stat_err_table[0] and [4]")
+            events = [event[0] for event in bench.router.flags.events if event[1] == "err_table"]
+            check(bench.router.slot_cycle(1, 40 + offset) - 1 in events, "flag event in c(s)-1, at the pin from c(s)+1")
+        else:
+            check(link == [0x0E] and local == [0x1C], "the final drop bypasses both: %r %r" % (link, local))
+            check(ready == 1, "inj_ready high in the final drop's local bypass slot with rx_we")
+            check(bench.router.flags.sticky["err_table"] == 0, "no table error in the final drop")
+
+
+@test
+def local_bypass_needs_a_transfer():
+    tables = {"4": [{"slot": 8, "bypass": 1, "tx_port": 0}, {"slot": 9, "rx_addr": 2},
+                    {"slot": 12, "tx_addr": 2, "tx_port": 1}]}
+    bench = setup({"drain_frames": 0, "tables": tables}, revision="final")
+    check(bench.router.tables[LOCAL].entries[8] == 0x80100 and bench.router.tables[LOCAL].entries[9] == 0x5,
+          "entries 8 and 9 of the review's case")
+    c0 = bench.start()
+    bench.stop_at(c0 + 100)
+    bench.inject(c0 + 7, 0xF00D)
+    run_to_end(bench, c0, 0)
+    check(bench.outputs[c0 + 8].inj_ready == 0 and bench.outputs[c0 + 9].inj_ready == 1,
+          "inj_ready low in c(8), high in c(9)")
+    check([cycle - c0 for cycle, _ in bench.accepted if cycle >= c0] == [9], "taken in c(9) only")
+    check(valid_tx(bench, 0) == [], "slot 8 sends an idle slot")
+    sent = valid_tx(bench, 1)
+    check(len(sent) == 1 and sent[0][0] == c0 + 12 + TX_PIN_DELAY, "sent once, by slot 12")
+    check(codes.flit_header(sent[0][1].flit) == codes.make_header(injection_slot=9), "header names slot 9")
+
+
+@test
+def local_bypass_with_receive():
+    tables = {"4": [{"slot": 20, "rx_addr": 3, "bypass": 1, "tx_port": 1},
+                    {"slot": 30, "tx_addr": 3, "tx_port": 2}]}
+    bench = setup({"drain_frames": 1, "tables": tables}, revision="final")
+    c0 = bench.start()
+    bench.stop_at(c0 + SLOTS + 100)
+    bench.inject(c0 + 20, 0xBEAD)
+    run_to_end(bench, c0, 2)
+    bypassed = valid_tx(bench, 1)
+    check([cycle - c0 for cycle, _ in bypassed] == [20 + TX_PIN_DELAY], "bypassed in c(20)+5, once")
+    check(codes.flit_header(bypassed[0][1].flit) == codes.make_header(injection_slot=20), "header of slot 20")
+    read = valid_tx(bench, 2)
+    check([cycle - c0 for cycle, _ in read] == [30 + TX_PIN_DELAY], "written and read once")
+    check(read[0][1].flit == bypassed[0][1].flit, "the same flit")
+
+    # Nothing offered in the second frame, and nothing taken while draining in the third
+    check(bench.outputs[c0 + SLOTS + 20].inj_ready == 1, "ready in the second frame")
+    check(bench.outputs[c0 + 2 * SLOTS + 20].inj_ready == 0, "not ready while draining")
+
+
+@test
+def drain_keeps_link_bypass_and_idles_local_bypass():
+    offset = 12
+    tables = {"4": [{"slot": 20, "rx_addr": 3, "bypass": 1, "tx_port": 1}],
+              "2": [{"slot": 50 + offset, "bypass": 1, "tx_port": 0}]}
+    bench = setup({"offsets": [offset] * 4, "drain_frames": 1, "tables": tables}, revision="final")
+    c0 = bench.start()
+    bench.stop_at(c0 + SLOTS + 200)
+    for link in range(LINKS):
+        bench.neighbour_frames(link, 0, 2)
+    bench.inject(c0 + 2 * SLOTS + 20, 0xD1)
+    bench.drive_rx(2, bench.rx_pin_cycle(2, 2, 50), codes.make_flit(0, 0xD2))
+    run_to_end(bench, c0, 2)
+    check(valid_tx(bench, 1) == [], "no local bypass while draining")
+    check([cycle for cycle, _ in bench.accepted if c0 <= cycle < bench.running_fell] == [],
+          "nothing taken while draining")
+    sent = valid_tx(bench, 0)
+    check(len(sent) == 1 and sent[0][0] == bench.router.slot_cycle(2, 50 + offset) + TX_PIN_DELAY,
+          "link bypass forwards in the drain frame")
 
 
 def main():
