@@ -115,6 +115,14 @@ if {$mode eq "func"} {
     # Drop the hold check of the unclocked raw reset, which the bound above replaces
     set_false_path -hold -from [get_ports core_rst_n]
 
+    # Core reset into each link port's receive reset synchronizer, which it
+    # asserts asynchronously and which releases it on the receive clock. The
+    # link port bounds its own part to one period, and so does the top.
+    set core_reset [get_cells u_reset.stage2*]
+    set_max_delay 909 -ignore_clock_latency -from $core_reset -to [get_clocks lnk*_rx_clk]
+    # Drop the hold check between unrelated clocks, which the bound above replaces
+    set_false_path -hold -from $core_reset -to [get_clocks lnk*_rx_clk]
+
     # Raw receive resets to the link ports, which synchronize them. 300 ps
     # of wire here and the link port's own 600 ps stay within one period.
     set_max_delay 300 -ignore_clock_latency -from [get_ports lnk*_rx_rst_n]

@@ -136,7 +136,9 @@ The flit buffer and slot table macros start their M4 supply bars 0.048 um inside
 some pins lie level with a bar. A via from M5 onto such a pin leaves its M4 landing 0.013 um from
 the bar, and the router's minimum-area patch on the landing can run onto it. M5 is therefore kept
 off a 0.084 um strip over the pin edge of every memory by a routing obstruction that is made before
-global routing, and each memory pin is reached along M4 from its channel.
+global routing, and each memory pin is reached along M4 from its channel. The link port's memories
+get the same strip. Without it, the router's default seed left 7 markers in the link port, one of
+them a read-pin wire on a memory's M4 supply bar.
 
 Top
 ---
@@ -323,7 +325,9 @@ Scan chains
 The flops are swapped for scan flops after the floorplan and stitched by location after the first
 global placement, snaking through 5.4 um bands from the scan input's side. Reset synchronizer flops,
 the only flops with an asynchronous reset, stay off the chains, and a chain never ends on the first
-stage of a synchronizer. The top's chains 0 to 8 pass through the partitions in the netlist.
+stage of a synchronizer. The link port's receive pin registers, which clock early on a branch of
+their own, end chain 1, so that shift never passes from them to a flop that clocks later. The top's
+chains 0 to 8 pass through the partitions in the netlist.
 
 .. list-table::
    :header-rows: 1

@@ -167,7 +167,8 @@ pointer, the frame toggle with its index and lap, the receive reset into the cor
 core reset into the receive reset synchronizer. Each has a ``set_max_delay -ignore_clock_latency``
 with ``set_false_path -hold`` and a written reason in the link port's constraints, and there are no
 clock groups. The top has no crossing of its own. It passes each receive clock and raw receive
-reset straight to its port.
+reset straight to its port, and it bounds its core reset synchronizer's path into each link port's
+receive reset synchronizer in the same way as the link port bounds its own part.
 
 Clocks
 ------
@@ -196,8 +197,13 @@ and the view of the local port read the hold time of ``ej_ready`` 34 ps short an
 Each ``lnkN_rx_clk`` runs from the south edge straight to its port. Because the receive budget
 counts from the clock at the partition pin, the receive clock's insertion delay counts against the
 479 ps left after the 430 ps input delay. It also worsens hold, since the data may arrive 0 ps
-after the clock at the pin. Keep the receive pin register next to its pins on a short branch of the
-receive tree.
+after the clock at the pin. The receive pin registers therefore hang on a branch of their own: a
+root buffer at the ``rx_clk`` pin and a row of leaf buffers beside the registers along the south
+edge, built after the receive tree. They clock about 60 ps after the pin at the fast corner, where
+the FIFO entries on the tree clock about 115 ps after it. One delay cell at each pin register's
+output takes up that skew once per bit, ahead of the fanout to the six FIFO entries. The link
+port's sign-off lists the pin registers as clocked apart from the mean arrival, since their
+budget counts from the clock pin.
 
 Bypass path budget
 ------------------
