@@ -13,6 +13,8 @@ include tools/flow.mk
 -include mk/top.mk
 -include mk/scan.mk
 -include mk/signoff.mk
+-include mk/final.mk
+-include mk/drop.mk
 
 .PHONY: help model-test unit bench ci
 

@@ -40,7 +40,7 @@ utilization:
 		--config flow/$(level)/config.mk --synth $(or $(UTILIZATION_SYNTH_DIR),build)/$(level)/synth/$(level).v \
 		--placed $(call utilization_results,$(level))/3_place.def \
 		--routed $(call utilization_results,$(level))/6_final.def \
-		--target $(UTILIZATION_TARGET_$(level)) &&) true
+		--target $(UTILIZATION_TARGET_$(level)) $(UTILIZATION_FLAGS) &&) true
 
 # Static IR drop of the top, with each partition's power spread evenly over
 # the vias where the top's M6 straps join its M5 supply straps. Set

@@ -6,14 +6,21 @@ ROUTER_RESULTS := $(ROUTER_DIR)/results/asap7/router/base
 ROUTER_REPORTS := $(ROUTER_DIR)/reports/asap7/router/base
 ROUTER_LOGS := $(ROUTER_DIR)/logs/asap7/router/base
 ROUTER_FINAL ?= $(CURDIR)/build/router/final
+ROUTER_PICTURE ?= runs/pictures/router_route.png
+ROUTER_SIGNOFF ?= signoff/router.toml
+
+# Partitions' final views: build/LEVEL/final, with a suffix for the final drop
+PARTITION_SUFFIX ?=
+partition_dir = build/$(1)/final$(PARTITION_SUFFIX)
 
 # Partition views for the whole run: final once both are written
-ROUTER_PARTITIONS ?= $(if $(and $(wildcard build/link_port/final/link_port.lef),$(wildcard build/local_port/final/local_port.lef)),final,abstract)
+ROUTER_PARTITIONS ?= $(if $(and $(wildcard $(call partition_dir,link_port)/link_port.lef),$(wildcard $(call partition_dir,local_port)/local_port.lef)),final,abstract)
 
 router_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/router/config.mk WORK_HOME=$(ROUTER_DIR) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ROUTER_THREADS) \
-	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ROUTER_PARTITIONS=$(ROUTER_PARTITIONS)
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ROUTER_PARTITIONS=$(ROUTER_PARTITIONS) PARTITION_SUFFIX=$(PARTITION_SUFFIX) \
+	$(if $(ROUTER_NETLIST),SYNTH_NETLIST_FILES=$(ROUTER_NETLIST)) $(if $(BASE_FLOORPLAN_DEF),BASE_FLOORPLAN_DEF=$(BASE_FLOORPLAN_DEF))
 
 .PHONY: layout-router cts-router grt-router route-router eco-router finish-router final-router flat-timing signoff-router
 
@@ -21,6 +28,7 @@ router_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout-router:
 	@test "$(ROUTER_PARTITIONS)" = final || { echo "FAIL: the partitions' final views are not written"; exit 1; }
 	$(call router_flow) do-yosys do-1_synth do-floorplan
+	$(call router_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/export_def.tcl LAYOUT_STAGE=2_floorplan
 	$(call router_flow) do-place
 	$(call router_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/export_def.tcl LAYOUT_STAGE=3_place
 	$(call router_flow) do-cts
@@ -93,8 +101,8 @@ final-router:
 		PIN_MAP=$(ROUTER_FINAL)/router_pins.csv
 	$(call router_flow) run OPENROAD_EXE="$(LAYOUT_VIEWER) -gui" QT_QPA_PLATFORM=offscreen \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl LAYOUT_STAGE=6_final
-	cp $(ROUTER_REPORTS)/6_final.png runs/pictures/router_route.png
-	signoff validate signoff/router.toml
+	cp $(ROUTER_REPORTS)/6_final.png $(ROUTER_PICTURE)
+	signoff validate $(ROUTER_SIGNOFF)
 
 # Flat timing of the routed levels, one session for each corner and mode.
 # Each partition's netlist and SPEF are read under every instance of it.
@@ -110,8 +118,8 @@ flat_libs = $(foreach vt,R L SL,$(foreach part,AO_$(vt)VT_$(call flat_lib_tag,$(
 	$(flat_lib_dir)/asap7sc7p5t_$(part))) \
 	$(foreach memory,fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x34,$(flat_lib_dir)/$(memory).lib)
 flat_spef = $(ROUTER_FINAL)/router_$(1).spef \
-	$(foreach link,0 1 2 3,u_link$(link) build/link_port/final/link_port_$(1).spef) \
-	u_local build/local_port/final/local_port_$(1).spef
+	$(foreach link,0 1 2 3,u_link$(link) $(call partition_dir,link_port)/link_port_$(1).spef) \
+	u_local $(call partition_dir,local_port)/local_port_$(1).spef
 
 FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(addprefix $(corner)-,$(FLAT_MODES)))
 
@@ -126,7 +134,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@echo "flat timing: $* in $(FLAT_DIR)/$*.log"
 	@FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) \
 	FLAT_LIBERTY="$(call flat_libs,$(word 1,$(subst -, ,$*)))" \
-	FLAT_NETLISTS="$(ROUTER_FINAL)/router.v build/link_port/final/link_port.v build/local_port/final/local_port.v" \
+	FLAT_NETLISTS="$(ROUTER_FINAL)/router.v $(call partition_dir,link_port)/link_port.v $(call partition_dir,local_port)/local_port.v" \
 	FLAT_SPEF="$(call flat_spef,$(word 1,$(subst -, ,$*)))" \
 	FLAT_SDC=constraints/router.sdc FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
 	$(FLAT_EXE) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || { tail -5 $(FLAT_DIR)/$*.log; exit 1; }

@@ -150,6 +150,69 @@ def read_def(path):
     return die, components, pins, nets, rows
 
 
+def supply_shapes(path):
+    """Return the supply nets' wiring as a sorted list of shape statements."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not match:
+        return None
+    shapes = []
+    for statement in match.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = words[1]
+        for piece in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            shapes.append(f"{net} {' '.join(piece.split())}")
+    return sorted(shapes)
+
+
+def check_base(base_path, def_path, die, components, pins, masters, failures):
+    """Hold outline, pins, macros and the supply grid to the base's floorplan."""
+    base_die, base_components, base_pins, _, _ = read_def(base_path)
+    if base_die != die:
+        failures.add(f"outline differs from the base: {die} against {base_die}")
+
+    moved = []
+    for name, pin in sorted(base_pins.items()):
+        if pin["special"]:
+            continue
+        own = pins.get(name)
+        if own is None or (own["layer"], own["x"], own["y"]) != (pin["layer"], pin["x"], pin["y"]):
+            moved.append(name)
+    extra = sorted(set(name for name, pin in pins.items() if not pin["special"]) -
+                   set(name for name, pin in base_pins.items() if not pin["special"]))
+    log(f"base: {len(base_pins)} pins compared, {len(moved)} moved or missing, {len(extra)} new")
+    if moved or extra:
+        failures.add(f"pins differ from the base: {', '.join((moved + extra)[:5])}")
+
+    macros = [name for name, c in base_components.items() if masters.get(c["master"], {}).get("class") == "BLOCK"]
+    if not macros:
+        failures.add(f"no macro in the base floorplan {base_path}")
+    changed = []
+    for name in macros:
+        own = components.get(name)
+        base = base_components[name]
+        if own is None or (own["master"], own["x"], own["y"], own["orient"]) != \
+                (base["master"], base["x"], base["y"], base["orient"]):
+            changed.append(name)
+    log(f"base: {len(macros)} macros compared, {len(changed)} moved or missing")
+    if changed:
+        failures.add(f"macros differ from the base: {', '.join(changed[:5])}")
+
+    base_grid = supply_shapes(base_path)
+    grid = supply_shapes(def_path)
+    if not base_grid or grid is None:
+        failures.add("no supply grid to compare")
+        return
+    missing = sorted(set(base_grid) - set(grid))
+    added = sorted(set(grid) - set(base_grid))
+    log(f"base: {len(base_grid)} supply shapes compared, {len(missing)} missing, {len(added)} added")
+    if missing or added:
+        failures.add(f"supply grid differs from the base: {(missing + added)[0]}")
+
+
 def bounding_box(points):
     xs = [p[0] for p in points]
     ys = [p[1] for p in points]
@@ -189,7 +252,7 @@ def pin_side(pin, die_box, notch):
     return min(distances, key=distances.get)
 
 
-def check_utilization(level, components, masters, core_area, failures):
+def check_utilization(level, components, masters, core_area, failures, routed=False):
     if level not in UTILIZATION_PCT:
         return
     area = 0.0
@@ -200,6 +263,9 @@ def check_utilization(level, components, masters, core_area, failures):
             area += width * height
     percent = 100.0 * area / core_area
     low, high = UTILIZATION_PCT[level]
+    if routed:
+        log(f"utilization {percent:.1f}% of the core, routed")
+        return
     log(f"utilization {percent:.1f}% of the core (allowed {low}-{high}%)")
     if not low <= percent <= high:
         failures.add(f"utilization {percent:.1f}% is outside {low}-{high}%")
@@ -533,13 +599,16 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--base", help="floorplan DEF whose outline, pins, macros and grid must stand unchanged")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout: its utilization is reported, not held to the placement window")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = sorted(glob.glob(os.path.join(flow_home, "platforms", "asap7", "lef", "*.lef"))) + args.lef
     failures = Failures()
-    for path in [args.def_path, args.config] + lefs:
+    for path in [args.def_path, args.config] + lefs + ([args.base] if args.base else []):
         if not os.path.exists(path):
             log(f"FAIL missing input {path}")
             return 1
@@ -565,13 +634,15 @@ def main():
         core_area -= (notch[2] - notch[0]) * (notch[3] - notch[1])
     log(f"die {die_box[2] - die_box[0]:.3f} x {die_box[3] - die_box[1]:.3f} um, core area {core_area:.1f} um2")
 
-    check_utilization(args.level, components, masters, core_area, failures)
+    check_utilization(args.level, components, masters, core_area, failures, args.routed)
     check_macros(args.level, components, masters, core_box, failures)
     check_pins(args.level, pins, die_box, notch, config, failures)
     check_signoff_layer(args.level, root, failures)
     check_chains(args.level, components, masters, nets, failures)
     if args.level == "router":
         check_top(components, masters, pins, die_box, notch, failures)
+    if args.base:
+        check_base(args.base, args.def_path, die, components, pins, masters, failures)
 
     if failures.items:
         log(f"{len(failures.items)} failures in {args.level}")

@@ -26,6 +26,7 @@ def parse_args():
                                                          "platforms/asap7/lef"))
     parser.add_argument("--target", type=float, help="utilization target in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points either side of the target")
+    parser.add_argument("--at-most", action="store_true", help="hold the measure under the target instead")
     return parser.parse_args()
 
 
@@ -123,11 +124,13 @@ def main():
 
     # Judge the measure against the target
     if args.target is not None:
-        low = args.target - args.tolerance
-        high = args.target + args.tolerance
-        verdict = "PASS" if low <= measure <= high else "FAIL"
-        print(f"utilization: {verdict}, {args.level} {measure:.1f}% against {args.target:.0f}% "
-              f"(within {args.tolerance:.0f} point)")
+        if args.at_most:
+            verdict = "PASS" if measure <= args.target else "FAIL"
+            bound = f"at most {args.target:.0f}%"
+        else:
+            verdict = "PASS" if abs(measure - args.target) <= args.tolerance else "FAIL"
+            bound = f"{args.target:.0f}% within {args.tolerance:.0f} point"
+        print(f"utilization: {verdict}, {args.level} {measure:.1f}% against {bound}")
         return 0 if verdict == "PASS" else 1
     return 0
 

@@ -15,7 +15,7 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/router/constraints.sdc
 # of their placed databases. ROUTER_PARTITIONS (final or abstract) picks one
 # for a whole run, so that no stage mixes the two; ROUTER_VIEWS_link_port or
 # ROUTER_VIEWS_local_port picks for one partition alone.
-partition_final = $(PROJECT_ROOT)/build/$(1)/final
+partition_final = $(PROJECT_ROOT)/build/$(1)/final$(PARTITION_SUFFIX)
 partition_abstract = $(PROJECT_ROOT)/build/$(1)/layout/results/asap7/$(1)/base/abstract
 ROUTER_PARTITIONS ?= $(if $(wildcard $(call partition_final,local_port)/local_port.lef),final,abstract)
 PARTITION_VIEWS = $(call partition_$(or $(ROUTER_VIEWS_$(1)),$(ROUTER_PARTITIONS)),$(1))

@@ -121,7 +121,35 @@ proc order_by_bus {macros base} {
   return $ordered
 }
 
+# Macro places of a base floorplan, where the layout must keep them
+set ::layout_base_places [dict create]
+if {[info exists ::env(BASE_FLOORPLAN_DEF)] && $::env(BASE_FLOORPLAN_DEF) ne ""} {
+  set file [open $::env(BASE_FLOORPLAN_DEF)]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> base_dbu
+  set orientations {N R0 FN MY S R180 FS MX W R90 E R270 FW MXR90 FE MYR90}
+  set section [lindex [regexp -inline {COMPONENTS.*?END COMPONENTS} $text] 0]
+  foreach statement [split $section ";"] {
+    if {[regexp {^\s*-\s+(\S+)\s+\S+.*\+\s+(FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> name - x y orient]} {
+      dict set ::layout_base_places $name [list [expr {$x / double($base_dbu)}] [expr {$y / double($base_dbu)}] \
+        [dict get $orientations $orient]]
+    }
+  }
+  if {[dict size $::layout_base_places] == 0} {
+    error "floorplan: no fixed macro in $::env(BASE_FLOORPLAN_DEF)"
+  }
+  puts "floorplan: [dict size $::layout_base_places] fixed cell places from $::env(BASE_FLOORPLAN_DEF)"
+}
+
+# Fix a macro, at the base floorplan's place where there is one
 proc place_fixed {inst x y orientation} {
+  if {[dict size $::layout_base_places] > 0} {
+    if {![dict exists $::layout_base_places [$inst getName]]} {
+      error "floorplan: [$inst getName] has no place in the base floorplan"
+    }
+    lassign [dict get $::layout_base_places [$inst getName]] x y orientation
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts "floorplan: [$inst getName] at ([format %.3f $x], [format %.3f $y]) $orientation"

@@ -1,0 +1,69 @@
+# Final drop: synthesis and layout of the patched RTL in the base's floorplan
+
+DROP := bypass
+DROP_DIR := build/final
+DROP_LEVELS := link_port local_port router
+
+drop_netlist = $(CURDIR)/$(DROP_DIR)/$(1)/synth/$(1).v
+drop_base_floorplan = $(CURDIR)/build/$(1)/layout/results/asap7/$(1)/base/2_floorplan.def
+drop_layout = FLOW_VARIANT=$(DROP) SYNTH_NETLIST_FILES=$(call drop_netlist,$(1)) \
+	BASE_FLOORPLAN_DEF=$(call drop_base_floorplan,$(1))
+
+.PHONY: drop-synth drop-partitions drop-router drop-flat-timing drop-layout drop-utilization \
+	$(addprefix drop-synth-,$(DROP_LEVELS)) $(addprefix drop-layout-,link_port local_port)
+
+# Synthesize each level of the patched copy of the base's sources, as the base is
+drop-synth: $(addprefix drop-synth-,$(DROP_LEVELS))
+
+define drop_synth_level
+drop-synth-$(1):
+	@test -f $(DROP_DIR)/src/rtl/router.sv || $(MAKE) --no-print-directory final-src
+	@mkdir -p $(DROP_DIR)/$(1)/synth
+	@echo "Synthesizing $(1) of the final drop"
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	  designs/$(1).json $(DROP_DIR)/src > $(DROP_DIR)/$(1)/synth/sources.txt
+	LIB_DIR=$(SYNTH_LIB_DIR) MACRO_LIBS="$(SYNTH_MACRO_LIBS)" BLACKBOXES="$(blackboxes_$(1))" \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(1) $(DROP_DIR)/$(1)/synth/sources.txt constraints/$(1).sdc $(DROP_DIR)/$(1)/synth \
+	  > $(DROP_DIR)/$(1)/synth/synth.log 2>&1 || (tail -20 $(DROP_DIR)/$(1)/synth/synth.log; exit 1)
+	python3 scripts/slvt_share.py $(DROP_DIR)/$(1)/synth/$(1).v
+	python3 scripts/cell_count.py $(DROP_DIR)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(DROP_LEVELS),$(eval $(call drop_synth_level,$(level))))
+
+# Lay out a partition again from its floorplan, which takes the base's
+# macro places, then its views and the buffer-read reserve
+$(addprefix drop-layout-,link_port local_port): drop-layout-%:
+	@test -f $(call drop_base_floorplan,$*) || { echo "FAIL: no base floorplan of $*"; exit 1; }
+	@test -f $(call drop_netlist,$*) || $(MAKE) --no-print-directory drop-synth-$*
+	$(MAKE) --no-print-directory $(foreach stage,floorplan place cts grt route final views,$(stage)-$*) \
+		$(call drop_layout,$*)
+	python3 scripts/check_floorplan.py --level $* --def build/$*/final-$(DROP)/$*.def --config flow/$*/config.mk \
+		--base $(call drop_base_floorplan,$*) --routed
+
+drop-partitions: $(addprefix drop-layout-,link_port local_port)
+
+# The top on the final drop's partition views, in the base's outline and pins
+DROP_ROUTER = ROUTER_DIR=$(CURDIR)/build/router/layout-$(DROP) ROUTER_FINAL=$(CURDIR)/build/router/final-$(DROP) \
+	PARTITION_SUFFIX=-$(DROP) ROUTER_NETLIST=$(call drop_netlist,router) \
+	BASE_FLOORPLAN_DEF=$(CURDIR)/build/router/layout/results/asap7/router/base/2_floorplan.def \
+	ROUTER_PICTURE=runs/pictures/router_route_$(DROP).png ROUTER_SIGNOFF=signoff/router_final.toml
+
+drop-router:
+	@test -f $(CURDIR)/build/router/layout/results/asap7/router/base/2_floorplan.def || \
+		{ echo "FAIL: no base floorplan of the top"; exit 1; }
+	@test -f $(call drop_netlist,router) || $(MAKE) --no-print-directory drop-synth-router
+	$(MAKE) --no-print-directory layout-router final-router $(DROP_ROUTER)
+	python3 scripts/check_floorplan.py --level router --def build/router/final-$(DROP)/router.def \
+		--config flow/router/config.mk --lef build/link_port/final-$(DROP)/link_port.lef \
+		--lef build/local_port/final-$(DROP)/local_port.lef \
+		--base $(CURDIR)/build/router/layout/results/asap7/router/base/2_floorplan.def --routed
+
+drop-flat-timing:
+	$(MAKE) --no-print-directory flat-timing $(DROP_ROUTER) FLAT_DIR=build/router/flat-$(DROP)
+
+drop-layout: drop-partitions drop-router
+
+# Utilization of the final drop's partitions, held under 55% and 54%
+drop-utilization:
+	$(MAKE) --no-print-directory utilization UTILIZATION_VARIANT=$(DROP) UTILIZATION_SYNTH_DIR=$(DROP_DIR) \
+		UTILIZATION_TARGET_link_port=55 UTILIZATION_TARGET_local_port=54 UTILIZATION_FLAGS=--at-most
