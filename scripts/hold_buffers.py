@@ -116,11 +116,30 @@ def main():
                     found.append((load, pin))
         return found
 
+    # Follow the pins past a chain through up to three gates, to the memories they feed
+    def reached_macros(ends, depth=3):
+        found = []
+        frontier = [load for load, pin in ends]
+        for _ in range(depth):
+            following = []
+            for name in frontier:
+                master, connections = instances[name]
+                if memory.match(master) or re.match(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG)", master):
+                    continue
+                output = connections.get("Y")
+                for load, pin in loads.get(output, []):
+                    if memory.match(instances[load][0]):
+                        found.append(instances[load][0])
+                    else:
+                        following.append(load)
+            frontier = following
+        return found
+
     counts = Counter()
     for name in sorted(holds):
         kind, origin = source(instances[name][1].get("A", ""))
         ends = sinks(name)
-        masters = [instances[load][0] for load, pin in ends]
+        masters = [instances[load][0] for load, pin in ends] + reached_macros(ends)
         if kind == "port" and receive.match(origin):
             group = "receive inputs"
         elif kind == "cell" and pin_registers.match(origin) and not all(pin == "SI" for load, pin in ends):
