@@ -85,7 +85,7 @@ finish-router:
 # Final files under the names sign-off reads, the views of the top, written
 # one corner a session, its pin map and a picture of the routed layout
 final-router:
-	@test -f $(ROUTER_RESULTS)/6_final.gds || $(MAKE) --no-print-directory finish-router
+	$(MAKE) --no-print-directory finish-router
 	mkdir -p $(ROUTER_FINAL) runs/pictures
 	cp $(ROUTER_RESULTS)/6_final.odb $(ROUTER_FINAL)/router.odb
 	cp $(ROUTER_RESULTS)/6_final.def $(ROUTER_FINAL)/router.def
