@@ -11,6 +11,7 @@ work=${SCAN_WORK:-build/scan}
 netlist_dir=${SCAN_NETLISTS:-build}
 levels=${SCAN_LEVELS:-"link_port local_port router"}
 threads=${SCAN_THREADS:-6}
+suffix=${SCAN_SUFFIX:-}
 
 # Take the kit's combinational models; the sequential ones are in tb/scan
 combinational=$(ls "$stdcell"/asap7sc7p5t_*.v 2>/dev/null | grep -v _SEQ_)
@@ -39,15 +40,15 @@ run_level() {
   case $level in
     link_port)
       chains=0,1
-      netlists="$netlist_dir/link_port/final/link_port.v"
+      netlists="$netlist_dir/link_port/final$suffix/link_port.v"
       define=LEVEL_LINK_PORT ;;
     local_port)
       chains=0
-      netlists="$netlist_dir/local_port/final/local_port.v"
+      netlists="$netlist_dir/local_port/final$suffix/local_port.v"
       define=LEVEL_LOCAL_PORT ;;
     router)
       chains=0,1,2,3,4,5,6,7,8,9
-      netlists="$netlist_dir/router/final/router.v $netlist_dir/link_port/final/link_port.v $netlist_dir/local_port/final/local_port.v"
+      netlists="$netlist_dir/router/final$suffix/router.v $netlist_dir/link_port/final$suffix/link_port.v $netlist_dir/local_port/final$suffix/local_port.v"
       define=LEVEL_ROUTER
       for link in 0 1 2 3; do
         routes+=(--route "$((2 * link))=u_link$link[0]" --route "$((2 * link + 1))=u_link$link[1]")
