@@ -56,6 +56,7 @@ ir-router:
 	@mkdir -p $(IR_ROUTER_DIR)
 	@echo "ir distributed: log in $(IR_ROUTER_DIR)/ir.log"
 	@IR_LAYOUT=$(IR_ROUTER_LAYOUT) IR_POWER=$(IR_ROUTER_POWER) IR_RECORD=$(IR_ROUTER_RECORD) \
+	  IR_RECORD_SUFFIX=$(IR_ROUTER_RECORD_SUFFIX) \
 	  IR_SOURCES=$(IR_ROUTER_SOURCES) IR_LOADS=$(IR_ROUTER_LOADS) IR_OUT=$(IR_ROUTER_DIR) \
 	  $(OPENROAD_EXE) -threads 4 -no_init -exit scripts/ir_distributed.tcl > $(IR_ROUTER_DIR)/ir.log 2>&1; \
 	  status=$$?; grep -E '^(ir distributed|FAIL)' $(IR_ROUTER_DIR)/ir.log; \

@@ -67,3 +67,32 @@ drop-layout: drop-partitions drop-router
 drop-utilization:
 	$(MAKE) --no-print-directory utilization UTILIZATION_VARIANT=$(DROP) UTILIZATION_SYNTH_DIR=$(DROP_DIR) \
 		UTILIZATION_TARGET_link_port=55 UTILIZATION_TARGET_local_port=54 UTILIZATION_FLAGS=--at-most
+
+# Hand-off views of both revisions at every level: GDS, LEF, Liberty and
+# SPEF of each corner, netlist, SDC and pin map. A revision's level is built
+# where a view is missing, then every file is checked.
+HANDOFF_LEVELS := link_port local_port router
+HANDOFF_CORNERS := slow typical fast
+handoff_files = $(1).gds $(1).lef $(1).v $(1).sdc $(1)_pins.csv \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+handoff_dir = build/$(1)/final$(if $(filter $(DROP),$(2)),-$(DROP))
+handoff_build_base = $(if $(filter router,$(1)),final-router,views-$(1))
+handoff_build_$(DROP) = $(if $(filter router,$(1)),drop-router,drop-layout-$(1))
+
+.PHONY: handoff
+handoff:
+	@status=0; \
+	$(foreach revision,base $(DROP),$(foreach level,$(HANDOFF_LEVELS), \
+		missing=0; for file in $(call handoff_files,$(level)); do \
+			test -s $(call handoff_dir,$(level),$(revision))/$$file || missing=1; \
+		done; \
+		if [ $$missing -ne 0 ]; then \
+			echo "handoff: building $(level) ($(revision))"; \
+			$(MAKE) --no-print-directory $(call handoff_build_$(revision),$(level)) || status=1; \
+		fi; \
+		for file in $(call handoff_files,$(level)); do \
+			test -s $(call handoff_dir,$(level),$(revision))/$$file || \
+				{ echo "handoff: FAIL, no $(call handoff_dir,$(level),$(revision))/$$file"; status=1; }; \
+		done; \
+		echo "handoff: $(level) ($(revision)) in $(call handoff_dir,$(level),$(revision))";)) \
+	exit $$status

@@ -39,6 +39,7 @@ $(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }
 	$(call layout_flow,$*) do-yosys do-1_synth do-floorplan
 	$(call layout_flow,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/export_def.tcl LAYOUT_STAGE=2_floorplan
+	python3 scripts/start_def.py $(call layout_results,$*)/2_floorplan.def $(call layout_results,$*)/2_floorplan_start.def
 
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE is not set"; exit 1; }

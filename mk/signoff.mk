@@ -2,7 +2,7 @@
 
 SIGNOFF_THREADS ?= 4
 
-.PHONY: signoff signoff-partitions
+.PHONY: signoff signoff-partitions signoff-drop
 
 # Build and sign off both partitions, each with its own whole run
 signoff-partitions:
@@ -32,6 +32,7 @@ signoff:
 		--config flow/router/config.mk --lef build/link_port/final/link_port.lef \
 		--lef build/local_port/final/local_port.lef || status=1; \
 	echo "== scan shift of every chain"; $(MAKE) --no-print-directory scan-shift || status=1; \
+	echo "== scan capture of every clock domain"; $(MAKE) --no-print-directory scan-capture || status=1; \
 	echo "== top: flat timing"; $(MAKE) --no-print-directory flat-timing || status=1; \
 	echo "== top: bump feed points"; \
 	python3 scripts/bump_sources.py --def build/router/final/router.def --toml signoff/router.toml --check || status=1; \
@@ -39,5 +40,39 @@ signoff:
 	signoff run signoff/router.toml -j $(SIGNOFF_THREADS) --out build/signoff/router || status=1; \
 	echo "== top: static drop with the partitions' current spread"; \
 	$(MAKE) --no-print-directory ir-router || status=1; \
+	echo "== utilization"; $(MAKE) --no-print-directory utilization || status=1; \
+	$(MAKE) --no-print-directory signoff-drop || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: some steps failed"; fi; \
+	exit $$status
+
+# The final drop, built from the patched sources in the base's floorplans,
+# after the base. Every step runs even after a failure.
+signoff-drop:
+	@status=0; \
+	echo "== final drop: sources and synthesis"; \
+	$(MAKE) --no-print-directory final-src drop-synth || status=1; \
+	for level in link_port local_port; do \
+		echo "== final drop: $$level layout, views and floorplan against the base"; \
+		$(MAKE) --no-print-directory drop-layout-$$level || status=1; \
+		echo "== final drop: $$level sign-off"; \
+		signoff run signoff/$${level}_final.toml -j $(SIGNOFF_THREADS) --out build/signoff/$${level}_final || status=1; \
+		echo "== final drop: $$level buffer-read path with the bypass mux"; \
+		$(MAKE) --no-print-directory bypass-$$level FLOW_VARIANT=$(DROP) BYPASS_RESERVE_PS=0 || status=1; \
+	done; \
+	echo "== final drop: utilization"; $(MAKE) --no-print-directory drop-utilization || status=1; \
+	echo "== final drop: top layout and floorplan against the base"; \
+	$(MAKE) --no-print-directory drop-router || status=1; \
+	echo "== final drop: scan shift and capture"; \
+	SCAN_SUFFIX=-$(DROP) SCAN_WORK=build/scan-$(DROP) $(MAKE) --no-print-directory scan-shift || status=1; \
+	SCAN_SUFFIX=-$(DROP) SCAN_CAPTURE_WORK=build/scan-capture-$(DROP) $(MAKE) --no-print-directory scan-capture || status=1; \
+	echo "== final drop: flat timing"; $(MAKE) --no-print-directory drop-flat-timing || status=1; \
+	echo "== final drop: bump feed points"; \
+	python3 scripts/bump_sources.py --def build/router/final-$(DROP)/router.def --toml signoff/router_final.toml \
+		--check || status=1; \
+	echo "== final drop: top sign-off"; \
+	signoff run signoff/router_final.toml -j $(SIGNOFF_THREADS) --out build/signoff/router_final || status=1; \
+	echo "== final drop: static drop with the partitions' current spread"; \
+	$(MAKE) --no-print-directory ir-router IR_ROUTER_LAYOUT=build/router/final-$(DROP) \
+		IR_ROUTER_POWER=build/signoff/router_final/power/instances.tsv IR_ROUTER_SOURCES=signoff/router_final.toml \
+		IR_ROUTER_DIR=build/ir-own/router_final IR_ROUTER_RECORD_SUFFIX=_final || status=1; \
 	exit $$status

@@ -29,6 +29,7 @@ layout-router:
 	@test "$(ROUTER_PARTITIONS)" = final || { echo "FAIL: the partitions' final views are not written"; exit 1; }
 	$(call router_flow) do-yosys do-1_synth do-floorplan
 	$(call router_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/export_def.tcl LAYOUT_STAGE=2_floorplan
+	python3 scripts/start_def.py $(ROUTER_RESULTS)/2_floorplan.def $(ROUTER_RESULTS)/2_floorplan_start.def
 	$(call router_flow) do-place
 	$(call router_flow) run RUN_SCRIPT=$(CURDIR)/flow/scripts/export_def.tcl LAYOUT_STAGE=3_place
 	$(call router_flow) do-cts

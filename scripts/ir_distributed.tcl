@@ -57,19 +57,22 @@ if {[llength $partitions] != 5} {
 
 # Read the partitions' power from their own runs
 set partition_mw [dict create]
+set suffix [expr {[info exists ::env(IR_RECORD_SUFFIX)] ? $::env(IR_RECORD_SUFFIX) : ""}]
 set record [open $::env(IR_RECORD)]
 foreach line [split [read $record] \n] {
-  lassign [split $line ,] level figure value
-  if {$figure eq "power_mw" && $level in {link_port local_port}} {
-    dict set partition_mw $level $value
+  lassign [split $line ,] name figure value
+  foreach level {link_port local_port} {
+    if {$figure eq "power_mw" && $name eq "$level$suffix"} {
+      dict set partition_mw $level $value
+    }
   }
 }
 close $record
 foreach level {link_port local_port} {
   if {![dict exists $partition_mw $level] || ![string is double -strict [dict get $partition_mw $level]]} {
-    fail "no power_mw for $level in $::env(IR_RECORD)"
+    fail "no power_mw for $level$suffix in $::env(IR_RECORD)"
   }
-  puts "ir distributed: $level [dict get $partition_mw $level] mW from its own run"
+  puts "ir distributed: $level$suffix [dict get $partition_mw $level] mW from its own run"
 }
 
 # Read the top's instance powers

@@ -145,9 +145,10 @@ modes = ["shift", "capture"]
 reason = "test_mode selects the raw reset in both test modes, and the tester holds it steady around every capture"
 
 # The final drop keeps the base's outline, pins and floorplan: its layout
-# starts from the base's floorplan database
+# starts from the base's floorplan database, whose placed cells (memories
+# and taps) the start file holds
 [frozen]
-start = "build/link_port/layout/results/asap7/link_port/base/2_floorplan.def"
+start = "build/link_port/layout/results/asap7/link_port/base/2_floorplan_start.def"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the final drop is laid out again in the base's outline, pin map and macro places"
 

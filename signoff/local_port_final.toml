@@ -99,9 +99,10 @@ names = ["test_mode"]
 reason = "test_mode only selects the raw reset at a reset synchronizer, and the local port has none"
 
 # The final drop keeps the base's outline, pins and floorplan: its layout
-# starts from the base's floorplan database
+# starts from the base's floorplan database, whose placed cells (memories
+# and taps) the start file holds
 [frozen]
-start = "build/local_port/layout/results/asap7/local_port/base/2_floorplan.def"
+start = "build/local_port/layout/results/asap7/local_port/base/2_floorplan_start.def"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the final drop is laid out again in the base's outline, pin map and macro places"
 
