@@ -135,6 +135,7 @@ module router_tb;
 
   // Run settings
   string  test_name;
+  bit     window_strict;
   int     seed;
   real    period_ns;
   int     period_ps;
@@ -1731,17 +1732,54 @@ module router_tb;
     stop_schedule(1'b0);
     checkpoint("realigned");
 
-    // Window check at its edges: read delays 1 and D pass, 0 and D+1 fail at alignment
-    window_edges('{1, 0, RX_FIFO_DEPTH + 1, RX_FIFO_DEPTH});
-    window_edges('{RX_FIFO_DEPTH + 1, RX_FIFO_DEPTH, 1, 0});
+    // Window check one cycle outside each side (offsets A+2 and A+D+1) beside both safe edges
+    // (A+3 and A+D), turned through the links so that each case meets every receive phase
+    window_strict = $test$plusargs("window=strict");
+
+    // Move two receive clocks next to the core edge, where the synchronized write count turns over
+    window_phases('{5, 300, 600, 904});
+    for (int turn = 0; turn < LINKS; turn++) begin
+      window_edges('{1, 2, RX_FIFO_DEPTH, RX_FIFO_DEPTH - 1}, turn);
+    end
+
+    // Two cycles outside each side
+    window_edges('{0, RX_FIFO_DEPTH + 1, 2, RX_FIFO_DEPTH - 1}, 1);
   endtask
 
-  task automatic window_edges(input int delays [LINKS]);
-    bit failing [LINKS];
+  // New receive phases, each set during a receive reset while the schedule is stopped
+  task automatic window_phases(input int phases [LINKS]);
     for (int link = 0; link < LINKS; link++) begin
-      rx_delay[link] = delays[link];
-      failing[link] = delays[link] < 1 || delays[link] > RX_FIFO_DEPTH;
+      automatic int l = link;
+      automatic int phase = phases[link];
+      resets_running++;
+      fork
+        begin
+          receive_reset(l, $time + random_below(period_ps), 6 * period_ps, phase);
+          resets_running--;
+        end
+      join_none
     end
+    while (resets_running != 0) @(posedge core_clk);
+    settle(8);
+  endtask
+
+  // Offsets at read delays rotated over the links. A link two or more cycles outside the window
+  // must flag and read idle, and every other link must raise nothing and carry its traffic. One
+  // cycle outside, a simulation without clock tree delays always finds the word's lap and the
+  // synchronized count passes the read, so the link runs on. +window=strict demands the flag and
+  // idle reads one cycle outside as well.
+  task automatic window_edges(input int delays [LINKS], input int turn);
+    bit failing [LINKS];
+    int delivered [LINKS];
+    for (int link = 0; link < LINKS; link++) begin
+      rx_delay[link] = delays[(link + turn) % LINKS];
+      if (window_strict) failing[link] = rx_delay[link] < 2 || rx_delay[link] > RX_FIFO_DEPTH - 1;
+      else failing[link] = rx_delay[link] < 1 || rx_delay[link] > RX_FIFO_DEPTH;
+      delivered[link] = source_checked[link];
+    end
+    note($sformatf("window check: offsets A+%0d A+%0d A+%0d A+%0d at phases %0d %0d %0d %0d ps", rx_delay[0] + 1,
+                   rx_delay[1] + 1, rx_delay[2] + 1, rx_delay[3] + 1, rx_phase[0], rx_phase[1], rx_phase[2],
+                   rx_phase[3]));
     clear_flags();
     start_schedule(0);
 
@@ -1749,16 +1787,25 @@ module router_tb;
     for (int link = 0; link < LINKS; link++) begin
       if (failing[link]) link_event(link, run_start, LINK_IDLE);
     end
+
+    // The flag is due before a word taken at alignment could reach a transmit pin in c(offset+8)
     for (int link = 0; link < LINKS; link++) begin
       wait_cycle(run_start + 256 + offset_model[link] - 2);
-      if (failing[link]) flag_set(FLAG_ALIGN + link, FLAG_LIMIT);
+      if (failing[link]) flag_set(FLAG_ALIGN + link, 8);
     end
     wait_slot(2, 220);
     stop_schedule(1'b0);
-    checkpoint($sformatf("read delays %0d %0d %0d %0d", delays[0], delays[1], delays[2], delays[3]));
+    checkpoint($sformatf("read delays %0d %0d %0d %0d", rx_delay[0], rx_delay[1], rx_delay[2], rx_delay[3]));
     for (int link = 0; link < LINKS; link++) begin
-      if (stat_err_align[link] !== failing[link]) fail($sformatf("stat_err_align[%0d] is %b with read delay %0d",
-                                                                 link, stat_err_align[link], delays[link]));
+      if (stat_err_align[link] !== failing[link]) begin
+        fail($sformatf("stat_err_align[%0d] is %b at offset A+%0d", link, stat_err_align[link], rx_delay[link] + 1));
+      end
+
+      // A link that runs on must have carried its traffic, not merely stayed quiet
+      if (!failing[link] && source_checked[link] - delivered[link] < 100) begin
+        fail($sformatf("only %0d flits from link %0d at offset A+%0d", source_checked[link] - delivered[link], link,
+                       rx_delay[link] + 1));
+      end
     end
   endtask
 
@@ -1849,14 +1896,17 @@ module router_tb;
     offer_packet(payload);
     wait_offers();
     checkpoint("bad CRC");
+    if (stat_err_config !== 1'b1) fail("stat_err_config not set by a packet with a bad CRC");
     clear_flags();
     offer_packet(make_config(change, 48'h0, {1'b1, 3'd6, 2'd0, 8'd1, 34'd0}, 48'h0));
     wait_offers();
     checkpoint("illegal target");
+    if (stat_err_config !== 1'b1) fail("stat_err_config not set by a packet with an illegal target");
     clear_flags();
     offer_packet(make_config(change, {1'b1, 3'd1, 2'd2, 8'd1, 34'd0}, 48'h0, 48'h0));
     wait_offers();
     checkpoint("illegal kind");
+    if (stat_err_config !== 1'b1) fail("stat_err_config not set by a packet with an illegal kind");
     clear_flags();
 
     // Ignored commands and a later command to the same entry
@@ -1898,6 +1948,27 @@ module router_tb;
     wait_slot(2, 50);
     stop_schedule(1'b0);
     checkpoint("schedule unchanged");
+
+    // Set the unchecked bits [33:22] of every entry, bit 22 always, and the register bits above [7:0]
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        image[p][s][33:22] = 12'(random64()) | 12'h001;
+      end
+    end
+    load_image(1'b0);
+
+    // Move every offset and drain_frames, so that a register write refused for its upper bits shows
+    offer_packet(make_config(make_command(0, 1, 0, {26'(random64()) | 26'h4000, 8'(offset_image[0] + 3)}),
+                             make_command(1, 1, 0, {26'h3FFFFFF, 8'(offset_image[1] + 3)}),
+                             make_command(2, 1, 0, {26'h0004000, 8'(offset_image[2] + 3)}),
+                             make_command(5, 1, 0, {26'(random64()) | 26'h4000, 8'd2})));
+    offer_packet(make_config(make_command(3, 1, 0, {26'h0004000, 8'(offset_image[3] + 3)}), 48'h0, 48'h0, 48'h0));
+    wait_offers();
+    checkpoint("unchecked data bits set");
+    start_schedule(0);
+    wait_slot(2, 50);
+    stop_schedule(1'b0);
+    checkpoint("schedule with the unchecked bits set");
   endtask
 
   // Core reset alone in mid-traffic
@@ -2189,12 +2260,16 @@ module router_tb;
     image[3][160] = make_entry(1'b1, 23, 1'b1, 9, 1) ^ 34'h100000;
     image[LOCAL][170] = make_entry(1'b1, 24, 1'b0, 0, 0) ^ 34'h200000;
     image[1][180] = make_entry(1'b1, 25, 1'b0, 0, 7);
+
+    // Bypass select with good parity, illegal in the base
+    image[0][190] = make_entry(1'b1, 26, 1'b1, 14, 2) ^ 34'h280000;
+    image[LOCAL][195] = make_entry(1'b1, 27, 1'b1, 15, 3) ^ 34'h280000;
     load_image(1'b0);
     start_schedule(0);
     wait_slot(2, 200);
     stop_schedule(1'b0);
     checkpoint("collisions and bad entries");
-    if (stat_err_collision !== 1'b1 || stat_err_table !== 5'b11110) begin
+    if (stat_err_collision !== 1'b1 || stat_err_table !== 5'b11111) begin
       fail($sformatf("stat_err_collision %b stat_err_table %b", stat_err_collision, stat_err_table));
     end
   endtask

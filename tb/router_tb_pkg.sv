@@ -141,9 +141,10 @@ package router_tb_pkg;
     return entry;
   endfunction
 
+  // The base takes bit 19, the final drop's bypass select, for an illegal entry
   function automatic bit entry_good(input logic [33:0] entry);
     return (((^entry[7:0]) ^ entry[20]) == 1'b0) && (((^entry[19:8]) ^ entry[21]) == 1'b0) &&
-           (entry[18:16] <= 3'd4);
+           (entry[18:16] <= 3'd4) && entry[19] == 1'b0;
   endfunction
 
   function automatic logic [47:0] make_command(input int target, input int kind, input int address,

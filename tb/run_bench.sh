@@ -4,7 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
+rtl=${BENCH_RTL:-rtl}
 period_ns=0.909
 runs="+test=workload
 +test=phase_sweep
@@ -19,11 +20,15 @@ runs="+test=workload
 +test=drain
 +test=random +seed=1"
 
+# Runs beyond the sign-off list
+runs="$runs
++test=align_error +window=strict"
+
 # Build
 mkdir -p "$build"
 echo "building the testbench in $build/obj"
 if ! verilator --binary --timing -Wno-fatal --top-module router_tb \
-    tb/macros/macro_fault_pkg.sv tb/macros/*.sv rtl/*.sv tb/router_tb_pkg.sv tb/router_tb.sv \
+    tb/macros/macro_fault_pkg.sv tb/macros/*.sv "$rtl"/*.sv tb/router_tb_pkg.sv tb/router_tb.sv \
     -Mdir "$build/obj" -j 4 > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "build failed"
@@ -34,10 +39,13 @@ fi
 passed=0
 failed=0
 start=$(date +%s)
-echo "$runs" | while read -r plusargs; do
+echo "$runs" | grep -e "${BENCH_ONLY:-.}" | while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
-  "$build/obj/Vrouter_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+
+  # The bench counts cycles against its own limit; the timeout also catches a loop in zero time
+  timeout 120 "$build/obj/Vrouter_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+
   # Verilator's closing report and figure lines follow the verdict
   verdict=$(grep -v '^- \|^FIGURE ' "$log" | tail -n 1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal" "$log"; then

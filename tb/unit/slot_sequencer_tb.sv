@@ -57,6 +57,7 @@ module slot_sequencer_tb;
   int          errors = 0;
   int          good_entries = 0;
   int          bad_entries = 0;
+  int          bit19_entries = 0;
 
   // Make an entry with the given fields and correct check bits
   function automatic logic [33:0] make_entry(bit rx_we, logic [6:0] rx_addr, bit tx_re, logic [6:0] tx_addr,
@@ -92,7 +93,7 @@ module slot_sequencer_tb;
     want_run = history_act[0];
     want_slot = history_slot[0];
     entry = model_table[want_slot];
-    good = (^entry[7:0] == entry[20]) && (^entry[19:8] == entry[21]) && entry[18:16] < 5;
+    good = (^entry[7:0] == entry[20]) && (^entry[19:8] == entry[21]) && entry[18:16] < 5 && !entry[19];
     if (act_run !== want_run
         || act_rx_we !== (want_run && good && entry[0])
         || act_tx_re !== (want_run && good && entry[8])
@@ -110,6 +111,9 @@ module slot_sequencer_tb;
     end
     if (want_run && !good) begin
       bad_entries++;
+    end
+    if (want_run && entry[19] && (^entry[19:8] == entry[21])) begin
+      bit19_entries++;
     end
   endtask
 
@@ -133,12 +137,17 @@ module slot_sequencer_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    // Load the table, a tenth of it with a fault
+    // Load the table, a tenth of it with a fault and a twentieth with bit 19 set and good parity,
+    // which the base must treat as an illegal entry
     $display("load the table");
     for (int s = 0; s < 256; s++) begin
       logic [33:0] entry;
       entry = make_entry(1'($urandom), 7'($urandom), 1'($urandom), 7'($urandom), 3'($urandom_range(0, 4)));
       case ($urandom_range(0, 19))
+        5: begin
+          entry[19] = 1'b1;
+          entry[21] = ^entry[19:8];
+        end
         0: entry[$urandom_range(0, 7)] ^= 1'b1;
         1: entry[$urandom_range(8, 19)] ^= 1'b1;
         2: entry[20] ^= 1'b1;
@@ -163,6 +172,14 @@ module slot_sequencer_tb;
       $display("  FAIL offset %h", offset);
     end
 
+    // Bit 19 with good parity on entries that receive and send, in slots the run applies
+    for (int s = 20; s < 24; s++) begin
+      model_table[s] = make_entry(1'b1, 7'(s), 1'b1, 7'(s + 1), 3'(s % 5));
+      model_table[s][19] = 1'b1;
+      model_table[s][21] = ^model_table[s][19:8];
+      write_config(1'b0, 8'(s), model_table[s]);
+    end
+
     // Run three frames with a gap, then stop
     $display("run the schedule");
     for (int n = 0; n < 3 * 256; n++) begin
@@ -181,8 +198,9 @@ module slot_sequencer_tb;
     issue(1'b1, 8'd7);
     repeat (4) issue(1'b0, 8'd0);
 
-    $display("  %0d good and %0d faulty entries applied", good_entries, bad_entries);
-    if (errors == 0 && bad_entries > 40) begin
+    $display("  %0d good and %0d faulty entries applied, %0d of them with bit 19 set", good_entries, bad_entries,
+             bit19_entries);
+    if (errors == 0 && bad_entries > 40 && bit19_entries >= 12) begin
       $display("PASS slot_sequencer_tb");
     end else begin
       $display("FAIL slot_sequencer_tb: %0d errors", errors);
