@@ -150,10 +150,14 @@ specification, the interface, the integration notes or the floorplan document.
        outside the safe window (a read delay of 1 or D cycles) passes it. At the worst phase such a
        read can take an entry as it is rewritten.
      - medium
-     - None in the base, because a tighter check would flag safe offsets at some phase. The
-       specification states the blind spot, and the compiler must choose offsets from the safe
-       table. Drift of two cycles or more is flagged.
-     - test=align_error (both edges of the check)
+     - A read that finds the wrong lap in its entry now fails the window check, after two flops
+       that let a receive reset arrive first. A read one cycle outside the window then takes the
+       word just written, or is flagged, or races the write and is caught by the CRC check, so no
+       flit is lost or sent twice without a flag. No check can flag every such read at every phase
+       without flagging a safe offset, so a read that takes the right word is not reported.
+     - test=align_error (offsets one cycle outside each side, at four phases, every flit checked);
+       the rx_fifo unit bench; test=align_error +window=strict, which demands the flag there, fails
+       in simulation and is kept as a listed miss
    * - 20
      - The plan puts the crossbar where the 12 um channel under the local port meets the middle of
        the link row. There the ten 272-bit buses and the crossbar's 1,360 registers overflowed
@@ -191,7 +195,7 @@ specification, the interface, the integration notes or the floorplan document.
        c(s), registered with a valid bit that is cleared in every cycle without a transfer.
        ``inj_ready`` follows ``rx_we`` alone, so a local bypass entry with ``rx_we`` clear sends
        an idle slot, and one with ``rx_we`` set also writes its flit to ``rx_addr``.
-     - test=bypass_local
+     - the final drop's test=bypass_local,bypass_drain
    * - 24
      - A bypass entry's buffer read, ECC flags and poison were not defined. With ``tx_addr``
        naming an entry that holds an uncorrectable word, a clean bypassed flit left poisoned and
@@ -203,7 +207,7 @@ specification, the interface, the integration notes or the floorplan document.
        crossbar input register as 0. The CRC is checked in c(s) on the FIFO read register and
        the poison bit is set as the CRC check register loads, so the buffer write and the bypass
        both carry it.
-     - test=bypass_ecc, test=bypass_crc
+     - the final drop's test=bypass,bypass_crc,bypass_ecc
    * - 25
      - A bypass table loaded into a base chip passed parity. Ignoring bit 19, the base sent a
        stale buffer entry, or nothing, in each bypass slot and raised no flag.
@@ -228,5 +232,5 @@ specification, the interface, the integration notes or the floorplan document.
      - low
      - Both bounds are stated at the phase at alignment, and the safe-offsets table gives the
        earlier drift that keeps both hops within them (A+3: 2, A+4: 1, A+5: 0 cycles).
-     - test=phase_sweep and test=bypass measure the hops at alignment. Drift after alignment is
-       not simulated.
+     - test=phase_sweep, and the final drop's test=workload and test=bypass,bypass_crc,bypass_ecc,
+       measure the hops at alignment. Drift after alignment is not simulated.

@@ -1008,8 +1008,9 @@ Timing
 Both revisions have the same pins. A table with bypass entries loaded into a base chip suppresses
 those entries and sets ``stat_err_table`` (section Slot table).
 
-The final drop's testbench keeps every run of the base and must also show the following, with
-the bypass set on some entries.
+The final drop's testbench keeps every test of the base, some of them sharing a run, since
+sign-off takes twelve runs at most. It must also show the following, with the bypass set on some
+entries.
 
 - A link flit bypassed in slot s leaves on entry s's output in c(s)+5, a 9-cycle hop at offset
   A+3. With ``rx_we`` set in the same entry, the flit is also written and a later read sends it

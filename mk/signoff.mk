@@ -4,18 +4,27 @@ SIGNOFF_THREADS ?= 4
 
 .PHONY: signoff signoff-partitions signoff-drop
 
-# Build and sign off both partitions, each with its own whole run
+# Build and sign off both partitions, each with its own whole run. The two
+# partitions go side by side, each with its log in build/signoff.
+SIGNOFF_FLAGS ?=
+signoff-partition-%:
+	@status=0; \
+	echo "== $*: layout and views"; \
+	$(MAKE) --no-print-directory floorplan-$* place-$* cts-$* grt-$* route-$* final-$* views-$* || status=1; \
+	echo "== $*: sign-off"; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$* || status=1; \
+	echo "== $*: buffer-read reserve"; \
+	$(MAKE) --no-print-directory bypass-$* || status=1; \
+	exit $$status
+
 signoff-partitions:
+	@mkdir -p build/signoff
 	@status=0; \
 	for level in link_port local_port; do \
-		echo "== $$level: layout and views"; \
-		$(MAKE) --no-print-directory floorplan-$$level place-$$level cts-$$level grt-$$level route-$$level \
-			final-$$level views-$$level || status=1; \
-		echo "== $$level: sign-off"; \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
-		echo "== $$level: buffer-read reserve"; \
-		$(MAKE) --no-print-directory bypass-$$level || status=1; \
+		$(MAKE) --no-print-directory signoff-partition-$$level > build/signoff/$$level.log 2>&1 & \
 	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in link_port local_port; do cat build/signoff/$$level.log; done; \
 	exit $$status
 
 # Rebuild every level from a clean build, sign each off, and run the project's own checks.
@@ -37,12 +46,24 @@ signoff:
 	echo "== top: bump feed points"; \
 	python3 scripts/bump_sources.py --def build/router/final/router.def --toml signoff/router.toml --check || status=1; \
 	echo "== top: sign-off"; \
-	signoff run signoff/router.toml -j $(SIGNOFF_THREADS) --out build/signoff/router || status=1; \
+	signoff run signoff/router.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/router || status=1; \
 	echo "== top: static drop with the partitions' current spread"; \
 	$(MAKE) --no-print-directory ir-router || status=1; \
 	echo "== utilization"; $(MAKE) --no-print-directory utilization || status=1; \
 	$(MAKE) --no-print-directory signoff-drop || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: some steps failed"; fi; \
+	exit $$status
+
+# A final drop partition: layout in the base's floorplan, views, sign-off
+# and the buffer-read path with the bypass mux
+signoff-drop-partition-%:
+	@status=0; \
+	echo "== final drop: $* layout, views and floorplan against the base"; \
+	$(MAKE) --no-print-directory drop-layout-$* || status=1; \
+	echo "== final drop: $* sign-off"; \
+	signoff run signoff/$*_final.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$*_final || status=1; \
+	echo "== final drop: $* buffer-read path with the bypass mux"; \
+	$(MAKE) --no-print-directory bypass-$* FLOW_VARIANT=$(DROP) BYPASS_RESERVE_PS=0 || status=1; \
 	exit $$status
 
 # The final drop, built from the patched sources in the base's floorplans,
@@ -52,13 +73,10 @@ signoff-drop:
 	echo "== final drop: sources and synthesis"; \
 	$(MAKE) --no-print-directory final-src drop-synth || status=1; \
 	for level in link_port local_port; do \
-		echo "== final drop: $$level layout, views and floorplan against the base"; \
-		$(MAKE) --no-print-directory drop-layout-$$level || status=1; \
-		echo "== final drop: $$level sign-off"; \
-		signoff run signoff/$${level}_final.toml -j $(SIGNOFF_THREADS) --out build/signoff/$${level}_final || status=1; \
-		echo "== final drop: $$level buffer-read path with the bypass mux"; \
-		$(MAKE) --no-print-directory bypass-$$level FLOW_VARIANT=$(DROP) BYPASS_RESERVE_PS=0 || status=1; \
+		$(MAKE) --no-print-directory signoff-drop-partition-$$level > build/signoff/$${level}_final.log 2>&1 & \
 	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in link_port local_port; do cat build/signoff/$${level}_final.log; done; \
 	echo "== final drop: utilization"; $(MAKE) --no-print-directory drop-utilization || status=1; \
 	echo "== final drop: top layout and floorplan against the base"; \
 	$(MAKE) --no-print-directory drop-router || status=1; \
@@ -70,7 +88,7 @@ signoff-drop:
 	python3 scripts/bump_sources.py --def build/router/final-$(DROP)/router.def --toml signoff/router_final.toml \
 		--check || status=1; \
 	echo "== final drop: top sign-off"; \
-	signoff run signoff/router_final.toml -j $(SIGNOFF_THREADS) --out build/signoff/router_final || status=1; \
+	signoff run signoff/router_final.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/router_final || status=1; \
 	echo "== final drop: static drop with the partitions' current spread"; \
 	$(MAKE) --no-print-directory ir-router IR_ROUTER_LAYOUT=build/router/final-$(DROP) \
 		IR_ROUTER_POWER=build/signoff/router_final/power/instances.tsv IR_ROUTER_SOURCES=signoff/router_final.toml \
