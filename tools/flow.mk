@@ -9,6 +9,7 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 
 # Simulation
 SIMULATOR = poppy
+SCAN_SIMULATOR = tools/scan_sim.sh
 
 # Equivalence
 EQUIV = eqcheck
