@@ -46,15 +46,24 @@ set local_clock [get_pins u_local/core_clk]
 set clock_box [[[$block findInst u_local] findITerm core_clk] getBBox]
 set clock_x [expr {[$clock_box xCenter] / double([$block getDbUnitsPerMicron])}]
 set clock_y [expr {[$clock_box yCenter] / double([$block getDbUnitsPerMicron]) - 1.0}]
+# Each buffer must leave the inputs 10 ps of hold, for the flat timing that
+# reads hold inside the partition a few picoseconds worse. Its hold cost is
+# taken as 12 ps until one has been measured.
+set hold_cost 12.0
+set hold_before ""
 for {set count 0} {$count < 6} {incr count} {
   set setup_in [worst_slack_to max $fabric_in]
   set setup_out [worst_slack_to max $fabric_out]
   set hold_in [worst_slack_to min $fabric_in]
   puts [format "route eco: fabric inputs %.1f ps, outputs %.1f ps, input hold %.1f ps" \
     $setup_in $setup_out $hold_in]
-  if {$setup_in >= 10.0 || $setup_out < $setup_in + 40.0 || $hold_in < 25.0} {
+  if {$hold_before ne ""} {
+    set hold_cost [expr {max($hold_before - $hold_in, 1.0)}]
+  }
+  if {$setup_in >= 10.0 || $setup_out < $setup_in + 40.0 || $hold_in - $hold_cost < 10.0} {
     break
   }
+  set hold_before $hold_in
   insert_buffer -load_pins $local_clock -buffer_cell BUFx4f_ASAP7_75t_R -location [list $clock_x $clock_y]
 }
 puts "route eco: u_local's clock pin delayed by $count buffers"
