@@ -88,6 +88,19 @@ set_input_delay {*}[at_mean_arrival core_clk] -min -25 [get_ports core_rst_n]
 puts "route eco: capture mode before repair"
 report_worst_slack -min -digits 1
 repair_timing_helper -hold
+
+# Hold repair can push a setup path back over: in one rebuild it put four
+# hold cells on the status clear input, and the status flags missed setup
+# by 3 ps. Repair setup once more in the functional mode.
+set ::SIGNOFF_MODE func
+read_sdc $::env(ROUTER_SDC)
+set_propagated_clock [all_clocks]
+puts "route eco: functional mode after hold repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing_helper -setup
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 detailed_placement
 check_placement -verbose
 
