@@ -99,6 +99,11 @@ puts "route eco: functional mode after hold repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper -setup
+
+# The setup repair can leave a new buffer's input over the slew limit (one
+# pin at 327 ps against 320 in the final drop's top), so repair slew and
+# capacitance after it
+repair_design -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 detailed_placement
