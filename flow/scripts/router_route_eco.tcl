@@ -98,12 +98,12 @@ set_propagated_clock [all_clocks]
 puts "route eco: functional mode after hold repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing_helper -setup
 
-# The setup repair can leave a new buffer's input over the slew limit (one
-# pin at 327 ps against 320 in the final drop's top), so repair slew and
-# capacitance after it
-repair_design -verbose
+# It sizes cells only: with buffers it left a new buffer's input over the
+# slew limit in the final drop's top (327 ps against 320 ps), and a repair
+# of slew on the routed top with estimated wires added 3,456 buffers and
+# broke setup by 296 ps.
+repair_timing_helper -setup -skip_buffering
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 detailed_placement
