@@ -339,10 +339,13 @@ Hand-off views
 --------------
 
 Each revision (the base and the final drop with bypass) is handed over with the views below, for
-the top and for each partition. The final drop keeps the base's outline, pins, macro placement and
-power grid, so its pin map must equal the base's. Slot tables that set the bypass bit run only on
-the final drop. A base chip rejects each such entry as illegal and sets ``stat_err_table``, so a
-table loaded into the wrong revision shows in the first frame.
+the top and for each partition. ``make handoff`` builds any that is missing and checks them all,
+in ``build/LEVEL/final`` for the base and ``build/LEVEL/final-bypass`` for the final drop. The final
+drop keeps the base's outline, pins, pin order, macro placement and power grid. Its layouts start
+from the base's floorplan, and the floorplan check and sign-off's frozen check compare them with
+it. Slot tables that set the bypass bit run only on the final drop. A base chip rejects each such
+entry as illegal and sets ``stat_err_table``, so a table loaded into the wrong revision shows in
+the first frame.
 
 .. list-table::
    :header-rows: 1
@@ -359,16 +362,55 @@ table loaded into the wrong revision shows in the first frame.
      - one
    * - Liberty
      - ``router``, ``link_port``, ``local_port``
-     - slow and fast corner, each written in a session with that corner alone
+     - slow, typical and fast corner, each written in a session with that corner alone
    * - Netlist
      - every level, routed, with scan
      - one
    * - SPEF
      - every level
-     - slow and fast corner
+     - slow, typical and fast corner
    * - SDC
      - every level
      - ``func``, ``shift``, ``capture``
    * - Pin map
-     - ``router``
-     - every top pin's layer, edge and position, written from the layout
+     - every level
+     - every pin's layer, edge and position, written from the layout
+
+What differs between the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the function and the timing inside the partitions differ. The figures are from the whole
+sign-off runs of each level (run records Partitions: receive hold, pin access and utilization, and
+Final drop), at the slow corner for setup and power's typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Final drop
+   * - Slot-table bit 19
+     - illegal: both actions suppressed, ``stat_err_table`` set
+     - bypass select of the transmit action
+   * - Hop latency at the earliest slot, link pin to link pin
+     - 12 cycles buffered
+     - 12 cycles buffered, 9 cycles bypassed
+   * - Link port power
+     - 48.5 mW
+     - 48.1 mW
+   * - Local port power
+     - 71.1 mW
+     - 71.0 mW
+   * - Link port, worst setup and hold slack
+     - +38.0 ps, +4.5 ps
+     - +56.5 ps, +10.1 ps
+   * - Local port, worst setup and hold slack
+     - +34.0 ps, +9.0 ps
+     - +32.6 ps, +13.0 ps
+   * - Buffer read to crossbar input register, slow corner
+     - 182.4 ps (link port), 134.7 ps (local port), with no mux
+     - 123.1 ps (link port), 138.6 ps (local port), through the bypass mux
+
+The ports' budgets are the same in both revisions, and so are the views' pins. The timing arcs
+of the views differ by the layouts, so a top built on one revision's views must be timed again on
+the other's.

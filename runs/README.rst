@@ -163,3 +163,135 @@ parasitics. The record of each run is beside this table.
      - 0
      - n/a
      - 96,606
+   * - partitions_closure, receive branch trial
+     - link_port
+     - 8f46002 (working tree)
+     - global route, flow report; 2,354 hold cells against 2,587
+     - n/a
+     - n/a
+     - +15.0 (flow)
+     - 0
+     - n/a
+     - n/a
+     - 8,783
+   * - partitions_closure, keep-out removed
+     - link_port
+     - 8f46002 (working tree)
+     - detailed route on the default seed, without the memory pin keep-out
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 7 markers
+     - n/a
+     - 8,783
+   * - partitions_closure run A
+     - link_port
+     - 41d04da
+     - final, whole sign-off PASS; 2,629 hold cells
+     - +38.0 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0
+     - 19,886
+     - 8,783
+   * - partitions_closure run A
+     - local_port
+     - 41d04da
+     - final, whole sign-off PASS; 1,881 hold cells
+     - +34.0 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 14,563
+     - 9,392
+   * - router, working tree
+     - router
+     - 8c1927a
+     - final, whole sign-off OPEN (ir), on run A's partitions
+     - +19.5 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - clean_rebuild pass 1
+     - router
+     - 84a293d
+     - final, flow report; stopped, inj_valid short of setup
+     - -7.4 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - clean_rebuild, ECO guard
+     - router
+     - 7cac303
+     - final, flow report; one clock pin buffer, then a hold cell on inj_valid
+     - -33.4 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - clean_rebuild, res100 trial
+     - local_port
+     - working tree
+     - final, flow report; view setup at inj_valid 86 to 45 ps
+     - +6.3 (flow)
+     - n/a
+     - +15.0 (flow)
+     - 0
+     - 0
+     - n/a
+     - 9,392
+   * - clean_rebuild
+     - link_port
+     - 84a293d
+     - final, whole sign-off PASS; 2,342 hold cells
+     - +48.4 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 19,719
+     - 8,783
+   * - clean_rebuild
+     - local_port
+     - b14c548
+     - final, whole sign-off PASS; 1,988 hold cells
+     - +40.1 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - 15,076
+     - 9,392
+   * - clean_rebuild (final drop)
+     - link_port
+     - b14c548
+     - final, whole sign-off PASS; bypass path 123.1 ps
+     - +56.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 20,477
+     - 8,783
+   * - clean_rebuild (final drop)
+     - local_port
+     - b14c548
+     - final, whole sign-off PASS; bypass path 147.4 ps
+     - +52.9 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 15,132
+     - 9,392

@@ -2,51 +2,69 @@ name,figure,value
 link_port,bench_cycles,3844
 link_port,bench_hop_latency_cycles,12
 link_port,bench_payload_gbps,281.63
-link_port,cell_area_um2,3008.52
+link_port,cell_area_um2,2985.87
 link_port,core_area_um2,8596.83
 link_port,die_area_um2,8782.99
 link_port,excepted_endpoints,1819
 link_port,exceptions,15
-link_port,hold_slack_ns,0.004465
+link_port,hold_slack_ns,0.0039
 link_port,max_delays_ns,1.509
 link_port,period_ns,0.909
-link_port,power_mw,48.4699
-link_port,setup_slack_ns,0.038042
+link_port,power_mw,48.0373
+link_port,setup_slack_ns,0.048429
 link_port,synth_cells,14736
 link_port,timed_endpoints,27413
-link_port,wire_length_um,164588
+link_port,wire_length_um,164589
+link_port_final,bench_cycles,3844
+link_port_final,bench_hop_buffered_cycles,12
+link_port_final,bench_hop_bypassed_cycles,9
+link_port_final,bench_hop_latency_cycles,12
+link_port_final,bench_payload_gbps,281.63
+link_port_final,cell_area_um2,3043.52
+link_port_final,core_area_um2,8596.83
+link_port_final,die_area_um2,8782.99
+link_port_final,excepted_endpoints,1819
+link_port_final,exceptions,15
+link_port_final,hold_slack_ns,0.010079
+link_port_final,max_delays_ns,1.509
+link_port_final,period_ns,0.909
+link_port_final,power_mw,48.1429
+link_port_final,setup_slack_ns,0.056457
+link_port_final,synth_cells,15247
+link_port_final,timed_endpoints,27425
+link_port_final,wire_length_um,167933
 local_port,bench_cycles,3844
 local_port,bench_hop_latency_cycles,12
 local_port,bench_payload_gbps,281.63
-local_port,cell_area_um2,1991.6
+local_port,cell_area_um2,2007.86
 local_port,core_area_um2,9181.9
 local_port,die_area_um2,9391.85
 local_port,excepted_endpoints,2
 local_port,exceptions,4
-local_port,hold_slack_ns,0.008994
+local_port,hold_slack_ns,0.012142
 local_port,period_ns,0.909
-local_port,power_mw,71.0762
-local_port,setup_slack_ns,0.034034
+local_port,power_mw,71.1501
+local_port,setup_slack_ns,0.040126
 local_port,synth_cells,10446
 local_port,timed_endpoints,16482
-local_port,wire_length_um,143184
+local_port,wire_length_um,142970
 local_port_final,bench_cycles,3844
 local_port_final,bench_hop_buffered_cycles,12
 local_port_final,bench_hop_bypassed_cycles,9
 local_port_final,bench_hop_latency_cycles,12
 local_port_final,bench_payload_gbps,281.63
-local_port_final,cell_area_um2,1997.84
+local_port_final,cell_area_um2,2013.47
 local_port_final,core_area_um2,9181.9
 local_port_final,die_area_um2,9391.85
 local_port_final,excepted_endpoints,2
 local_port_final,exceptions,4
-local_port_final,hold_slack_ns,0.013003
+local_port_final,hold_slack_ns,0.01136
 local_port_final,period_ns,0.909
-local_port_final,power_mw,71.0145
-local_port_final,setup_slack_ns,0.032598
+local_port_final,power_mw,71.1051
+local_port_final,setup_slack_ns,0.052945
 local_port_final,synth_cells,10400
 local_port_final,timed_endpoints,16494
-local_port_final,wire_length_um,145479
+local_port_final,wire_length_um,145891
 router,bench_cycles,3844
 router,bench_hop_latency_cycles,12
 router,bench_payload_gbps,281.63
