@@ -104,6 +104,44 @@ report_worst_slack -min -digits 1
 # of slew on the routed top with estimated wires added 3,456 buffers and
 # broke setup by 296 ps.
 repair_timing_helper -setup -skip_buffering
+
+# Split each wire whose far end comes within 20 ps of the 320 ps slew
+# limit with a buffer half way along it. In the final drop's top a 200 um
+# wire from the crossbar to the local port's corner reached 327 ps at one
+# buffer input, and sign-off's electrical check failed on it.
+set_max_transition 300 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set split 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  set db_net [$block findNet $net_name]
+  set driver [$db_net getFirstOutput]
+  set load [$block findITerm $pin_name]
+  if {$driver eq "NULL" || $load eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x1 y1
+  lassign [[$load getInst] getLocation] x2 y2
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_R -location $middle \
+    -buffer_name slew_split -net_name slew_split_net
+  if {[$db_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$db_net getWire]
+  }
+  puts "route eco: split $net_name at ($middle) before $pin_name"
+  incr split
+}
+puts "route eco: $split wires split for slew"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 detailed_placement
