@@ -380,8 +380,8 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the function and the timing inside the partitions differ. The figures are from the whole
-sign-off runs of each level (run records Partitions: receive hold, pin access and utilization, and
-Final drop), at the slow corner for setup and power's typical corner.
+sign-off runs of each level in the clean rebuild of both revisions (run records Clean rebuild of
+both revisions, and Final drop), setup at the slow corner and power at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -396,20 +396,26 @@ Final drop), at the slow corner for setup and power's typical corner.
      - 12 cycles buffered
      - 12 cycles buffered, 9 cycles bypassed
    * - Link port power
-     - 48.5 mW
+     - 48.0 mW
      - 48.1 mW
    * - Local port power
+     - 71.2 mW
      - 71.1 mW
-     - 71.0 mW
    * - Link port, worst setup and hold slack
-     - +38.0 ps, +4.5 ps
+     - +48.4 ps, +3.9 ps
      - +56.5 ps, +10.1 ps
    * - Local port, worst setup and hold slack
-     - +34.0 ps, +9.0 ps
-     - +32.6 ps, +13.0 ps
+     - +40.1 ps, +12.1 ps
+     - +52.9 ps, +11.4 ps
+   * - Top power (partitions included)
+     - 274.2 mW
+     - 275.9 mW
+   * - Top, worst setup and hold slack
+     - +41.6 ps, +11.8 ps
+     - +17.7 ps, +11.3 ps
    * - Buffer read to crossbar input register, slow corner
-     - 182.4 ps (link port), 134.7 ps (local port), with no mux
-     - 123.1 ps (link port), 138.6 ps (local port), through the bypass mux
+     - 124.0 ps (link port), 175.8 ps (local port), with no mux
+     - 123.1 ps (link port), 147.4 ps (local port), through the bypass mux
 
 The ports' budgets are the same in both revisions, and so are the views' pins. The timing arcs
 of the views differ by the layouts, so a top built on one revision's views must be timed again on

@@ -295,3 +295,36 @@ parasitics. The record of each run is beside this table.
      - 0
      - 15,132
      - 9,392
+   * - clean_rebuild, slew repair
+     - router final drop
+     - 638b88e
+     - final, flow report; repair_design added 3,456 buffers
+     - -296.1 (flow)
+     - n/a
+     - +11.6 (flow)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - clean_rebuild
+     - router
+     - 74efa0a
+     - final, whole sign-off OPEN (ir)
+     - +41.6 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - clean_rebuild (final drop)
+     - router
+     - ca1940f
+     - final, whole sign-off SIGNOFF OPEN (ir)
+     - +17.7 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - n/a
+     - see record
+     - n/a
+     - 96,606

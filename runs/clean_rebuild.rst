@@ -87,11 +87,11 @@ Results
    * - Top, base (74efa0a)
      - floorplan check, scan shift (10 chains), scan capture (160 captures, 0 wrong), flat
        timing (setup +42.2 ps at SS, hold +10.8 ps at FF), bump feed points: all PASS;
-       sign-off @RB_VERDICT@
+       sign-off SIGNOFF OPEN (ir only)
    * - Top, final drop (ca1940f)
      - floorplan check against the base, scan shift, scan capture, bump feed points: PASS; flat
-       timing misses hold at FF by 9.9 ps (run record Final drop); sign-off @RF_VERDICT_TEXT@;
-       against the release bars @RREL@
+       timing misses hold at FF by 9.9 ps (run record Final drop); sign-off SIGNOFF OPEN (final drop);
+       against the release bars not run to the end
 
 A second ECO attempt on the final drop's top (commit 638b88e, a slew repair) is recorded in
 Final drop; it broke setup and was taken back before the final top was laid out again.

@@ -68,16 +68,34 @@ local_port_final,wire_length_um,145891
 router,bench_cycles,3844
 router,bench_hop_latency_cycles,12
 router,bench_payload_gbps,281.63
-router,cell_area_um2,2149.06
+router,cell_area_um2,2391.69
 router,core_area_um2,95942.8
 router,die_area_um2,96606.5
 router,excepted_endpoints,28
 router,exceptions,9
-router,hold_slack_ns,0.013582
+router,hold_slack_ns,0.011812
 router,max_delays_ns,1.209
 router,period_ns,0.909
-router,power_mw,275.589
-router,setup_slack_ns,0.01945
+router,power_mw,274.24
+router,setup_slack_ns,0.041643
 router,synth_cells,7361
 router,timed_endpoints,22486
-router,wire_length_um,414645
+router,wire_length_um,416936
+router_final,bench_cycles,3844
+router_final,bench_hop_buffered_cycles,12
+router_final,bench_hop_bypassed_cycles,9
+router_final,bench_hop_latency_cycles,12
+router_final,bench_payload_gbps,281.63
+router_final,cell_area_um2,2548.99
+router_final,core_area_um2,95942.8
+router_final,die_area_um2,96606.5
+router_final,excepted_endpoints,28
+router_final,exceptions,9
+router_final,hold_slack_ns,0.011273
+router_final,max_delays_ns,1.209
+router_final,period_ns,0.909
+router_final,power_mw,275.942
+router_final,setup_slack_ns,0.017701
+router_final,synth_cells,7361
+router_final,timed_endpoints,22486
+router_final,wire_length_um,425309

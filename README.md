@@ -7,61 +7,106 @@ arbitrates: a 256-slot frame repeats, and each input's slot table says where an 
 written and which buffered flit leaves for which output. The design is implemented in ASAP7 as a
 top (`router`) over four `link_port` partitions and one `local_port`, with 35 memory macros.
 
-![The routed top level](runs/pictures/router_route.png)
+Two revisions are delivered from this repository. The base is the RTL in `rtl/`. The final drop
+adds cut-through bypass: slot-table bit 19 sends the word received in a slot straight to the
+crossbar. Its RTL and testbench are the patches in `eco/`, which `make final-src` applies to a copy
+of the base, and it is laid out again in the base's outline, pins, macro places and power grid.
+
+Release 1.0 is the commit that carries this README, tagged v1.0. Its layouts are those of the clean rebuild at commits 84a293d to 1abbcac; the commits after 1abbcac change records, documents and the pending list only.
+
+![The routed top level of the final drop](runs/pictures/router_route_bypass.png)
 
 ## Targets and results
 
 Slack is at the slow corner in `func` mode. The memories have typical-only timing and power
-views, so every slack, power and IR figure that touches them is an estimate. Each figure names
-the run in `runs/` that made it and the commit of that run's layout or code.
+views, so every slack, power and IR figure that touches them is an estimate. Every figure below
+comes from the rebuild of both revisions in a clean checkout by the targets of `make signoff`, at
+commits 84a293d to 1abbcac (run record `clean_rebuild`), unless the last column names another run.
 
-| Target | Limit | Measured | Run (commit) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN: every check passes but the static IR drop, which the command cannot judge for this top (see below) | link_port_signoff (f737567), local_port_signoff (6721b9d), router_signoff run2 (f47feed) |
-| Core clock, setup | 909 ps at SS | link port +49.0 ps, local port +45.4 ps, top +3.4 ps (`ej_ready` into the local port) | sign-off runs |
-| Hold | at SS and FF, 8 ps uncertainty | link port +5.1 ps, local port +9.5 ps, top +12.1 ps | sign-off runs |
-| Buffer read to crossbar input | at least 100 ps of setup slack | link port 129.4 ps, local port 143.3 ps | link_port_signoff, local_port_signoff |
-| Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | testbench workload (753307a) |
-| Hop latency, buffered | at most 14 cycles | 12 cycles | testbench workload (753307a) |
-| Hop latency, bypassed (final drop) | at most 11 cycles | 9 cycles by the specification; final drop not built | none |
-| SLVT share per level | at most 28% | 1.5%, 11.4%, 7.6% placed | placement_first (1ecb396) |
-| Utilization, base | about 51% link, 50% local | 56% and 54% routed (52.9% and 51.8% placed) (open) | partitions_route (1a065a0, 6721b9d) |
-| Channels between partitions | at most 12 um | 8.64 um between link ports, 11.88 um between `u_link3` and `u_local` | router_layout_second s9 (f47feed) |
-| Top outline | 2:1 with the notch | 439.56 x 219.78 um, notch 109.89 x 109.89 um | router_layout_second s9 (f47feed) |
-| Routing layers | M1-M5 partitions, M1-M7 top | met | sign-off routing check |
-| Static IR drop | 1.0% per partition, 2.0% top | partitions pass; top 1.89% (VDD) and 1.59% (VSS) by `make ir-router`; sign-off's check reads 6.02% (open, see below) | router_signoff run2 (f47feed) |
-| Cells per level | about 21,000, 18,000, 13,000 | 15,064, 10,184, 7,366 synthesized | synthesis_first, local_port_signoff |
-| Flat timing across the hierarchy | no negative slack | met in every mode: setup +20.5 ps (SS), hold +5.3 ps (FF) | router_layout_second s9 (f47feed) |
+| Target | Limit | Base | Final drop | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | clean_rebuild; excerpts `*_signoff.txt` |
+| Release bars | `signoff run --release` | not run | link port PASS, local port PASS; top not run to the end (its open ir rows fail these bars) | clean_rebuild |
+| Core clock, setup | 909 ps at SS | link +48.4 ps, local +40.1 ps, top +41.6 ps | link +56.5 ps, local +52.9 ps, top +17.7 ps | sign-off runs |
+| Hold | at SS, TT and FF | link +3.9 ps, local +12.1 ps, top +11.8 ps | link +10.1 ps, local +11.4 ps, top +11.3 ps | sign-off runs |
+| Buffer read to crossbar input register | base: 100 ps reserve; final: met with the mux | link 124.0 ps, local 175.8 ps | link 123.1 ps, local 147.4 ps | `make bypass-LEVEL` in clean_rebuild |
+| Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | 281.63 Gb/s, with bypassed and buffered flows mixed | bench workload |
+| Hop latency, buffered | at most 14 cycles | 12 cycles | 12 cycles | bench workload |
+| Hop latency, bypassed | at most 11 cycles | no bypass | 9 cycles | final drop's bench workload |
+| Planned size | specification: about 15,000, 10,000, 7,500 cells | 14,742, 10,457, 7,366 synthesized | 15,253, 10,411, 7,366 synthesized | `make cell-count` |
+| Utilization, specification's measure | base 51% and 50% (within 1 point); final at most 55% and 54% | link 50.6% (placed 52.7%, routed 55.4%), local 50.4% (52.1%, 54.0%) | link 51.1% (53.2%, 56.1%), local 50.4% (52.2%, 54.1%) | `make utilization`, `make drop-utilization` |
+| Outline, pins, macros, power grid | final drop as the base | link port 64.8 x 135.54 um, local port 142.56 x 65.88 um, top 439.56 x 219.78 um with the 109.89 um notch | unchanged: floorplan check and sign-off's frozen check against the base pass at every level | final_drop |
+| Channels between partitions | at most 12 um | 8.64 um between link ports, 11.88 um under the local port | the same | floorplan check |
+| Routing | partitions M1-M5 on the default seed, top M1-M7 | 0 markers | 0 markers | layout logs |
+| Static IR drop | 1.0% per partition, 2.0% top | partitions pass; top 1.94% (VDD) and 1.59% (VSS) by `make ir-router`, sign-off reads 6.03% and 4.90% (open) | partitions pass; top 1.93% (VDD) and 1.60% (VSS) by `make ir-router`, sign-off reads 6.04% and 4.91% (open) | sign-off runs, `make ir-router` |
+| Power | estimate | top 274.2 mW (link port 48.0 mW, local port 71.2 mW) | top 275.9 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs |
+| Flat timing of the hierarchy | no negative slack | met in every mode: setup +42.2 ps (SS), hold +10.8 ps (FF) | setup met in every mode (+22.2 ps at SS); hold +14.1 ps at SS but -9.9 ps at FF in func (open) | `make flat-timing` |
+| Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | 12 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | sign-off runs |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model, the RTL of every level (frozen), the testbench
-(twelve runs, mutants 30 of 30 and 20 of 20, line and branch coverage 100%), both partitions
-routed and signed off with `SIGNOFF PASS` from the `signoff` command, and the top routed in its
-2:1 outline with every channel within 12 um. The top's whole sign-off run passes every check but
-the static IR drop: DRC, LVS, routing, setup and hold in every mode and corner, electrical, clocks,
-crossings, constraints, equivalence, bench, gate simulation, coverage and mutants. Flat timing of
-the routed hierarchy meets in every mode and corner, and the scan shift simulation passes through
-every chain of every level.
+Closed:
+- Both revisions of both partitions sign off with `SIGNOFF PASS` on the corrected limits, and the
+  final drop's partitions also pass `signoff run --release`. The tops of both revisions give
+  SIGNOFF OPEN, each open only on the static IR drop, which stands as a fault of the command (see
+  below).
+- The final drop is laid out in the base's outline, pins, pin order, macro places and power
+  grid: each final layout's floorplan takes its fixed cells' places from the base's floorplan,
+  the floorplan check finds no difference in outline, pins, macros or supply wiring, and
+  sign-off's frozen check passes at every level.
+- The final drop's testbench meets both latency bounds: 12 cycles buffered and 9 bypassed, link
+  pin to link pin at the earliest slot, with bypassed and buffered flows mixed at 281.63 Gb/s.
+- Hand-off views of both revisions at every level: `make handoff` builds and checks GDS, LEF,
+  Liberty and SPEF of each corner, netlist, SDC and pin map. The integration notes give what
+  differs between the revisions.
+- Scan: every chain of every level shifts, and the new gate-level capture simulation matches the
+  expected state of every flop in every domain at five phases, in both revisions. It fails with
+  two domains pulsed in one capture cycle.
+- Planned size and utilization: the specification states the corrected planned sizes and the
+  utilization measure; the base stands at 50.6% and 50.4% by that measure, and the final drop at
+  51.1% and 50.4%, under 55% and 54%.
+- The link port routes clean on the router's default seed, with an M5 keep-out over each memory's
+  pin edge.
+- The receive window check now flags a read that finds the wrong lap, so a read one cycle
+  outside the safe window either takes the word just written, or is flagged, or is caught by the
+  CRC check.
 
-Open, as listed in `signoff/pending`:
-- The top's static IR drop is not signed off. Sign-off's ir check loads each partition's whole
-  power onto the middle of its supply straps, one row of the top's grid, and reads 6.02% (VDD) and
-  4.90% (VSS) there. In the layout a partition's current enters the top's grid at all of its 465 to
-  495 strap crossings. The project's own check, `make ir-router`, loads the partitions that way and
-  reads 1.89% and 1.59% against the 2.0% limit. This stands as a fault of the command.
-- The routed partitions fill 56.3% and 54.1% of their cores, above the utilization targets.
-- The final drop (cut-through bypass) is not built yet.
-
-Other known limits: the top's setup slack is 3.4 ps, at the fabric inputs of the local port, whose
-500 ps budgets leave the top about 20 ps. The receive window check cannot see a read one cycle
-outside the safe window (the specification, section Window check), and scan capture relies on the
-integration notes' rule of one clock domain per capture cycle, which no simulation checks yet. A
-second draw of mutants (seed 2) leaves two idle-write mutants of buffer words 2 and 3, which no
-output can show, and a mutant of the configuration parser's data bit 22, which only its unit bench
-sees. The locked planned sizes in the sign-off limits (42,000, 36,000 and 26,000 cells) are twice
-the requirements' estimates, so the project's own cell-count script holds each level to the
-requirements' figure.
+Open:
+- Flat timing of the final drop's hierarchy misses hold at FF by 9.9 ps at the local port's
+  injection register behind `inj_data`, where flat timing counts the fabric budget from the mean
+  of every register of the hierarchy. The top's own timing on the views passes. The base's flat
+  timing meets everywhere.
+- Static IR drop of the top, in both revisions (`signoff/pending`, reason 'tool:'). Sign-off's ir
+  check loads each partition's whole power onto the middle of its M5 straps, one row of the
+  top's grid, and reads 6.03% and 4.90% at the base. In the layout a partition's current enters the top's
+  grid at its 465 to 495 strap crossings. The project's check, `make ir-router`, loads them so and
+  reads 1.94% (VDD) and 1.59% (VSS) at the base and 1.93% (VDD) and 1.60% (VSS) at the final drop, against 2.0%. The command was run again
+  in this release (signoff 1.6d) with the same load model.
+- Release bars: the final drop's top was not run to the end against them, so its release verdict
+  is not recorded; its open ir rows fail the release bars in any case.
+- Receive hold: the receive pin registers now clock from an early branch, which cut the receive
+  group of hold cells by 15 to 26% (1,603 to 1,192 and 1,358 in two layouts). The link port's
+  total stayed between 2,342 and 2,629 against 2,601, since the other groups move as much from one
+  placement to the next. Each receive input still takes about three delay cells for the branch's
+  own 55 to 72 ps.
+- Mutant survivors: the seed-2 draw's two idle-write mutants (buffer words 2 and 3) remain; an
+  equivalence check of them was tried and ended inconclusive, its budget spent, so they are not
+  listed as equivalent. The default draw leaves one survivor in both revisions (a stage of a write
+  count synchronizer stuck at 1, which the window check's one-cycle uncertainty absorbs). The
+  configuration parser's data bit 22 mutant of the seed-2 draw still survives in the local port's
+  run, although the bench now writes that bit.
+- The window check cannot flag a read one cycle outside the safe window that takes the right
+  word, since no check can without flagging a safe offset at some phase. The run that demands the
+  flag there (`+test=align_error +window=strict`) fails in simulation and is kept as a listed miss,
+  outside the sign-off list.
+- The base bench's model writes the flit buffer one stage early and skips the fabric's c(0) after
+  a stop. No base test shows either, and the final drop's bench has both fixed; the base's has not.
+- The fabric inputs of the local port stay the top's tightest paths: the final drop's top closes
+  `inj_valid` with +13.8 ps in the flow.
+- `make signoff` from a clean checkout ran in two passes: the first (commit 84a293d) stopped in
+  the top, and after three fixes the changed steps ran again in the same checkout (record
+  clean_rebuild). It has not run once uninterrupted.
 
 ## Using the repository
 
@@ -71,21 +116,28 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 
 | Command | What it does |
 |---|---|
-| `make model-test` | reference model self-checks |
+| `make model-test` | reference model self-checks, both revisions |
 | `make unit` | unit testbenches |
 | `make bench` | the top-level testbench, every run |
 | `make fourstate` | four-state simulation, no control output unknown after reset |
 | `make synth` | synthesis of every level, with the SLVT share |
+| `make cell-count` | each level's cells by kind against its planned size |
 | `make place` | floorplan and placement of every level, with the floorplan and scan check |
-| `make final-link_port views-link_port` | the link port to routed GDS and its hand-off views (likewise `local_port`) |
+| `make floorplan-link_port place-link_port cts-link_port grt-link_port route-link_port final-link_port views-link_port` | the link port to routed GDS and its hand-off views, one stage after another (likewise `local_port`) |
 | `make layout-router final-router` | the top to routed GDS on the partitions' final views |
-| `make bypass-link_port` | the buffer-read reserve check on the routed layout |
+| `make bypass-link_port` | the buffer-read path check on the routed layout (likewise `local_port`) |
+| `make utilization` | each partition's utilization by the specification's measure, placed and routed |
 | `make eco-router` | the top's timing repair on its routed and extracted layout, part of `make layout-router` |
 | `make flat-timing` | flat timing of the routed hierarchy in every mode and corner |
 | `make ir-router` | static drop of the top with each partition's current spread over its supply straps |
-| `make scan-shift` | scan shift simulation through every chain of every level's routed netlist |
-| `make signoff` | every level from a clean build to GDS, then sign-off and the project's checks |
+| `make scan-shift`, `make scan-capture` | scan shift through every chain, and capture of every clock domain, in each level's routed netlist |
+| `make final-src` | the final drop's sources: a copy of the base with the patches in `eco/` applied |
+| `make drop-synth drop-layout-link_port drop-layout-local_port drop-router` | the final drop synthesized and laid out in the base's floorplans, with the floorplan check against the base |
+| `make drop-utilization`, `make drop-flat-timing` | the same checks on the final drop |
+| `make handoff` | the hand-off views of both revisions at every level, built where missing and checked |
+| `make signoff` | both revisions of every level from a clean build to GDS, then sign-off and the project's checks |
 | `bash .ci/run` | what CI runs |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the
-floorplan and the design review. The run records are in `runs/`.
+floorplan and the design review. The run records are in `runs/`. Scripts that name the
+synthesis, layout, simulation and equivalence tools are in `tools/`.
