@@ -14,3 +14,4 @@ SCAN_SIMULATOR = tools/scan_sim.sh
 # Equivalence
 EQUIV = eqcheck
 EQUIV_SCRIPT = tools/eqcheck/run.sh
+EQUIV_MUTANT_SCRIPT = tools/eqcheck/mutant.sh
