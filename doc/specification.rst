@@ -307,6 +307,9 @@ Each port's slot table holds 256 entries of 34 bits. Both actions of entry s app
      - zero
      - Written as zero, not checked.
 
+The table memories keep bits [33:22] as written, but the sequencer reads only bits [21:0], so
+nothing written there reaches an output.
+
 With even parity, the XOR of the covered bits and their parity bit is 0. An entry that fails
 either parity check, names ``tx_port`` 5 to 7 (whether or not ``tx_re`` is set) or, in the base,
 has bit 19 set has both of its actions suppressed, and ``stat_err_table`` is set for the port. The
@@ -355,6 +358,11 @@ clear sends an idle slot and raises no flag, and its ECC result is ignored. The 
 cycle of the read address, so it shows the state before a write in the same cycle. The clear at a
 start wins over a write that lands in the same cycle, and that entry's bit stays clear. A new table
 can therefore never send a stale entry from an earlier run or a random entry after power-up.
+
+The memories are written only for a flit. Each word's write enable is the receive write gated by
+the word's valid bit, so an idle write changes the entry's bit alone and leaves the five words as
+they were, which saves the write power of idle slots. No output can show whether an idle write
+reached the memories, because a read of the entry before a flit rewrites it sends an idle slot.
 
 Pipeline and latency
 --------------------

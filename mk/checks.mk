@@ -62,3 +62,21 @@ ir-router:
 	  status=$$?; grep -E '^(ir distributed|FAIL)' $(IR_ROUTER_DIR)/ir.log; \
 	  test $$status -eq 0 && grep -q '^ir distributed: PASS' $(IR_ROUTER_DIR)/ir.log || \
 	  { echo "FAIL: ir-router (exit $$status)"; exit 1; }
+
+# Equivalence of the mutants that no output can show with the RTL, and one
+# that a test catches, which must come out different
+EQUIV_MUTANTS_EQUAL ?= parser_data22 buffer_idle_word2 buffer_idle_word3
+EQUIV_MUTANTS_DIFFERENT ?= buffer_fixed_flag
+
+.PHONY: equiv-mutants
+equiv-mutants:
+	@status=0; \
+	for name in $(EQUIV_MUTANTS_EQUAL); do \
+		LIB_DIR=$(SYNTH_LIB_DIR) bash $(EQUIV_MUTANT_SCRIPT) $$name > build/equiv-mutant-$$name.log 2>&1; rc=$$?; \
+		if [ $$rc -eq 0 ]; then echo "PASS: $$name proved equal"; else echo "FAIL: $$name not proved equal (exit $$rc)"; status=1; fi; \
+	done; \
+	for name in $(EQUIV_MUTANTS_DIFFERENT); do \
+		LIB_DIR=$(SYNTH_LIB_DIR) bash $(EQUIV_MUTANT_SCRIPT) $$name > build/equiv-mutant-$$name.log 2>&1; rc=$$?; \
+		if [ $$rc -eq 1 ]; then echo "PASS: $$name shown different"; else echo "FAIL: $$name not shown different (exit $$rc)"; status=1; fi; \
+	done; \
+	exit $$status
