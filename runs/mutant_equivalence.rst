@@ -13,7 +13,7 @@ named memories written as arrays and both designs started from reset.
    * - Mutant
      - Result
    * - ``parser_data22`` (``current[22]`` stuck at 1)
-     - EQUIVALENT, exit 0, 118 s (commit 5a3cd27 and later). The sequencer reads only table bits
+     - EQUIVALENT, exit 0, 118 s (tools of commit 9d278ce). The sequencer reads only table bits
        [21:0] and the registers only [7:0], so nothing written to bit 22 reaches an output; the
        specification (Slot table) says so. ``test=config`` now writes bit 22 in every entry.
    * - ``buffer_idle_word2``

@@ -90,12 +90,13 @@ Open:
   total stayed between 2,342 and 2,629 against 2,601, since the other groups move as much from one
   placement to the next. Each receive input still takes about three delay cells for the branch's
   own 55 to 72 ps.
-- Mutant survivors: the seed-2 draw's two idle-write mutants (buffer words 2 and 3) remain; an
-  equivalence check of them was tried and ended inconclusive, its budget spent, so they are not
-  listed as equivalent. The default draw leaves one survivor in both revisions (a stage of a write
-  count synchronizer stuck at 1, which the window check's one-cycle uncertainty absorbs). The
-  configuration parser's data bit 22 mutant of the seed-2 draw still survives in the local port's
-  run, although the bench now writes that bit.
+- Mutant survivors: the seed-2 draw's two idle-write mutants (buffer words 2 and 3) remain. The
+  specification gives the reason for that logic, but `make equiv-mutants` found no answer for them
+  within any budget tried, so they are not listed as equivalent. The configuration parser's data
+  bit 22 mutant, which only the local port's seed-2 draw keeps, is proved equal to the RTL by
+  `make equiv-mutants` (record mutant_equivalence). The default draw leaves one survivor in the
+  tops' runs (a stage of a write count synchronizer stuck at 1, which the window check's one-cycle
+  uncertainty absorbs).
 - The window check cannot flag a read one cycle outside the safe window that takes the right
   word, since no check can without flagging a safe offset at some phase. The run that demands the
   flag there (`+test=align_error +window=strict`) fails in simulation and is kept as a listed miss,
