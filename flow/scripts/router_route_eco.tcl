@@ -68,19 +68,8 @@ for {set count 0} {$count < 6} {incr count} {
 }
 puts "route eco: u_local's clock pin delayed by $count buffers"
 
-# Repair setup, then hold, in the functional mode. Hold at the fabric and
-# status inputs is repaired 25 ps beyond their budget: the top counts the
-# budgets from the mean arrival of its own registers and the partitions'
-# clock pins, and flat timing from the mean of every register, which
-# stands earlier. In the final drop's clean rebuild (record Final drop)
-# flat timing read the injection data's hold 21 ps worse than the top
-# alone, and missed by 9.9 ps. The margin is set after the clock pin's
-# delay above, which it would otherwise stop.
+# Repair setup, then hold, in the functional mode
 repair_timing_helper -setup
-set fabric_hold_inputs [get_ports -filter "direction == input" {inj_* ej_* stat_*}]
-set_input_delay {*}[at_mean_arrival core_clk] -min -25 $fabric_hold_inputs
-puts "route eco: func mode with 25 ps of hold in hand at the fabric and status inputs"
-report_worst_slack -min -digits 1
 repair_timing_helper -hold
 
 # Repair hold in the capture mode, whose core reset the tester drives into
