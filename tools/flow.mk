@@ -15,3 +15,4 @@ SCAN_SIMULATOR = tools/scan_sim.sh
 EQUIV = eqcheck
 EQUIV_SCRIPT = tools/eqcheck/run.sh
 EQUIV_MUTANT_SCRIPT = tools/eqcheck/mutant.sh
+EQUIV_UNIT_SCRIPT = tools/eqcheck/unit.sh

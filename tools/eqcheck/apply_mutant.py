@@ -112,9 +112,17 @@ def main():
     parser.add_argument("--top", default="router")
     parser.add_argument("--arrays", action="store_true", help="write the row's memories as arrays")
     parser.add_argument("--mutant", action="store_true", help="apply the row's change")
+    parser.add_argument("--strip", default="",
+                        help="instance path that the top stands in for, taken off the row's paths")
     args = parser.parse_args()
 
     mutant = read_mutant(args.table, args.name)
+    if args.strip:
+        for field in ("instance", "arrays"):
+            paths = mutant[field].split(",")
+            if not all(path.startswith(args.strip + ".") for path in paths):
+                sys.exit(f"FAIL: the row's {field} '{mutant[field]}' does not lie below {args.strip}")
+            mutant[field] = ",".join(path[len(args.strip) + 1:] for path in paths)
     folder = Path(args.folder)
 
     # Change the one text in a copy of the mutated instance's module, before the memories are

@@ -32,41 +32,10 @@ python3 "$root/tools/eqcheck/apply_mutant.py" "$table" "$name" "$work/mutant" --
 expected=$(awk -F'\t' -v name="$name" '$1 == name { print $2 }' "$table")
 
 # Write each memory array with the read behaviour of the macro's simulation model
-cat > "$work/golden/fakeregfile_128x64_array.sv" <<'EOF'
-module fakeregfile_128x64_array (
-  input  logic        wclk,
-  input  logic        wen_in,
-  input  logic [6:0]  waddr_in,
-  input  logic [63:0] wdata_in,
-  input  logic [63:0] wmask_in,
-  input  logic        rclk,
-  input  logic        ren_in,
-  input  logic [6:0]  raddr_in,
-  output logic [63:0] rdata_out
-);
-  logic [63:0] mem [0:127];
-  always_ff @(posedge wclk) if (wen_in) mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-  always_ff @(posedge rclk) if (ren_in) rdata_out <= mem[raddr_in];
-endmodule
-EOF
-sed -e 's/128x64/64x64/' -e 's/\[6:0\]/[5:0]/g' -e 's/0:127/0:63/' "$work/golden/fakeregfile_128x64_array.sv" \
-    > "$work/golden/fakeregfile_64x64_array.sv"
-cat > "$work/golden/fakeram7_256x34_array.sv" <<'EOF'
-module fakeram7_256x34_array (
-  input  logic        clk,
-  input  logic        ce_in,
-  input  logic        we_in,
-  input  logic [7:0]  addr_in,
-  input  logic [33:0] wd_in,
-  output logic [33:0] rd_out
-);
-  logic [33:0] mem [0:255];
-  always_ff @(posedge clk) begin
-    if (ce_in && we_in) mem[addr_in] <= wd_in;
-    else if (ce_in) rd_out <= mem[addr_in];
-  end
-endmodule
-EOF
+for module in fakeregfile_128x64_array fakeregfile_64x64_array fakeram7_256x34_array; do
+    sed -n "/^module $module /,/^endmodule/p" "$root/tools/eqcheck/arrays.sv" > "$work/golden/$module.sv"
+    [ -s "$work/golden/$module.sv" ] || { echo "FAIL: no model $module"; exit 2; }
+done
 cp "$work"/golden/*_array.sv "$work/mutant/"
 
 libs=()
