@@ -64,13 +64,23 @@ ir-router:
 	  { echo "FAIL: ir-router (exit $$status)"; exit 1; }
 
 # Equivalence of the mutants that no output can show with the RTL, and one
-# that a test catches, which must come out different
-EQUIV_MUTANTS_EQUAL ?= parser_data22 buffer_idle_word2 buffer_idle_word3
+# that a test catches, which must come out different. The parser's mutant
+# is proved on the whole top. The idle-write mutants are proved unit by
+# unit (tests/formal/masked_views.sv): each flit buffer with its crossbar
+# data masked by its valid bit equals its mutant, and the crossbar, the link
+# transmit and the ejection buffer are the same, both ways round, whether the
+# data that they take is masked or not. Two checks of these must find a
+# difference: the flag mutant that the bench catches, and the crossbar
+# without its output masks.
+EQUIV_MUTANTS_EQUAL ?= parser_data22
 EQUIV_MUTANTS_DIFFERENT ?= buffer_fixed_flag
+EQUIV_UNITS_EQUAL ?= buffer_word2 buffer_word3 crossbar_input0 crossbar_input0_back transmit_input \
+	transmit_input_back ejection_input ejection_input_back
+EQUIV_UNITS_DIFFERENT ?= buffer_fixed_flag crossbar_bare
 
 .PHONY: equiv-mutants
 equiv-mutants:
-	@status=0; \
+	@mkdir -p build; status=0; \
 	for name in $(EQUIV_MUTANTS_EQUAL); do \
 		LIB_DIR=$(SYNTH_LIB_DIR) bash $(EQUIV_MUTANT_SCRIPT) $$name > build/equiv-mutant-$$name.log 2>&1; rc=$$?; \
 		if [ $$rc -eq 0 ]; then echo "PASS: $$name proved equal"; else echo "FAIL: $$name not proved equal (exit $$rc)"; status=1; fi; \
@@ -78,5 +88,13 @@ equiv-mutants:
 	for name in $(EQUIV_MUTANTS_DIFFERENT); do \
 		LIB_DIR=$(SYNTH_LIB_DIR) bash $(EQUIV_MUTANT_SCRIPT) $$name > build/equiv-mutant-$$name.log 2>&1; rc=$$?; \
 		if [ $$rc -eq 1 ]; then echo "PASS: $$name shown different"; else echo "FAIL: $$name not shown different (exit $$rc)"; status=1; fi; \
+	done; \
+	for name in $(EQUIV_UNITS_EQUAL); do \
+		LIB_DIR=$(SYNTH_LIB_DIR) bash $(EQUIV_UNIT_SCRIPT) $$name > build/equiv-unit-$$name.log 2>&1; rc=$$?; \
+		if [ $$rc -eq 0 ]; then echo "PASS: unit step $$name proved equal"; else echo "FAIL: unit step $$name not proved equal (exit $$rc)"; status=1; fi; \
+	done; \
+	for name in $(EQUIV_UNITS_DIFFERENT); do \
+		LIB_DIR=$(SYNTH_LIB_DIR) bash $(EQUIV_UNIT_SCRIPT) $$name > build/equiv-unit-$$name.log 2>&1; rc=$$?; \
+		if [ $$rc -eq 1 ]; then echo "PASS: unit step $$name shown different"; else echo "FAIL: unit step $$name not shown different (exit $$rc)"; status=1; fi; \
 	done; \
 	exit $$status
