@@ -59,7 +59,7 @@ drop-router:
 		--base $(CURDIR)/build/router/layout/results/asap7/router/base/2_floorplan.def --routed
 
 drop-flat-timing:
-	$(MAKE) --no-print-directory flat-timing $(DROP_ROUTER) FLAT_DIR=build/router/flat-$(DROP)
+	$(MAKE) --no-print-directory -k flat-timing $(DROP_ROUTER) FLAT_DIR=build/router/flat-$(DROP)
 
 drop-layout: drop-partitions drop-router
 

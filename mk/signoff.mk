@@ -42,7 +42,7 @@ signoff:
 		--lef build/local_port/final/local_port.lef || status=1; \
 	echo "== scan shift of every chain"; $(MAKE) --no-print-directory scan-shift || status=1; \
 	echo "== scan capture of every clock domain"; $(MAKE) --no-print-directory scan-capture || status=1; \
-	echo "== top: flat timing"; $(MAKE) --no-print-directory flat-timing || status=1; \
+	echo "== top: flat timing"; $(MAKE) --no-print-directory -k flat-timing || status=1; \
 	echo "== top: bump feed points"; \
 	python3 scripts/bump_sources.py --def build/router/final/router.def --toml signoff/router.toml --check || status=1; \
 	echo "== top: sign-off"; \
