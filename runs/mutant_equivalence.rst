@@ -3,9 +3,14 @@ Mutant survivors and their equivalence
 
 The second draw of mutants (``--seed 2``) left a mutant of the configuration parser's data bit 22
 in the local port's draw, and two idle-write mutants of buffer words 2 and 3 in the top's draw.
-``tools/eqcheck/mutant.sh`` (through ``make equiv-mutants``) applies a row of
-``tests/cases/equivalent_mutants.tsv`` to a copy of the RTL and proves it against the RTL, with the
-named memories written as arrays and both designs started from reset.
+``make equiv-mutants`` runs every proof below. The equivalence checker compares a reference of the
+golden RTL with a synthesized netlist of the candidate, from reset (four cycles), with every other
+input free; the named memories are written as arrays with the read behaviour of the macros'
+simulation models (a read takes the entry as it was before a write in the same cycle), and the
+other macros are black boxes compared at their pins. Only a proof passes: no answer is a failure.
+
+Whole top
+---------
 
 .. list-table::
    :header-rows: 1
@@ -13,22 +18,88 @@ named memories written as arrays and both designs started from reset.
    * - Mutant
      - Result
    * - ``parser_data22`` (``current[22]`` stuck at 1)
-     - EQUIVALENT, exit 0, 118 s (tools of commit 9d278ce). The sequencer reads only table bits
+     - EQUIVALENT, 127 s (commit 800dcac; 118 s at 9d278ce). The sequencer reads only table bits
        [21:0] and the registers only [7:0], so nothing written to bit 22 reaches an output; the
-       specification (Slot table) says so. ``test=config`` now writes bit 22 in every entry.
-   * - ``buffer_idle_word2``
-     - no answer (exit 2) in every setup tried: 733 to 4,800 s budgets, the whole top, the link
-       port's five memories, and word 2 alone. A 128 x 32 model of the same structure was proved in
-       534 s, so the full size is beyond the budgets tried.
-   * - ``buffer_idle_word3``
-     - not run, since its structure is that of word 2
+       specification (Slot table) says so. ``test=config`` writes bit 22 in every entry.
    * - ``buffer_fixed_flag`` (``ecc_fixed`` stuck at 1, which the bench catches)
-     - NOT EQUIVALENT, exit 1, 183 s, naming ``stat_ecc_fixed[1]``: the check fails on a mutant
-       that differs
+     - NOT EQUIVALENT, 183 s: the check fails on a mutant that differs
+   * - ``buffer_idle_word2``, ``buffer_idle_word3``
+     - no answer on the whole top in any setup tried (733 to 4,800 s budgets; the whole top, the
+       link port's five memories, word 2 alone), and the same on the whole top for the masked
+       crossbar input alone (1,265 s, a trial outside the table). They are now taken unit by unit.
 
-The two idle-write mutants therefore stay survivors, not proved equivalent. The specification
-(Written-entry vector) gives the reason for the logic and why no output can show them.
-``make equiv-mutants`` fails until both are proved.
+Idle writes, unit by unit
+-------------------------
+
+The idle-write mutant lets an idle receive write store buffer word 2 (or 3) of its entry. The
+flit buffer's crossbar data register (``xb_flit``) loads the decoded read every cycle, so the
+mutant changes that register after a read of an entry whose bit in the written-entry vector is
+clear; its valid bit is then clear. The crossbar loads an output register whenever an input
+routes to it, valid or not, and the link transmit register likewise, so the difference travels
+two more stages before ``tx_flit`` masks it with the valid bit, and the ejection buffer takes its
+input only with the valid bit. The proof therefore goes unit by unit with the views of
+``tests/formal/masked_views.sv`` (none of them part of the design), one row each of
+``tests/cases/equivalent_units.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Claim
+     - Result (``make equiv-mutants`` with the table's steps alone, views of commit 26dc744)
+   * - ``buffer_word2``, ``buffer_word3``
+     - the flit buffer with ``xb_flit`` masked by ``xb_valid``, and every other output as it is,
+       against the same view of the mutant; the mutated word's memory as an array in both
+     - no answer at 10,800 s budgets (below)
+   * - ``crossbar_input0``, ``crossbar_input0_back``
+     - with every output's flit masked by its valid bit, the crossbar is the same whether input
+       0's flit is masked by its valid bit or not, each way round
+     - EQUIVALENT, 9 s and 9 s
+   * - ``transmit_input``, ``transmit_input_back``
+     - the link transmit is the same whether its crossbar flit is masked by its valid bit or not
+     - EQUIVALENT, 10 s and 6 s
+   * - ``ejection_input``, ``ejection_input_back``
+     - the ejection buffer (memories as black boxes) is the same whether its flit is masked or not
+     - EQUIVALENT, 3 s and 2 s
+   * - ``buffer_fixed_flag`` (must differ)
+     - the flit buffer's view against the flag mutant, word 1 as an array
+     - NOT EQUIVALENT, 17 s
+   * - ``crossbar_bare`` (must differ)
+     - the crossbar without the output masks, input 0 masked or not
+     - NOT EQUIVALENT, 4 s: the crossbar's outputs do show input 0's data when it is not valid
+
+How the steps make the claim. In the router, link port 0's ``xb_flit`` goes only to the crossbar's
+input 0, whose valid bit is the same buffer's ``xb_valid``; crossbar output o goes only to link o's
+transmit (o < 4) or to the local port's ejection buffer (o = 4), each with ``out_valid[o]`` as its
+valid bit. The checker's claim is one way (each power-up of the candidate acts as a power-up of the
+golden, for every input sequence after the reset), which holds when a unit is put in place of its
+golden in any design around it. With R the router, C the units that take crossbar outputs, X the
+crossbar, M a mask by the valid bit and B, B' the buffer and its mutant:
+
+- R(B') acts as C(M(X(M(B')))): the transmit and ejection steps (golden masked) and the crossbar
+  step ``_back`` (golden with input 0 masked);
+- that acts as C(M(X(M(B)))): the buffer step, since every output of the buffer's view is the same;
+- that acts as R(B): the crossbar step and the transmit and ejection steps (golden unmasked).
+
+So every behaviour of the router with the mutant is a behaviour of the router. Each unit's reset
+input comes from the core reset synchronizer, which holds it for the four cycles of the top's
+reset and two more, as the unit's check assumes. The argument rests on the synthesized candidate
+being equal to its RTL, as every check here does.
+
+Buffer steps
+~~~~~~~~~~~~
+
+``buffer_word2`` and ``buffer_word3`` ran alone through the unit script (the one that
+``make equiv-mutants`` calls) at 10,800 s budgets with four and three threads, views of commit
+800dcac, whose buffer view is that of 26dc744. Both ended with no answer (exit 2):
+the search for a relation used up its share at 6,523 s (word 2) and 6,536 s (word 3) and found
+none. The two idle-write mutants are therefore not proved equal: the other six steps of the chain
+are proved, and this one is open. ``make equiv-mutants`` fails on it.
+
+The checker pairs the 8,192 bits of the mutated word's memory by name and must find, for each,
+that it equals its partner while the entry's written bit is set. A view that shows only the reads
+of one entry (``Entry`` = 5, a trial outside the table) gave no answer in 673 s either: the
+checker still asks for a relation for all 8,192 bits.
 
 The default draw and the top's seed-2 draw were run again after the bench changes of commit
 d5f5edf: default 30 of 30 and 20 of 20, lines 528 of 528 and branches 190 of 190; seed 2 30 of 30
