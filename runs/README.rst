@@ -328,3 +328,91 @@ parasitics. The record of each run is beside this table.
      - see record
      - n/a
      - 96,606
+   * - release_rebuild, ECO margin trial
+     - router final drop
+     - 3a54b09
+     - final, flat timing; 2,812 hold buffers, ej_ready unrepaired
+     - +46.4 (flat)
+     - 0
+     - -1.6 (flat, SS)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - release_rebuild, local margin trial
+     - local_port final drop
+     - working tree
+     - final, flow report, then the top and flat timing
+     - -6.3 (flow)
+     - -20.5 (flow)
+     - -1.7 (flat, SS)
+     - n/a
+     - 0
+     - n/a
+     - 9,392
+   * - release_rebuild
+     - link_port
+     - ca19e71
+     - final, whole sign-off PASS; 2,342 hold cells
+     - +48.4 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 19,719
+     - 8,783
+   * - release_rebuild
+     - local_port
+     - ca19e71
+     - final, whole sign-off PASS
+     - +40.1 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - 15,076
+     - 9,392
+   * - release_rebuild
+     - router
+     - ca19e71
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +41.6 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - release_rebuild (final drop)
+     - link_port
+     - ca19e71
+     - final, whole sign-off PASS; 2,606 hold cells
+     - +56.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 20,477
+     - 8,783
+   * - release_rebuild (final drop)
+     - local_port
+     - ca19e71
+     - final, whole sign-off PASS
+     - +52.9 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 15,132
+     - 9,392
+   * - release_rebuild (final drop)
+     - router
+     - ca19e71
+     - final, whole sign-off OPEN (ir); flat hold -9.9 ps at FF
+     - +17.7 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - n/a
+     - see record
+     - n/a
+     - 96,606

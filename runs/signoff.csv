@@ -68,7 +68,7 @@ local_port_final,wire_length_um,145891
 router,bench_cycles,3844
 router,bench_hop_latency_cycles,12
 router,bench_payload_gbps,281.63
-router,cell_area_um2,2391.69
+router,cell_area_um2,2392.04
 router,core_area_um2,95942.8
 router,die_area_um2,96606.5
 router,excepted_endpoints,28
@@ -77,10 +77,10 @@ router,hold_slack_ns,0.011812
 router,max_delays_ns,1.209
 router,period_ns,0.909
 router,power_mw,274.24
-router,setup_slack_ns,0.041643
+router,setup_slack_ns,0.041649
 router,synth_cells,7361
 router,timed_endpoints,22486
-router,wire_length_um,416936
+router,wire_length_um,417051
 router_final,bench_cycles,3844
 router_final,bench_hop_buffered_cycles,12
 router_final,bench_hop_bypassed_cycles,9

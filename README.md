@@ -12,7 +12,10 @@ adds cut-through bypass: slot-table bit 19 sends the word received in a slot str
 crossbar. Its RTL and testbench are the patches in `eco/`, which `make final-src` applies to a copy
 of the base, and it is laid out again in the base's outline, pins, macro places and power grid.
 
-Release 1.0 is the commit that carries this README, tagged v1.0. Its layouts are those of the clean rebuild at commits 84a293d to 1abbcac; the commits after 1abbcac change records, documents and the pending list only.
+Release 1.1 is the commit that carries this README, tagged v1.1. Its layouts are those of one
+uninterrupted `make signoff` in a clean checkout of commit ca19e71 (run record `release_rebuild`);
+the commits after ca19e71 change equivalence scripts and views, make's handling of a flat timing
+miss, records and documents, none of which changes a layout.
 
 ![The routed top level of the final drop](runs/pictures/router_route_bypass.png)
 
@@ -20,16 +23,17 @@ Release 1.0 is the commit that carries this README, tagged v1.0. Its layouts are
 
 Slack is at the slow corner in `func` mode. The memories have typical-only timing and power
 views, so every slack, power and IR figure that touches them is an estimate. Every figure below
-comes from the rebuild of both revisions in a clean checkout by the targets of `make signoff`, at
-commits 84a293d to 1abbcac (run record `clean_rebuild`), unless the last column names another run.
+comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout of commit ca19e71
+(run record `release_rebuild`), unless the last column names another run. It gave the same
+sign-off figures as the earlier two-pass rebuild (record `clean_rebuild`).
 
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | clean_rebuild; excerpts `*_signoff.txt` |
-| Release bars | `signoff run --release` | not run | link port PASS, local port PASS; top not run to the end (its open ir rows fail these bars) | clean_rebuild |
+| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | release_rebuild; excerpts `*_signoff.txt` |
+| Release bars | `signoff run --release` | not run | link port PASS, local port PASS; top not run to the end (its open ir rows fail these bars) | clean_rebuild (same partition layouts) |
 | Core clock, setup | 909 ps at SS | link +48.4 ps, local +40.1 ps, top +41.6 ps | link +56.5 ps, local +52.9 ps, top +17.7 ps | sign-off runs |
 | Hold | at SS, TT and FF | link +3.9 ps, local +12.1 ps, top +11.8 ps | link +10.1 ps, local +11.4 ps, top +11.3 ps | sign-off runs |
-| Buffer read to crossbar input register | base: 100 ps reserve; final: met with the mux | link 124.0 ps, local 175.8 ps | link 123.1 ps, local 147.4 ps | `make bypass-LEVEL` in clean_rebuild |
+| Buffer read to crossbar input register | base: 100 ps reserve; final: met with the mux | link 124.0 ps, local 175.8 ps | link 123.1 ps, local 147.4 ps | `make bypass-LEVEL` in release_rebuild |
 | Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | 281.63 Gb/s, with bypassed and buffered flows mixed | bench workload |
 | Hop latency, buffered | at most 14 cycles | 12 cycles | 12 cycles | bench workload |
 | Hop latency, bypassed | at most 11 cycles | no bypass | 9 cycles | final drop's bench workload |
@@ -40,7 +44,7 @@ commits 84a293d to 1abbcac (run record `clean_rebuild`), unless the last column 
 | Routing | partitions M1-M5 on the default seed, top M1-M7 | 0 markers | 0 markers | layout logs |
 | Static IR drop | 1.0% per partition, 2.0% top | partitions pass; top 1.94% (VDD) and 1.59% (VSS) by `make ir-router`, sign-off reads 6.03% and 4.90% (open) | partitions pass; top 1.93% (VDD) and 1.60% (VSS) by `make ir-router`, sign-off reads 6.04% and 4.91% (open) | sign-off runs, `make ir-router` |
 | Power | estimate | top 274.2 mW (link port 48.0 mW, local port 71.2 mW) | top 275.9 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs |
-| Flat timing of the hierarchy | no negative slack | met in every mode: setup +42.2 ps (SS), hold +10.8 ps (FF) | setup met in every mode (+22.2 ps at SS); hold +14.1 ps at SS but -9.9 ps at FF in func (open) | `make flat-timing` |
+| Flat timing of the hierarchy | no negative slack | met in every mode: setup +42.2 ps (SS), hold +11.0 ps (FF) | setup met in every mode (+22.2 ps at SS); hold +14.1 ps at SS but -9.9 ps at FF in func, shift and capture (open) | `make flat-timing`, `make drop-flat-timing` |
 | Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
 | Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | 12 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | sign-off runs |
 
@@ -71,12 +75,20 @@ Closed:
 - The receive window check now flags a read that finds the wrong lap, so a read one cycle
   outside the safe window either takes the word just written, or is flagged, or is caught by the
   CRC check.
+- `make signoff` ran once, uninterrupted, in a clean checkout of commit ca19e71 and rebuilt and
+  signed off both revisions of every level (record release_rebuild). It ends in failure, as it
+  must, on the final drop's flat timing below; every other step passed or stayed open only on the
+  ir rows.
 
 Open:
 - Flat timing of the final drop's hierarchy misses hold at FF by 9.9 ps at the local port's
-  injection register behind `inj_data`, where flat timing counts the fabric budget from the mean
-  of every register of the hierarchy. The top's own timing on the views passes. The base's flat
-  timing meets everywhere.
+  injection registers behind `inj_data` (and by 4.4 ps behind `ej_ready`), where flat timing
+  counts the fabric budget from the mean of every register of the hierarchy. The final link
+  ports' memory read clocks stand 15 ps later than the base's, their views' longest clock-tree
+  path grows from 127.5 to 143.4 ps, and the top's tree clocks the link ports about 28 ps earlier,
+  so that mean falls by 18 ps. The top's own timing on the views passes, and the base's flat
+  timing meets everywhere. Two margins tried at the top's ECO and at the local port's flow each
+  missed elsewhere (record release_rebuild).
 - Static IR drop of the top, in both revisions (`signoff/pending`, reason 'tool:'). Sign-off's ir
   check loads each partition's whole power onto the middle of its M5 straps, one row of the
   top's grid, and reads 6.03% and 4.90% at the base. In the layout a partition's current enters the top's
@@ -91,8 +103,11 @@ Open:
   placement to the next. Each receive input still takes about three delay cells for the branch's
   own 55 to 72 ps.
 - Mutant survivors: the seed-2 draw's two idle-write mutants (buffer words 2 and 3) remain. The
-  specification gives the reason for that logic, but `make equiv-mutants` found no answer for them
-  within any budget tried, so they are not listed as equivalent. The configuration parser's data
+  specification gives the reason for that logic. Their proof now goes unit by unit
+  (`tests/formal/masked_views.sv`): the crossbar, link transmit and ejection buffer are proved the
+  same whether the data that they take is masked by its valid bit or not, each way round, but the
+  flit buffer's own step, against its mutant with the data masked, got no answer at 10,800 s
+  budgets, so `make equiv-mutants` fails and they are not listed as equivalent. The configuration parser's data
   bit 22 mutant, which only the local port's seed-2 draw keeps, is proved equal to the RTL by
   `make equiv-mutants` (record mutant_equivalence). The default draw leaves one survivor in the
   tops' runs (a stage of a write count synchronizer stuck at 1, which the window check's one-cycle
@@ -105,9 +120,6 @@ Open:
   a stop. No base test shows either, and the final drop's bench has both fixed; the base's has not.
 - The fabric inputs of the local port stay the top's tightest paths: the final drop's top closes
   `inj_valid` with +13.8 ps in the flow.
-- `make signoff` from a clean checkout ran in two passes: the first (commit 84a293d) stopped in
-  the top, and after three fixes the changed steps ran again in the same checkout (record
-  clean_rebuild). It has not run once uninterrupted.
 
 ## Using the repository
 
@@ -130,6 +142,7 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make utilization` | each partition's utilization by the specification's measure, placed and routed |
 | `make eco-router` | the top's timing repair on its routed and extracted layout, part of `make layout-router` |
 | `make flat-timing` | flat timing of the routed hierarchy in every mode and corner |
+| `make equiv-mutants` | equivalence of the mutants that no output can show: the parser's on the whole top, the idle writes unit by unit (`tests/cases/equivalent_units.tsv`), and two checks that must find a difference |
 | `make ir-router` | static drop of the top with each partition's current spread over its supply straps |
 | `make scan-shift`, `make scan-capture` | scan shift through every chain, and capture of every clock domain, in each level's routed netlist |
 | `make final-src` | the final drop's sources: a copy of the base with the patches in `eco/` applied |
@@ -137,7 +150,7 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make drop-utilization`, `make drop-flat-timing` | the same checks on the final drop |
 | `make handoff` | the hand-off views of both revisions at every level, built where missing and checked |
 | `make signoff` | both revisions of every level from a clean build to GDS, then sign-off and the project's checks |
-| `bash .ci/run` | what CI runs |
+| `bash .ci/run` | what CI runs (19 steps; passed at commit 0713235 from an empty HOME) |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the
 floorplan and the design review. The run records are in `runs/`. Scripts that name the
