@@ -363,6 +363,10 @@ The memories are written only for a flit. Each word's write enable is the receiv
 the word's valid bit, so an idle write changes the entry's bit alone and leaves the five words as
 they were, which saves the write power of idle slots. No output can show whether an idle write
 reached the memories, because a read of the entry before a flit rewrites it sends an idle slot.
+The top-level testbench therefore checks the rule at the memories' write pins: at the end of each
+test the five word memories of every flit buffer must have taken the same number of writes, and
+that number must lie between the flits that the reference model writes into the buffer and those
+together with the words whose arrival the model cannot decide, within one write in flight.
 
 Pipeline and latency
 --------------------

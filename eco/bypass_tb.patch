@@ -1,6 +1,6 @@
 diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
---- a/tb/router_tb.sv	2026-12-25 09:36:02.920406406 +0000
-+++ b/tb/router_tb.sv	2026-12-25 10:36:50.682468613 +0000
+--- a/tb/router_tb.sv	2026-12-25 20:56:48.162402278 +0000
++++ b/tb/router_tb.sv	2026-12-25 20:56:48.163330857 +0000
 @@ -13,6 +13,10 @@
    localparam int HOP_BOUND = 14;
    localparam int HOP_BASE = 10;
@@ -22,20 +22,24 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
  
    // Words sent on each link, by read cycle
    longint       sent_cycle [LINKS][64];
-@@ -210,9 +217,9 @@
+@@ -210,13 +217,13 @@
  
    // Buffers and write pipelines
    model_word_t buffer [PORTS][BUFFER_ENTRIES];
 -  bit          write_valid [PORTS][2];
++  bit          write_valid [PORTS][3];
+   // Buffer writes of the model by kind of word, for the check of the memories' write counts
+   int unsigned model_flit_writes [PORTS];
+   int unsigned model_either_writes [PORTS];
+   bit          write_counts_started;
 -  int          write_address [PORTS][2];
 -  model_word_t write_word [PORTS][2];
-+  bit          write_valid [PORTS][3];
 +  int          write_address [PORTS][3];
 +  model_word_t write_word [PORTS][3];
  
    // Expected transmit words, by cycle
    model_word_t tx_expect [LINKS][8];
-@@ -268,6 +275,8 @@
+@@ -272,6 +279,8 @@
    longint measure_from;
    longint measure_to;
    int     worst_latency;
@@ -44,7 +48,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    int     tx_count [LINKS];
    int     rx_count [LINKS];
    int     flits_checked;
-@@ -439,16 +448,18 @@
+@@ -442,16 +451,18 @@
      if (frame_override.exists(key)) begin
        frame = frame_override[key][0];
      end
@@ -65,9 +69,13 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      end
      if (crc_override.exists(key)) begin
        crc_good = 1'b0;
-@@ -673,8 +684,7 @@
-       for (int a = 0; a < BUFFER_ENTRIES; a++) begin
+@@ -677,11 +688,10 @@
          buffer[p][a] = idle_word();
+       end
+       // A write in flight at the reset may still reach the memories: count it as undecided
+-      for (int stage = 0; stage < 2; stage++) begin
++      for (int stage = 1; stage < 3; stage++) begin
+         if (write_valid[p][stage] && write_word[p][stage].kind != WORD_IDLE) model_either_writes[p]++;
        end
 -      write_valid[p][0] = 1'b0;
 -      write_valid[p][1] = 1'b0;
@@ -75,7 +83,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      end
      for (int link = 0; link < LINKS; link++) begin
        for (int i = 0; i < 8; i++) begin
-@@ -744,6 +754,7 @@
+@@ -751,6 +761,7 @@
            word.kind = WORD_FLIT;
            word.flit = {make_header(1'b0, 0, slot), inj_data};
            word.source = LOCAL;
@@ -83,7 +91,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
          end
        end else begin
          word = link_receive(p, n, slot);
-@@ -754,11 +765,12 @@
+@@ -761,11 +772,12 @@
          write_word[p][0] = word;
        end
  
@@ -98,27 +106,32 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        end
      end
  
-@@ -786,12 +798,14 @@
+@@ -793,14 +805,16 @@
    // Buffer writes at the end of c(s)+2
    function automatic void commit_writes();
      for (int p = 0; p < PORTS; p++) begin
 -      if (write_valid[p][1]) begin
 -        buffer[p][write_address[p][1]] = write_word[p][1];
+-        if (write_word[p][1].kind == WORD_FLIT) model_flit_writes[p]++;
+-        if (write_word[p][1].kind == WORD_EITHER) model_either_writes[p]++;
+-      end
+-      write_valid[p][1] = write_valid[p][0];
+-      write_address[p][1] = write_address[p][0];
+-      write_word[p][1] = write_word[p][0];
 +      if (write_valid[p][2]) begin
 +        buffer[p][write_address[p][2]] = write_word[p][2];
++        if (write_word[p][2].kind == WORD_FLIT) model_flit_writes[p]++;
++        if (write_word[p][2].kind == WORD_EITHER) model_either_writes[p]++;
 +      end
 +      for (int stage = 2; stage > 0; stage--) begin
 +        write_valid[p][stage] = write_valid[p][stage - 1];
 +        write_address[p][stage] = write_address[p][stage - 1];
 +        write_word[p][stage] = write_word[p][stage - 1];
-       end
--      write_valid[p][1] = write_valid[p][0];
--      write_address[p][1] = write_address[p][0];
--      write_word[p][1] = write_word[p][0];
++      end
        write_valid[p][0] = 1'b0;
      end
    endfunction
-@@ -823,6 +837,7 @@
+@@ -832,6 +846,7 @@
              fail($sformatf("lnk%0d_tx_flit %h, expected %h from port %0d", o, tx_flit[o][271:0], word.flit, word.source));
            end else begin
              flits_checked++;
@@ -126,7 +139,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
              if (word.source < LINKS && word.drive_ps >= 0) begin
                source_checked[word.source]++;
                latency = int'(n - word.drive_ps / period_ps);
-@@ -839,6 +854,19 @@
+@@ -848,6 +863,19 @@
                  // Measure the figure at the smallest safe offset only
                  if (measure_on && rx_delay[word.source] == 2 && latency > worst_latency) worst_latency = latency;
                end
@@ -146,7 +159,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
                if (measure_on && word.drive_ps / period_ps >= measure_from && word.drive_ps / period_ps < measure_to) begin
                  rx_count[word.source]++;
                end
-@@ -1089,7 +1117,7 @@
+@@ -1096,7 +1124,7 @@
          inj_valid = 1'b1;
          inj_data = offer_queue[0].payload;
        end
@@ -155,7 +168,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        fabric_drive(t);
      end else if (!running && !start_pending && !stat_run_request) begin
        if (offer_queue.size() != 0) begin
-@@ -1610,7 +1638,7 @@
+@@ -1629,7 +1657,7 @@
      rx_delay[3] = delay3;
    endfunction
  
@@ -164,7 +177,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    task automatic test_workload();
      real rate;
      real lowest;
-@@ -1620,7 +1648,7 @@
+@@ -1639,7 +1667,7 @@
      rx_phase[3] = 720;
      set_links(9, 32, 55, 78, 2, 2, 2, 2);
      reset_router();
@@ -173,7 +186,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      drain_image = 1;
      load_image(1'b1);
      start_schedule(0);
-@@ -1641,8 +1669,17 @@
+@@ -1660,8 +1688,17 @@
      end
      $display("FIGURE payload_gbps %.2f", lowest);
      $display("FIGURE hop_latency_cycles %0d", worst_latency);
@@ -192,7 +205,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    endtask
  
    // Receive clock phase swept across receive resets
-@@ -2266,7 +2303,7 @@
+@@ -2283,7 +2320,7 @@
      image[LOCAL][170] = make_entry(1'b1, 24, 1'b0, 0, 0) ^ 34'h200000;
      image[1][180] = make_entry(1'b1, 25, 1'b0, 0, 7);
  
@@ -201,7 +214,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      image[0][190] = make_entry(1'b1, 26, 1'b1, 14, 2) ^ 34'h280000;
      image[LOCAL][195] = make_entry(1'b1, 27, 1'b1, 15, 3) ^ 34'h280000;
      load_image(1'b0);
-@@ -2274,7 +2311,7 @@
+@@ -2291,7 +2328,7 @@
      wait_slot(2, 200);
      stop_schedule(1'b0);
      checkpoint("collisions and bad entries");
@@ -210,24 +223,31 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        fail($sformatf("stat_err_collision %b stat_err_table %b", stat_err_collision, stat_err_table));
      end
    endtask
-@@ -2403,8 +2440,11 @@
+@@ -2420,6 +2457,9 @@
      end
    endtask
  
--  // End of a run
--  task automatic finish_run();
 +  // Final drop: cut-through bypass
 +  `include "router_tb_bypass.svh"
 +
+   // Write counts of the flit buffers' word memories (specification, Written-entry vector: the
+   // memories are written only for a flit). Each word's write enable is the receive write gated by
+   // the valid bit, so the five words of a buffer are written alike, and as often as the model
+@@ -2455,8 +2495,8 @@
+     end
+   endfunction
+ 
+-  // End of a run
+-  task automatic finish_run();
 +  // End of one test: every flit expected at the ejection port must have come out
 +  task automatic close_test();
      int required;
      eject_mode = EJECT_ALWAYS;
      settle(60);
-@@ -2414,22 +2454,24 @@
-     end
+@@ -2467,22 +2507,24 @@
      if (required != 0) fail($sformatf("%0d flits never reached the ejection port", required));
      if (flits_checked == 0) fail("no link flit was checked");
+     check_buffer_writes();
 +    note($sformatf("%0d link flits and %0d ejections checked", flits_checked, ejects_checked));
 +  endtask
 +
@@ -258,7 +278,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      checks_on = 1'b0;
      core_rst_n = 1'b1;
      rx_rst_n = '1;
-@@ -2503,12 +2545,22 @@
+@@ -2555,12 +2597,22 @@
      end
      for (int p = 0; p < PORTS; p++) begin
        for (int s = 0; s < SLOTS; s++) table_model[p][s] = 'x;
@@ -286,7 +306,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        "workload": test_workload();
        "phase_sweep": test_phase_sweep();
        "align_error": test_align_error();
-@@ -2521,8 +2573,39 @@
+@@ -2573,8 +2625,39 @@
        "injection": test_injection();
        "drain": test_drain();
        "random": test_random();
@@ -329,7 +349,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
  
 diff -ruN a/tb/router_tb_bypass.svh b/tb/router_tb_bypass.svh
 --- a/tb/router_tb_bypass.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/router_tb_bypass.svh	2026-12-25 10:36:50.690045262 +0000
++++ b/tb/router_tb_bypass.svh	2026-12-25 20:34:13.743337608 +0000
 @@ -0,0 +1,693 @@
 +// Cut-through bypass tests
 +
@@ -1026,7 +1046,7 @@ diff -ruN a/tb/router_tb_bypass.svh b/tb/router_tb_bypass.svh
 +  endtask
 diff -ruN a/tb/router_tb_pkg.sv b/tb/router_tb_pkg.sv
 --- a/tb/router_tb_pkg.sv	2026-12-25 08:40:16.871960465 +0000
-+++ b/tb/router_tb_pkg.sv	2026-12-25 10:36:50.685339299 +0000
++++ b/tb/router_tb_pkg.sv	2026-12-25 20:34:13.743695257 +0000
 @@ -141,10 +141,10 @@
      return entry;
    endfunction
@@ -1042,7 +1062,7 @@ diff -ruN a/tb/router_tb_pkg.sv b/tb/router_tb_pkg.sv
    function automatic logic [47:0] make_command(input int target, input int kind, input int address,
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 --- a/tb/run_bench.sh	2026-12-25 09:36:02.920985881 +0000
-+++ b/tb/run_bench.sh	2026-12-25 10:36:50.687308757 +0000
++++ b/tb/run_bench.sh	2026-12-25 20:34:13.743890904 +0000
 @@ -7,18 +7,20 @@
  build=${BENCH_BUILD:-build/tb}
  rtl=${BENCH_RTL:-rtl}
@@ -1082,7 +1102,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
    exit 1
 diff -ruN a/tb/unit/slot_sequencer_tb.sv b/tb/unit/slot_sequencer_tb.sv
 --- a/tb/unit/slot_sequencer_tb.sv	2026-12-25 08:38:27.282975717 +0000
-+++ b/tb/unit/slot_sequencer_tb.sv	2026-12-25 10:36:50.692218101 +0000
++++ b/tb/unit/slot_sequencer_tb.sv	2026-12-25 20:34:13.744049841 +0000
 @@ -15,6 +15,7 @@
    logic        act_rx_we;
    logic [6:0]  act_rx_addr;

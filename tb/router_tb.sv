@@ -211,6 +211,10 @@ module router_tb;
   // Buffers and write pipelines
   model_word_t buffer [PORTS][BUFFER_ENTRIES];
   bit          write_valid [PORTS][2];
+  // Buffer writes of the model by kind of word, for the check of the memories' write counts
+  int unsigned model_flit_writes [PORTS];
+  int unsigned model_either_writes [PORTS];
+  bit          write_counts_started;
   int          write_address [PORTS][2];
   model_word_t write_word [PORTS][2];
 
@@ -672,6 +676,10 @@ module router_tb;
       for (int a = 0; a < BUFFER_ENTRIES; a++) begin
         buffer[p][a] = idle_word();
       end
+      // A write in flight at the reset may still reach the memories: count it as undecided
+      for (int stage = 0; stage < 2; stage++) begin
+        if (write_valid[p][stage] && write_word[p][stage].kind != WORD_IDLE) model_either_writes[p]++;
+      end
       write_valid[p][0] = 1'b0;
       write_valid[p][1] = 1'b0;
     end
@@ -787,6 +795,8 @@ module router_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (write_valid[p][1]) begin
         buffer[p][write_address[p][1]] = write_word[p][1];
+        if (write_word[p][1].kind == WORD_FLIT) model_flit_writes[p]++;
+        if (write_word[p][1].kind == WORD_EITHER) model_either_writes[p]++;
       end
       write_valid[p][1] = write_valid[p][0];
       write_address[p][1] = write_address[p][0];
@@ -1408,6 +1418,8 @@ module router_tb;
     #(8 * period_ps);
     core_rst_n = 1'b1;
     rx_rst_n = '1;
+
+    start_write_counts();
     core_release_cycle = cycle + 2;
     inject_open_cycle = cycle + 3;
     for (int link = 0; link < LINKS; link++) begin
@@ -1415,6 +1427,15 @@ module router_tb;
     end
     settle(8);
   endtask
+
+  // Count memory writes from the release of a reset on: a gate-level run may write at random
+  // before the first reset acts, and a reset held for a cycle or more ends every write in flight
+  function automatic void start_write_counts();
+    macro_fault_pkg::clear_writes();
+    model_flit_writes = '{default: 0};
+    model_either_writes = '{default: 0};
+    write_counts_started = 1'b1;
+  endfunction
 
   // Core reset at an offset within a cycle
   task automatic core_reset(input int offset_ps, input int length_ps);
@@ -1436,6 +1457,7 @@ module router_tb;
     end
     #(length_ps - 1);
     core_rst_n = 1'b1;
+    if (!write_counts_started) start_write_counts();
 
     // The synchronized reset releases two edges later, and injection opens one cycle after that
     core_release_cycle = cycle + 2;
@@ -2398,6 +2420,41 @@ module router_tb;
     end
   endtask
 
+  // Write counts of the flit buffers' word memories (specification, Written-entry vector: the
+  // memories are written only for a flit). Each word's write enable is the receive write gated by
+  // the valid bit, so the five words of a buffer are written alike, and as often as the model
+  // writes a flit: at least its certain flits and at most those and the ones that it cannot
+  // decide, with one write of slack each way for a write in flight at the moment of the count.
+  function automatic void check_buffer_writes();
+    string key;
+    int unsigned count [5];
+    if (!write_counts_started) begin
+      fail("no reset started the memory write counts");
+      return;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < 5; w++) begin
+        key = macro_fault_pkg::plain_path(buffer_macro(p, w));
+        if (!macro_fault_pkg::writes.exists(key)) begin
+          fail($sformatf("no write count for %s", buffer_macro(p, w)));
+          return;
+        end
+        count[w] = macro_fault_pkg::writes[key];
+      end
+      for (int w = 1; w < 5; w++) begin
+        if (count[w] != count[0]) begin
+          fail($sformatf("port %0d buffer word %0d has %0d memory writes, word 0 has %0d", p, w, count[w], count[0]));
+        end
+      end
+      if (count[0] + 1 < model_flit_writes[p] || count[0] > model_flit_writes[p] + model_either_writes[p] + 1) begin
+        fail($sformatf("port %0d buffer has %0d memory writes, the model wrote %0d flits and %0d undecided words",
+                       p, count[0], model_flit_writes[p], model_either_writes[p]));
+      end
+      note($sformatf("port %0d buffer: %0d memory writes in each word, model %0d flits and %0d undecided",
+                     p, count[0], model_flit_writes[p], model_either_writes[p]));
+    end
+  endfunction
+
   // End of a run
   task automatic finish_run();
     int required;
@@ -2409,6 +2466,7 @@ module router_tb;
     end
     if (required != 0) fail($sformatf("%0d flits never reached the ejection port", required));
     if (flits_checked == 0) fail("no link flit was checked");
+    check_buffer_writes();
     $display("FIGURE cycles %0d", cycle);
     note($sformatf("%0d link flits and %0d ejections checked, %0d errors", flits_checked, ejects_checked, error_count));
     if (error_count == 0) $display("BENCH PASS");

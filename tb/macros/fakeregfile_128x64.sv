@@ -13,12 +13,20 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [0:127];
+  string       key;
+
+  initial key = macro_fault_pkg::enter($sformatf("%m"));
 
   // Write the masked bits
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
+  end
+
+  // Count the writes; each instance has its own entry
+  always @(posedge wclk) begin
+    if (wen_in) macro_fault_pkg::writes[key]++;
   end
 
   // Read the entry as it was before a write in the same cycle

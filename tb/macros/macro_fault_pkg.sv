@@ -10,6 +10,10 @@ package macro_fault_pkg;
   // Count the reads that took the flip
   int unsigned hits = 0;
 
+  // Writes of each flit-buffer word memory, by its reduced instance path. Each model enters its
+  // path at time zero, so a path that is missing here names no memory.
+  int unsigned writes [string];
+
   // Reduce an instance path to a form that RTL and flattened netlists share
   // A flattened gate-level netlist escapes the names and may prefix each instance with another
   // "u_", so backslashes, spaces and every "u_" are dropped before two paths are compared.
@@ -29,6 +33,19 @@ package macro_fault_pkg;
       end
     end
     return result;
+  endfunction
+
+  // Enter a memory instance with no writes
+  function automatic string enter(string path);
+    string key;
+    key = plain_path(path);
+    writes[key] = 0;
+    return key;
+  endfunction
+
+  // Restart every count from zero
+  function automatic void clear_writes();
+    foreach (writes[key]) writes[key] = 0;
   endfunction
 
   // Tell whether the calling model instance is the one selected
