@@ -366,7 +366,7 @@ reached the memories, because a read of the entry before a flit rewrites it send
 The top-level testbench therefore checks the rule at the memories' write pins: at the end of each
 test the five word memories of every flit buffer must have taken the same number of writes, and
 that number must lie between the flits that the reference model writes into the buffer and those
-together with the words whose arrival the model cannot decide, within one write in flight.
+together with the words whose arrival the model cannot decide.
 
 Pipeline and latency
 --------------------

@@ -1892,6 +1892,7 @@ module router_tb;
   task automatic test_config();
     logic [255:0] payload;
     logic [47:0] change;
+    logic [47:0] commands [4];
     int slot;
     rx_phase[0] = 400;
     rx_phase[1] = 800;
@@ -1930,6 +1931,23 @@ module router_tb;
     checkpoint("illegal kind");
     if (stat_err_config !== 1'b1) fail("stat_err_config not set by a packet with an illegal kind");
     clear_flags();
+
+    // An illegal target in each command of a packet, and the same in a command that is not valid,
+    // which the parser ignores
+    for (int k = 0; k < 4; k++) begin
+      commands = '{default: 48'h0};
+      commands[k] = {1'b1, 3'd6, 2'd0, 8'd1, 34'd0};
+      offer_packet(make_config(commands[0], commands[1], commands[2], commands[3]));
+      wait_offers();
+      checkpoint($sformatf("illegal target in command %0d", k));
+      if (stat_err_config !== 1'b1) fail($sformatf("stat_err_config not set by an illegal target in command %0d", k));
+      clear_flags();
+      commands[k] = {1'b0, 3'd7, 2'd3, 8'd1, 34'd0};
+      offer_packet(make_config(commands[0], commands[1], commands[2], commands[3]));
+      wait_offers();
+      checkpoint($sformatf("illegal fields in command %0d, not valid", k));
+      if (stat_err_config !== 1'b0) fail($sformatf("stat_err_config set by a command %0d that is not valid", k));
+    end
 
     // Ignored commands and a later command to the same entry
     offer_packet(make_config(make_command(5, 0, 7, 34'h3FFFFFFFF), make_command(LOCAL, 1, 0, 34'h5),
@@ -2235,11 +2253,14 @@ module router_tb;
     end
     clear_flags();
 
-    // Errors in the ejection buffer, then a single and an uncorrectable error in each word
+    // Errors in the ejection buffer, then every single-bit position and an uncorrectable error in
+    // each word, so that each position's correction in every word's decoder is used once
     eject_fault(1, 2);
     eject_fault(3, 1);
     for (int word = 0; word < 5; word++) begin
-      eject_flip(word, 64'h1 << random_below(64), 1);
+      for (int position = 0; position < 64; position++) begin
+        eject_flip(word, 64'h1 << position, 1);
+      end
       eject_flip(word, uncorrectable_flips(1 + random_below(63)), 2);
     end
     checkpoint("ejection ECC errors");
@@ -2424,7 +2445,7 @@ module router_tb;
   // memories are written only for a flit). Each word's write enable is the receive write gated by
   // the valid bit, so the five words of a buffer are written alike, and as often as the model
   // writes a flit: at least its certain flits and at most those and the ones that it cannot
-  // decide, with one write of slack each way for a write in flight at the moment of the count.
+  // decide, compared at the end of a test after the run has settled.
   function automatic void check_buffer_writes();
     string key;
     int unsigned count [5];
@@ -2446,7 +2467,7 @@ module router_tb;
           fail($sformatf("port %0d buffer word %0d has %0d memory writes, word 0 has %0d", p, w, count[w], count[0]));
         end
       end
-      if (count[0] + 1 < model_flit_writes[p] || count[0] > model_flit_writes[p] + model_either_writes[p] + 1) begin
+      if (count[0] < model_flit_writes[p] || count[0] > model_flit_writes[p] + model_either_writes[p]) begin
         fail($sformatf("port %0d buffer has %0d memory writes, the model wrote %0d flits and %0d undecided words",
                        p, count[0], model_flit_writes[p], model_either_writes[p]));
       end
