@@ -1,6 +1,6 @@
 diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
---- a/tb/router_tb.sv	2026-12-25 21:24:31.385889768 +0000
-+++ b/tb/router_tb.sv	2026-12-25 21:24:31.529757002 +0000
+--- a/tb/router_tb.sv	2026-12-25 21:34:19.897247114 +0000
++++ b/tb/router_tb.sv	2026-12-25 21:37:05.913319164 +0000
 @@ -13,6 +13,10 @@
    localparam int HOP_BOUND = 14;
    localparam int HOP_BASE = 10;
@@ -205,7 +205,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    endtask
  
    // Receive clock phase swept across receive resets
-@@ -2304,7 +2341,7 @@
+@@ -2333,7 +2370,7 @@
      image[LOCAL][170] = make_entry(1'b1, 24, 1'b0, 0, 0) ^ 34'h200000;
      image[1][180] = make_entry(1'b1, 25, 1'b0, 0, 7);
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      image[0][190] = make_entry(1'b1, 26, 1'b1, 14, 2) ^ 34'h280000;
      image[LOCAL][195] = make_entry(1'b1, 27, 1'b1, 15, 3) ^ 34'h280000;
      load_image(1'b0);
-@@ -2312,7 +2349,7 @@
+@@ -2341,7 +2378,7 @@
      wait_slot(2, 200);
      stop_schedule(1'b0);
      checkpoint("collisions and bad entries");
@@ -223,7 +223,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        fail($sformatf("stat_err_collision %b stat_err_table %b", stat_err_collision, stat_err_table));
      end
    endtask
-@@ -2441,6 +2478,9 @@
+@@ -2470,6 +2507,9 @@
      end
    endtask
  
@@ -233,7 +233,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    // Write counts of the flit buffers' word memories (specification, Written-entry vector: the
    // memories are written only for a flit). Each word's write enable is the receive write gated by
    // the valid bit, so the five words of a buffer are written alike, and as often as the model
-@@ -2476,8 +2516,8 @@
+@@ -2505,8 +2545,8 @@
      end
    endfunction
  
@@ -244,7 +244,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      int required;
      eject_mode = EJECT_ALWAYS;
      settle(60);
-@@ -2488,22 +2528,24 @@
+@@ -2517,22 +2557,24 @@
      if (required != 0) fail($sformatf("%0d flits never reached the ejection port", required));
      if (flits_checked == 0) fail("no link flit was checked");
      check_buffer_writes();
@@ -278,7 +278,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      checks_on = 1'b0;
      core_rst_n = 1'b1;
      rx_rst_n = '1;
-@@ -2576,12 +2618,22 @@
+@@ -2605,12 +2647,22 @@
      end
      for (int p = 0; p < PORTS; p++) begin
        for (int s = 0; s < SLOTS; s++) table_model[p][s] = 'x;
@@ -306,7 +306,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        "workload": test_workload();
        "phase_sweep": test_phase_sweep();
        "align_error": test_align_error();
-@@ -2594,8 +2646,39 @@
+@@ -2623,8 +2675,39 @@
        "injection": test_injection();
        "drain": test_drain();
        "random": test_random();

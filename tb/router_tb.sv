@@ -2142,6 +2142,7 @@ module router_tb;
   task automatic test_reset_min();
     longint frame_read;
     longint together_ps;
+    longint action;
     rx_phase[0] = 60;
     rx_phase[1] = 310;
     rx_phase[2] = 640;
@@ -2186,6 +2187,34 @@ module router_tb;
     wait_slot(2, 100);
     stop_schedule(1'b0);
     checkpoint("minimum resets together");
+
+    // A core reset over a single edge in test mode, where the reset synchronizers follow their pin,
+    // at each of the four edges before a table entry's action, with the entry's parity broken as
+    // it is read: the reset must stop the entry on its way, so that no action and no flag follows
+    for (int port = 0; port < PORTS; port += LOCAL) begin
+      for (int d = 1; d <= 4; d++) begin
+        reset_router();
+        load_image(1'b1);
+        start_schedule(0);
+        wait_slot(1, 40);
+        test_mode = 1'b1;
+        action = cycle + 20;
+        wait_cycle(action - 8);
+        macro_fault_pkg::target = table_macro(port);
+        macro_fault_pkg::address = slot_of(action);
+        macro_fault_pkg::flip = 64'h100000;
+        note($sformatf("core reset over the edge %0d cycles before the action of port %0d, slot %0d", d, port,
+                       slot_of(action)));
+        core_reset_at((action - d) * period_ps - period_ps / 2, period_ps);
+        settle(4);
+        macro_fault_pkg::target = "";
+        settle(60);
+        stat_run_request = 1'b0;
+        settle(4);
+        test_mode = 1'b0;
+      end
+    end
+    checkpoint("single-edge core resets in test mode");
   endtask
 
   // CRC, ECC, parity, collision and overflow errors
