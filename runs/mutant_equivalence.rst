@@ -1,5 +1,102 @@
-Mutant survivors and their equivalence
-======================================
+Mutant survivors: tests and equivalence
+=======================================
+
+Survivors answered by tests
+---------------------------
+
+Sign-off's mutant draws left survivors in three places: the top's second draw (``--seed 2``) kept
+two idle-write mutants of buffer words 2 and 3; the partitions' default draws, in both revisions,
+kept a lost reset of the table entry's run bit (both partitions), a bit of one position constant
+in the ejection buffer's word-2 decoder and a bit of one command's valid flag in the configuration
+parser's legality check (local port), and a stuck stage of the lap-error synchronizer (link port).
+Commits ab8bb81, c7ecfcc and cc7dc5e add tests for all but the last. Each new test was seen to fail
+on a copy of the RTL with the fault put in by hand (``tb/run_bench.sh`` with ``BENCH_RTL`` at the
+copy, commit cc7dc5e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Test
+     - Copy of the RTL with the fault, and the first failure
+   * - ``write_valid`` stuck at 1 in word 2's (word 3's) write enable of a flit buffer
+     - memory write counts: at the end of each test the five word memories of every flit buffer
+       must have taken the same number of writes, between the model's certain flit writes and
+       those with its undecided words (specification, Written-entry vector)
+     - word 2 ungated: ``workload`` fails, "port 0 buffer word 2 has 1792 memory writes, word 0
+       has 1527"; word 3 likewise; all five words ungated: "port 0 buffer has 1792 memory writes,
+       the model wrote 1527 flits and 0 undecided words"
+   * - the reset of ``entry_run`` in ``slot_sequencer`` lost
+     - ``reset_min``: a core reset over a single edge in test mode, where the synchronizers follow
+       their pin, at each of the four edges before a table entry's action, on a link port and on
+       the local port, with the entry's parity broken as it is read
+     - reset removed in the link ports' sequencers: "stat_err_table[0] set without a cause"; in
+       every sequencer: "inj_ready high in core reset or before the third cycle after it"
+   * - a bit of one position constant in the ejection buffer's word-2 decoder
+     - ``errors``: every single-bit position of each ejection word is flipped once, as the flit
+       buffers' sweep already did
+     - seen in sign-off's own run below (the hand-made copy changed every decoder, and the flit
+       buffers' sweep caught it first)
+   * - ``command[k][47]`` inverted in the parser's legality check
+     - ``config``: an illegal target in each of the four commands of a packet must set
+       ``stat_err_config``; the same fields in a command that is not valid must be ignored
+     - command 0 inverted: "stat_err_config not set by an illegal target in command 0"; command 3
+       likewise
+
+Sign-off's function checks were run again on every level of both revisions at commit cc7dc5e
+(``signoff run CONFIG --only design,bench,coverage,gatesim,mutants -j 4``, on the layouts of the
+release rebuild of ca19e71, which these commits do not change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - bench, coverage, gatesim
+     - Mutants, default draw
+     - Second draw (``--seed 2``)
+   * - router
+     - pass (19, 3 and 24 items)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20; the idle-write mutants (99, 104) caught by ``injection``; one mutant
+       set aside by sign-off's rule (a table address bit inverted at every access) and one proved
+       equivalent by sign-off
+   * - link_port
+     - pass
+     - 29 of 30, 20 of 20 (one proved equivalent); survivor 7, below
+     - not run
+   * - local_port
+     - pass
+     - 30 of 30, 20 of 20; 23 caught by ``errors``, 96 by ``config``, 108 by ``reset_min``
+     - not run
+   * - router_final
+     - pass
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20; the idle-write mutants (99, 105) caught by ``workload``; the same
+       mutant set aside and the same one proved equivalent as in the base
+   * - link_port_final
+     - pass
+     - 29 of 30, 20 of 20 (one proved equivalent); survivor 7, below
+     - not run
+   * - local_port_final
+     - pass
+     - 30 of 30, 20 of 20; 23 caught by ``errors``, 97 by ``config``, 109 by ``reset_min``
+     - not run
+
+The one survivor left is 7 of the link port's draw (and its twin in the final drop's), stage 2 of
+``u_sync_lap`` stuck at 0: the lap check of the receive window then never raises its flag. The
+window test runs offsets one and two cycles outside each side of the window at every receive
+phase. One cycle outside, a simulation without clock-tree delays always finds the word's lap, so
+the link runs on with no flag, as the test demands; two cycles outside, the test demands the flag,
+and the mutant's survival shows that the write-count check alone raises it there. A read that
+finds a wrong lap the count check misses needs a receive clock edge within the clock trees' skew
+of the core edge, which no zero-delay simulation here reaches. So no test shows this mutant, and
+it stays a listed survivor.
+
+The equivalence proofs below came first. They stay on record, and ``make equiv-mutants`` still
+runs them.
+
+Equivalence
+-----------
 
 The second draw of mutants (``--seed 2``) left a mutant of the configuration parser's data bit 22
 in the local port's draw, and two idle-write mutants of buffer words 2 and 3 in the top's draw.
@@ -10,7 +107,7 @@ simulation models (a read takes the entry as it was before a write in the same c
 other macros are black boxes compared at their pins. Only a proof passes: no answer is a failure.
 
 Whole top
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +126,7 @@ Whole top
        crossbar input alone (1,265 s, a trial outside the table). They are now taken unit by unit.
 
 Idle writes, unit by unit
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The idle-write mutant lets an idle receive write store buffer word 2 (or 3) of its entry. The
 flit buffer's crossbar data register (``xb_flit``) loads the decoded read every cycle, so the
@@ -87,7 +184,7 @@ reset and two more, as the unit's check assumes. The argument rests on the synth
 being equal to its RTL, as every check here does.
 
 Buffer steps
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 ``buffer_word2`` and ``buffer_word3`` ran alone through the unit script (the one that
 ``make equiv-mutants`` calls) at 10,800 s budgets with four and three threads, views of commit

@@ -125,6 +125,17 @@ Two fixes were tried and taken back, since each missed elsewhere:
   ``ej_ready`` against its 100 ps reserve, the top's ECO delayed the local port's clock pin by one
   buffer, and flat timing then missed hold by 1.7 ps at the slow corner (``stat_run`` into the slot
   counter) with setup at +6.4 ps.
+- Later, at commit cc7dc5e, minimum input delays in the final local port's flow alone (a trial
+  outside the repository, in a copy of this rebuild's build folder): ``inj_data`` held for a 15 ps
+  earlier launch, ``ej_ready`` 10 ps, ``stat_run`` 8 ps and ``inj_valid`` 5 ps, in ``func`` mode,
+  since ``inj_valid`` has 17.7 ps of setup at the top and ``ej_ready`` 21.1 ps. The local port
+  closed its flow at +8.6 ps setup. Flat timing of the top laid out again on that view, at the same
+  four threads, read hold at the fast corner of +0.8 ps at ``inj_data`` (from -9.9 ps), but
+  -3.0 ps at ``inj_valid``, -5.6 ps at ``ej_ready`` and -5.3 ps at ``stat_run``; the top's route had come out with -37.7 ps setup before its ECO, the ECO's hold repair in capture
+  mode (-77.7 ps before it) put a weak hold buffer on a long wire into the crossbar, and flat
+  setup at the slow corner read -83.1 ps, with new hold misses of up to -11.2 ps in the top's own
+  registers. A change of one partition's view moves the top's whole placement and tree, so this
+  is no fix either.
 
 The cause that remains is the top's tree balancing the link ports on their views' longest clock
 path. It stays open.

@@ -12,10 +12,13 @@ adds cut-through bypass: slot-table bit 19 sends the word received in a slot str
 crossbar. Its RTL and testbench are the patches in `eco/`, which `make final-src` applies to a copy
 of the base, and it is laid out again in the base's outline, pins, macro places and power grid.
 
-Release 1.1 is the commit that carries this README, tagged v1.1. Its layouts are those of one
+Release 1.2 is the commit that carries this README, tagged v1.2. Its layouts are those of one
 uninterrupted `make signoff` in a clean checkout of commit ca19e71 (run record `release_rebuild`);
-the commits after ca19e71 change equivalence scripts and views, make's handling of a flat timing
-miss, records and documents, none of which changes a layout.
+the commits after ca19e71 change the testbench (new checks that answer the mutant survivors),
+equivalence scripts and views, make's handling of a flat timing miss, records and documents, none
+of which changes a layout. Sign-off's function checks (design, bench, coverage, gate-level
+simulation and mutants) were run again on every level of both revisions at commit cc7dc5e, on
+those layouts (record `mutant_equivalence`).
 
 ![The routed top level of the final drop](runs/pictures/router_route_bypass.png)
 
@@ -46,7 +49,7 @@ sign-off figures as the earlier two-pass rebuild (record `clean_rebuild`).
 | Power | estimate | top 274.2 mW (link port 48.0 mW, local port 71.2 mW) | top 275.9 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs |
 | Flat timing of the hierarchy | no negative slack | met in every mode: setup +42.2 ps (SS), hold +11.0 ps (FF) | setup met in every mode (+22.2 ps at SS); hold +14.1 ps at SS but -9.9 ps at FF in func, shift and capture (open) | `make flat-timing`, `make drop-flat-timing` |
 | Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | 12 runs pass; lines and branches 100%; mutants 29 of 30 and 20 of 20 | sign-off runs |
+| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top; mutants: top 30 of 30 and 20 of 20 (second draw the same), link port 29 of 30 and 20 of 20, local port 30 of 30 and 20 of 20 | 12 runs pass; lines and branches 100% at the top; mutants: top 30 of 30 and 20 of 20 (second draw the same), link port 29 of 30 and 20 of 20, local port 30 of 30 and 20 of 20 | function checks at cc7dc5e (record mutant_equivalence) |
 
 ## What is closed and what is open
 
@@ -75,6 +78,11 @@ Closed:
 - The receive window check now flags a read that finds the wrong lap, so a read one cycle
   outside the safe window either takes the word just written, or is flagged, or is caught by the
   CRC check.
+- Sign-off's function checks (design, bench, coverage, gate-level simulation and mutants) pass
+  at every level of both revisions at commit cc7dc5e, with the checks added since the release
+  rebuild: the flit buffers' memory write counts against the model, single-edge core resets in
+  test mode, every ECC position of the ejection buffer and an illegal field in each command of a
+  configuration packet (excerpts `runs/function_checks.txt`).
 - `make signoff` ran once, uninterrupted, in a clean checkout of commit ca19e71 and rebuilt and
   signed off both revisions of every level (record release_rebuild). It ends in failure, as it
   must, on the final drop's flat timing below; every other step passed or stayed open only on the
@@ -88,7 +96,11 @@ Open:
   path grows from 127.5 to 143.4 ps, and the top's tree clocks the link ports about 28 ps earlier,
   so that mean falls by 18 ps. The top's own timing on the views passes, and the base's flat
   timing meets everywhere. Two margins tried at the top's ECO and at the local port's flow each
-  missed elsewhere (record release_rebuild).
+  missed elsewhere (record release_rebuild). A third trial held the final local port's fabric
+  inputs and `stat_run` for a 5 to 15 ps earlier launch in its flow: flat hold at `inj_data` was
+  met (+0.8 ps), but `inj_valid`, `ej_ready` and `stat_run` missed by 3.0 to 5.6 ps, and the top
+  laid out again on that view missed setup by 83.1 ps after its route ECO (a hold buffer driving a
+  long wire into the crossbar), so it was not taken (record release_rebuild).
 - Static IR drop of the top, in both revisions (`signoff/pending`, reason 'tool:'). Sign-off's ir
   check loads each partition's whole power onto the middle of its M5 straps, one row of the
   top's grid, and reads 6.03% and 4.90% at the base. In the layout a partition's current enters the top's
@@ -102,16 +114,16 @@ Open:
   total stayed between 2,342 and 2,629 against 2,601, since the other groups move as much from one
   placement to the next. Each receive input still takes about three delay cells for the branch's
   own 55 to 72 ps.
-- Mutant survivors: the seed-2 draw's two idle-write mutants (buffer words 2 and 3) remain. The
-  specification gives the reason for that logic. Their proof now goes unit by unit
-  (`tests/formal/masked_views.sv`): the crossbar, link transmit and ejection buffer are proved the
-  same whether the data that they take is masked by its valid bit or not, each way round, but the
-  flit buffer's own step, against its mutant with the data masked, got no answer at 10,800 s
-  budgets, so `make equiv-mutants` fails and they are not listed as equivalent. The configuration parser's data
-  bit 22 mutant, which only the local port's seed-2 draw keeps, is proved equal to the RTL by
-  `make equiv-mutants` (record mutant_equivalence). The default draw leaves one survivor in the
-  tops' runs (a stage of a write count synchronizer stuck at 1, which the window check's one-cycle
-  uncertainty absorbs).
+- Mutant survivor: one remains, in the link port's draw of both revisions: stage 2 of the
+  lap-error synchronizer stuck at 0. The lap check only finds a wrong lap that the write-count
+  check misses when a receive clock edge meets the core edge within the clock trees' skew, which
+  no zero-delay simulation reaches (record mutant_equivalence). The other survivors of the earlier
+  draws now have tests: the memory write counts catch the second draw's idle-write mutants of
+  buffer words 2 and 3, which no block output shows (specification, Written-entry vector);
+  single-edge core resets in test mode catch the lost reset of the table entry's run bit; the
+  ejection ECC sweep and the per-command legality test catch the local port's two. The
+  equivalence proof of the idle-write mutants, which came first, is still open at the flit
+  buffer's own step (no answer at 10,800 s), so `make equiv-mutants` fails there.
 - The window check cannot flag a read one cycle outside the safe window that takes the right
   word, since no check can without flagging a safe offset at some phase. The run that demands the
   flag there (`+test=align_error +window=strict`) fails in simulation and is kept as a listed miss,
