@@ -115,15 +115,18 @@ Open:
   placement to the next. Each receive input still takes about three delay cells for the branch's
   own 55 to 72 ps.
 - Mutant survivor: one remains, in the link port's draw of both revisions: stage 2 of the
-  lap-error synchronizer stuck at 0. The lap check only finds a wrong lap that the write-count
-  check misses when a receive clock edge meets the core edge within the clock trees' skew, which
-  no zero-delay simulation reaches (record mutant_equivalence). The other survivors of the earlier
+  lap-error synchronizer stuck at 0. The window test's offsets one and two cycles outside the
+  window, at every receive phase, never make the lap check find a wrong lap that the write-count
+  check misses, and no other test here reaches such a read; so no test here
+  shows it (record mutant_equivalence). The other survivors of the earlier
   draws now have tests: the memory write counts catch the second draw's idle-write mutants of
   buffer words 2 and 3, which no block output shows (specification, Written-entry vector);
   single-edge core resets in test mode catch the lost reset of the table entry's run bit; the
   ejection ECC sweep and the per-command legality test catch the local port's two. The
   equivalence proof of the idle-write mutants, which came first, is still open at the flit
-  buffer's own step (no answer at 10,800 s), so `make equiv-mutants` fails there.
+  buffer's own step (no answer at 10,800 s), so `make equiv-mutants` fails there. The
+  configuration parser's data bit 22 mutant of the local port's second draw is proved equal to the
+  RTL by `make equiv-mutants`.
 - The window check cannot flag a read one cycle outside the safe window that takes the right
   word, since no check can without flagging a safe offset at some phase. The run that demands the
   flag there (`+test=align_error +window=strict`) fails in simulation and is kept as a listed miss,
