@@ -87,10 +87,11 @@ The one survivor left is 7 of the link port's draw (and its twin in the final dr
 window test runs offsets one and two cycles outside each side of the window at every receive
 phase. One cycle outside, a simulation without clock-tree delays always finds the word's lap, so
 the link runs on with no flag, as the test demands; two cycles outside, the test demands the flag,
-and the mutant's survival shows that the write-count check alone raises it there. A read that
-finds a wrong lap the count check misses needs a receive clock edge within the clock trees' skew
-of the core edge, which no zero-delay simulation here reaches. So no test shows this mutant, and
-it stays a listed survivor.
+and the mutant's survival shows that the write-count check alone raises it there. By reasoning
+from the receive FIFO's timing, not shown by any run, a read that finds a wrong lap the count
+check misses needs a receive clock edge within the clock trees' skew of the core edge, which a
+simulation without clock-tree delays does not give. So no test here shows this mutant, and it
+stays a listed survivor.
 
 The equivalence proofs below came first. They stay on record, and ``make equiv-mutants`` still
 runs them.
