@@ -308,7 +308,9 @@ Each port's slot table holds 256 entries of 34 bits. Both actions of entry s app
      - Written as zero, not checked.
 
 The table memories keep bits [33:22] as written, but the sequencer reads only bits [21:0], so
-nothing written there reaches an output.
+nothing written there reaches an output. The top-level testbench therefore checks the tables at
+the memories' write pins: at the end of each test every entry that the reference model knows must
+have been written with all 34 bits as its configuration command gave them.
 
 With even parity, the XOR of the covered bits and their parity bit is 0. An entry that fails
 either parity check, names ``tx_port`` 5 to 7 (whether or not ``tx_re`` is set) or, in the base,

@@ -1,6 +1,6 @@
 diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
---- a/tb/router_tb.sv	2026-12-25 21:34:19.897247114 +0000
-+++ b/tb/router_tb.sv	2026-12-25 21:37:05.913319164 +0000
+--- a/tb/router_tb.sv	2026-12-25 23:18:03.454024777 +0000
++++ b/tb/router_tb.sv	2026-12-25 23:18:03.455123384 +0000
 @@ -13,6 +13,10 @@
    localparam int HOP_BOUND = 14;
    localparam int HOP_BASE = 10;
@@ -230,10 +230,10 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
 +  // Final drop: cut-through bypass
 +  `include "router_tb_bypass.svh"
 +
-   // Write counts of the flit buffers' word memories (specification, Written-entry vector: the
-   // memories are written only for a flit). Each word's write enable is the receive write gated by
-   // the valid bit, so the five words of a buffer are written alike, and as often as the model
-@@ -2505,8 +2545,8 @@
+   // Slot tables as stored: every entry that the model knows must be in its table memory with
+   // all 34 bits, the unchecked bits [33:22] too, as the configuration command wrote it
+   function automatic void check_tables();
+@@ -2529,8 +2569,8 @@
      end
    endfunction
  
@@ -244,10 +244,10 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      int required;
      eject_mode = EJECT_ALWAYS;
      settle(60);
-@@ -2517,22 +2557,24 @@
-     if (required != 0) fail($sformatf("%0d flits never reached the ejection port", required));
+@@ -2542,22 +2582,24 @@
      if (flits_checked == 0) fail("no link flit was checked");
      check_buffer_writes();
+     check_tables();
 +    note($sformatf("%0d link flits and %0d ejections checked", flits_checked, ejects_checked));
 +  endtask
 +
@@ -278,7 +278,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      checks_on = 1'b0;
      core_rst_n = 1'b1;
      rx_rst_n = '1;
-@@ -2605,12 +2647,22 @@
+@@ -2630,12 +2672,22 @@
      end
      for (int p = 0; p < PORTS; p++) begin
        for (int s = 0; s < SLOTS; s++) table_model[p][s] = 'x;
@@ -306,7 +306,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        "workload": test_workload();
        "phase_sweep": test_phase_sweep();
        "align_error": test_align_error();
-@@ -2623,8 +2675,39 @@
+@@ -2648,8 +2700,39 @@
        "injection": test_injection();
        "drain": test_drain();
        "random": test_random();

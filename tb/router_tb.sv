@@ -2470,6 +2470,30 @@ module router_tb;
     end
   endtask
 
+  // Slot tables as stored: every entry that the model knows must be in its table memory with
+  // all 34 bits, the unchecked bits [33:22] too, as the configuration command wrote it
+  function automatic void check_tables();
+    string key;
+    int checked;
+    checked = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if ($isunknown(table_model[p][s])) continue;
+        key = macro_fault_pkg::table_key(table_macro(p), s);
+        if (!macro_fault_pkg::table_words.exists(key)) begin
+          fail($sformatf("no write of table entry %0d of port %0d was seen", s, p));
+          return;
+        end
+        if (macro_fault_pkg::table_words[key] !== table_model[p][s]) begin
+          fail($sformatf("table entry %0d of port %0d holds %h, written as %h", s, p,
+                         macro_fault_pkg::table_words[key], table_model[p][s]));
+        end
+        checked++;
+      end
+    end
+    note($sformatf("%0d table entries compared with the words written", checked));
+  endfunction
+
   // Write counts of the flit buffers' word memories (specification, Written-entry vector: the
   // memories are written only for a flit). Each word's write enable is the receive write gated by
   // the valid bit, so the five words of a buffer are written alike, and as often as the model
@@ -2517,6 +2541,7 @@ module router_tb;
     if (required != 0) fail($sformatf("%0d flits never reached the ejection port", required));
     if (flits_checked == 0) fail("no link flit was checked");
     check_buffer_writes();
+    check_tables();
     $display("FIGURE cycles %0d", cycle);
     note($sformatf("%0d link flits and %0d ejections checked, %0d errors", flits_checked, ejects_checked, error_count));
     if (error_count == 0) $display("BENCH PASS");

@@ -10,6 +10,9 @@ module fakeram7_256x34 (
 );
 
   logic [33:0] mem [0:255];
+  string       path;
+
+  initial path = $sformatf("%m");
 
   // Write, or read with the output held over a write
   always_ff @(posedge clk) begin
@@ -23,6 +26,11 @@ module fakeram7_256x34 (
         rd_out <= mem[addr_in];
       end
     end
+  end
+
+  // Record each word written, for the testbench's check of the stored tables
+  always @(posedge clk) begin
+    if (ce_in && we_in) macro_fault_pkg::table_words[macro_fault_pkg::table_key(path, int'(addr_in))] = wd_in;
   end
 
 endmodule

@@ -14,6 +14,13 @@ package macro_fault_pkg;
   // path at time zero, so a path that is missing here names no memory.
   int unsigned writes [string];
 
+  // Words written into each slot-table memory, by reduced instance path and address
+  logic [33:0] table_words [string];
+
+  function automatic string table_key(string path, int address);
+    return $sformatf("%s#%0d", plain_path(path), address);
+  endfunction
+
   // Reduce an instance path to a form that RTL and flattened netlists share
   // A flattened gate-level netlist escapes the names and may prefix each instance with another
   // "u_", so backslashes, spaces and every "u_" are dropped before two paths are compared.
