@@ -4,14 +4,15 @@ Mutant survivors: tests and equivalence
 Survivors answered by tests
 ---------------------------
 
-Sign-off's mutant draws left survivors in three places: the top's second draw (``--seed 2``) kept
-two idle-write mutants of buffer words 2 and 3; the partitions' default draws, in both revisions,
+Sign-off's mutant draws left survivors in four places: the top's second draw (``--seed 2``) kept
+two idle-write mutants of buffer words 2 and 3; the local port's second draw kept the
+configuration parser's data bit 22 stuck at 1; the partitions' default draws, in both revisions,
 kept a lost reset of the table entry's run bit (both partitions), a bit of one position constant
 in the ejection buffer's word-2 decoder and a bit of one command's valid flag in the configuration
 parser's legality check (local port), and a stuck stage of the lap-error synchronizer (link port).
-Commits ab8bb81, c7ecfcc and cc7dc5e add tests for all but the last. Each new test was seen to fail
-on a copy of the RTL with the fault put in by hand (``tb/run_bench.sh`` with ``BENCH_RTL`` at the
-copy, commit cc7dc5e):
+Commits ab8bb81, c7ecfcc, cc7dc5e and f3ef242 add tests for all but the last. Each new test was
+seen to fail on a copy of the RTL with the fault put in by hand (``tb/run_bench.sh`` with
+``BENCH_RTL`` at the copy, commit cc7dc5e, and f3ef242 for the parser's bit 22):
 
 .. list-table::
    :header-rows: 1
@@ -42,45 +43,51 @@ copy, commit cc7dc5e):
        ``stat_err_config``; the same fields in a command that is not valid must be ignored
      - command 0 inverted: "stat_err_config not set by an illegal target in command 0"; command 3
        likewise
+   * - the parser's ``current[22]`` stuck at 1
+     - slot tables as stored: at the end of each test every entry that the model knows must have
+       been written into its table memory with all 34 bits as its command gave them
+       (specification, Slot table)
+     - bit 22 forced to 1: ``workload`` fails, "table entry 0 of port 0 holds 00051fb01, written as
+       00011fb01"
 
-Sign-off's function checks were run again on every level of both revisions at commit cc7dc5e
-(``signoff run CONFIG --only design,bench,coverage,gatesim,mutants -j 4``, on the layouts of the
-release rebuild of ca19e71, which these commits do not change):
+Sign-off's function checks were run again on every level of both revisions at commit f3ef242
+(``signoff run CONFIG --only design,bench,coverage,gatesim,mutants -j 4``, and ``--only mutants
+--seed 2 -j 3`` for the second draw, on the layouts of the release rebuild of ca19e71, which these
+commits do not change; excerpts in ``runs/function_checks.txt``). Every check passed:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - bench, coverage, gatesim
      - Mutants, default draw
      - Second draw (``--seed 2``)
    * - router
-     - pass (19, 3 and 24 items)
      - 30 of 30, 20 of 20
-     - 30 of 30, 20 of 20; the idle-write mutants (99, 104) caught by ``injection``; one mutant
-       set aside by sign-off's rule (a table address bit inverted at every access) and one proved
-       equivalent by sign-off
+     - 30 of 30, 20 of 20 (one more proved equivalent by sign-off); the idle-write mutants 99 and
+       104 caught by ``injection``
    * - link_port
-     - pass
      - 29 of 30, 20 of 20 (one proved equivalent); survivor 7, below
-     - not run
+     - 30 of 30, 20 of 20; the idle-write mutant 91 (every word) caught by ``injection``
    * - local_port
-     - pass
      - 30 of 30, 20 of 20; 23 caught by ``errors``, 96 by ``config``, 108 by ``reset_min``
-     - not run
+     - 30 of 30, 20 of 20; the parser's bit 22 (14) and the idle-write mutant 92 caught by
+       ``injection``
    * - router_final
-     - pass
      - 30 of 30, 20 of 20
-     - 30 of 30, 20 of 20; the idle-write mutants (99, 105) caught by ``workload``; the same
-       mutant set aside and the same one proved equivalent as in the base
+     - 30 of 30, 20 of 20 (one more proved equivalent); the idle-write mutants 99 and 105 caught
+       by ``workload``
    * - link_port_final
-     - pass
      - 29 of 30, 20 of 20 (one proved equivalent); survivor 7, below
-     - not run
+     - 30 of 30, 20 of 20; the idle-write mutant 91 caught by ``workload``
    * - local_port_final
-     - pass
-     - 30 of 30, 20 of 20; 23 caught by ``errors``, 97 by ``config``, 109 by ``reset_min``
-     - not run
+     - 30 of 30, 20 of 20; 23 caught by ``errors``, 97 by the run ``reload,config``, 109 by
+       ``reset_core,reset_min``
+     - 30 of 30, 20 of 20; the parser's bit 22 (14) and the idle-write mutant 92 caught by
+       ``workload``
+
+At commit cc7dc5e, before the slot-table check, the same runs of the default draws gave the same
+counts, and the top's second draw set one mutant aside by sign-off's rule (a table address bit
+inverted at every access); with the slot-table check it is caught.
 
 The one survivor left is 7 of the link port's draw (and its twin in the final drop's), stage 2 of
 ``u_sync_lap`` stuck at 0: the lap check of the receive window then never raises its flag. The
@@ -193,6 +200,15 @@ Buffer steps
 the search for a relation used up its share at 6,523 s (word 2) and 6,536 s (word 3) and found
 none. The two idle-write mutants are therefore not proved equal: the other six steps of the chain
 are proved, and this one is open. ``make equiv-mutants`` fails on it.
+
+A further run of ``buffer_word2`` through the same script at commit ab8bb81, with a 14,000 s
+budget, four threads and 12 GB, ended the same way: the search for a relation used up its share
+at 8,456 s and found none (exit 2). In trials outside the repository, on small replicas of the
+buffer (an array of 32 entries of 64 bits, a written-entry vector and the idle-write mutant), the
+checker proved the mutant equal in 62 s with the read data masked at the output, in 291 s with
+registered write inputs as in the flit buffer, and in 938 s (but not within 600 s) with one more
+register that takes the read data unmasked, as ``xb_flit`` does; at 128 entries and the buffer's
+ECC it finds no relation in the budgets above.
 
 The checker pairs the 8,192 bits of the mutated word's memory by name and must find, for each,
 that it equals its partner while the entry's written bit is set. A view that shows only the reads

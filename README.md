@@ -17,7 +17,7 @@ uninterrupted `make signoff` in a clean checkout of commit ca19e71 (run record `
 the commits after ca19e71 change the testbench (new checks that answer the mutant survivors),
 equivalence scripts and views, make's handling of a flat timing miss, records and documents, none
 of which changes a layout. Sign-off's function checks (design, bench, coverage, gate-level
-simulation and mutants) were run again on every level of both revisions at commit cc7dc5e, on
+simulation and mutants) were run again on every level of both revisions at commit f3ef242, on
 those layouts (record `mutant_equivalence`).
 
 ![The routed top level of the final drop](runs/pictures/router_route_bypass.png)
@@ -49,7 +49,7 @@ sign-off figures as the earlier two-pass rebuild (record `clean_rebuild`).
 | Power | estimate | top 274.2 mW (link port 48.0 mW, local port 71.2 mW) | top 275.9 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs |
 | Flat timing of the hierarchy | no negative slack | met in every mode: setup +42.2 ps (SS), hold +11.0 ps (FF) | setup met in every mode (+22.2 ps at SS); hold +14.1 ps at SS but -9.9 ps at FF in func, shift and capture (open) | `make flat-timing`, `make drop-flat-timing` |
 | Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top; mutants: top 30 of 30 and 20 of 20 (second draw the same), link port 29 of 30 and 20 of 20, local port 30 of 30 and 20 of 20 | 12 runs pass; lines and branches 100% at the top; mutants: top 30 of 30 and 20 of 20 (second draw the same), link port 29 of 30 and 20 of 20, local port 30 of 30 and 20 of 20 | function checks at cc7dc5e (record mutant_equivalence) |
+| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top; mutants, default and second draw: top 30 of 30 and 20 of 20, link port 29 of 30 and 20 of 20 (second draw 30 of 30), local port 30 of 30 and 20 of 20 | the same | function checks at f3ef242 (record mutant_equivalence) |
 
 ## What is closed and what is open
 
@@ -79,10 +79,10 @@ Closed:
   outside the safe window either takes the word just written, or is flagged, or is caught by the
   CRC check.
 - Sign-off's function checks (design, bench, coverage, gate-level simulation and mutants) pass
-  at every level of both revisions at commit cc7dc5e, with the checks added since the release
-  rebuild: the flit buffers' memory write counts against the model, single-edge core resets in
-  test mode, every ECC position of the ejection buffer and an illegal field in each command of a
-  configuration packet (excerpts `runs/function_checks.txt`).
+  at every level of both revisions at commit f3ef242, with the checks added since the release
+  rebuild: the flit buffers' memory write counts against the model, the slot tables as stored,
+  single-edge core resets in test mode, every ECC position of the ejection buffer and an illegal
+  field in each command of a configuration packet (excerpts `runs/function_checks.txt`).
 - `make signoff` ran once, uninterrupted, in a clean checkout of commit ca19e71 and rebuilt and
   signed off both revisions of every level (record release_rebuild). It ends in failure, as it
   must, on the final drop's flat timing below; every other step passed or stayed open only on the
@@ -121,12 +121,13 @@ Open:
   shows it (record mutant_equivalence). The other survivors of the earlier
   draws now have tests: the memory write counts catch the second draw's idle-write mutants of
   buffer words 2 and 3, which no block output shows (specification, Written-entry vector);
-  single-edge core resets in test mode catch the lost reset of the table entry's run bit; the
-  ejection ECC sweep and the per-command legality test catch the local port's two. The
+  the slot-table check catches the parser's data bit 22, which reaches no output either
+  (specification, Slot table); single-edge core resets in test mode catch the lost reset of the
+  table entry's run bit; the ejection ECC sweep and the per-command legality test catch the local
+  port's two. The
   equivalence proof of the idle-write mutants, which came first, is still open at the flit
-  buffer's own step (no answer at 10,800 s), so `make equiv-mutants` fails there. The
-  configuration parser's data bit 22 mutant of the local port's second draw is proved equal to the
-  RTL by `make equiv-mutants`.
+  buffer's own step (no answer at budgets up to 14,000 s), so `make equiv-mutants` fails there; its proof of
+  the parser's bit 22 mutant passes.
 - The window check cannot flag a read one cycle outside the safe window that takes the right
   word, since no check can without flagging a safe offset at some phase. The run that demands the
   flag there (`+test=align_error +window=strict`) fails in simulation and is kept as a listed miss,
