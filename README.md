@@ -166,7 +166,7 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make drop-utilization`, `make drop-flat-timing` | the same checks on the final drop |
 | `make handoff` | the hand-off views of both revisions at every level, built where missing and checked |
 | `make signoff` | both revisions of every level from a clean build to GDS, then sign-off and the project's checks |
-| `bash .ci/run` | what CI runs (19 steps; passed at commit 7ad07fa from an empty HOME) |
+| `bash .ci/run` | what CI runs (19 steps; passed at commit 8dc7409 from an empty HOME) |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the
 floorplan and the design review. The run records are in `runs/`. Scripts that name the
