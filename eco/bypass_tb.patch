@@ -1,6 +1,6 @@
 diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
---- a/tb/router_tb.sv	2026-12-25 23:18:03.454024777 +0000
-+++ b/tb/router_tb.sv	2026-12-25 23:18:03.455123384 +0000
+--- a/tb/router_tb.sv	2026-12-26 04:39:46.761322159 +0000
++++ b/tb/router_tb.sv	2026-12-26 04:39:55.570692433 +0000
 @@ -13,6 +13,10 @@
    localparam int HOP_BOUND = 14;
    localparam int HOP_BASE = 10;
@@ -22,23 +22,6 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
  
    // Words sent on each link, by read cycle
    longint       sent_cycle [LINKS][64];
-@@ -210,13 +217,13 @@
- 
-   // Buffers and write pipelines
-   model_word_t buffer [PORTS][BUFFER_ENTRIES];
--  bit          write_valid [PORTS][2];
-+  bit          write_valid [PORTS][3];
-   // Buffer writes of the model by kind of word, for the check of the memories' write counts
-   int unsigned model_flit_writes [PORTS];
-   int unsigned model_either_writes [PORTS];
-   bit          write_counts_started;
--  int          write_address [PORTS][2];
--  model_word_t write_word [PORTS][2];
-+  int          write_address [PORTS][3];
-+  model_word_t write_word [PORTS][3];
- 
-   // Expected transmit words, by cycle
-   model_word_t tx_expect [LINKS][8];
 @@ -272,6 +279,8 @@
    longint measure_from;
    longint measure_to;
@@ -69,21 +52,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      end
      if (crc_override.exists(key)) begin
        crc_good = 1'b0;
-@@ -677,11 +688,10 @@
-         buffer[p][a] = idle_word();
-       end
-       // A write in flight at the reset may still reach the memories: count it as undecided
--      for (int stage = 0; stage < 2; stage++) begin
-+      for (int stage = 1; stage < 3; stage++) begin
-         if (write_valid[p][stage] && write_word[p][stage].kind != WORD_IDLE) model_either_writes[p]++;
-       end
--      write_valid[p][0] = 1'b0;
--      write_valid[p][1] = 1'b0;
-+      write_valid[p] = '{3{1'b0}};
-     end
-     for (int link = 0; link < LINKS; link++) begin
-       for (int i = 0; i < 8; i++) begin
-@@ -751,6 +761,7 @@
+@@ -750,6 +761,7 @@
            word.kind = WORD_FLIT;
            word.flit = {make_header(1'b0, 0, slot), inj_data};
            word.source = LOCAL;
@@ -91,7 +60,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
          end
        end else begin
          word = link_receive(p, n, slot);
-@@ -761,11 +772,12 @@
+@@ -760,11 +772,12 @@
          write_word[p][0] = word;
        end
  
@@ -106,32 +75,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        end
      end
  
-@@ -793,14 +805,16 @@
-   // Buffer writes at the end of c(s)+2
-   function automatic void commit_writes();
-     for (int p = 0; p < PORTS; p++) begin
--      if (write_valid[p][1]) begin
--        buffer[p][write_address[p][1]] = write_word[p][1];
--        if (write_word[p][1].kind == WORD_FLIT) model_flit_writes[p]++;
--        if (write_word[p][1].kind == WORD_EITHER) model_either_writes[p]++;
--      end
--      write_valid[p][1] = write_valid[p][0];
--      write_address[p][1] = write_address[p][0];
--      write_word[p][1] = write_word[p][0];
-+      if (write_valid[p][2]) begin
-+        buffer[p][write_address[p][2]] = write_word[p][2];
-+        if (write_word[p][2].kind == WORD_FLIT) model_flit_writes[p]++;
-+        if (write_word[p][2].kind == WORD_EITHER) model_either_writes[p]++;
-+      end
-+      for (int stage = 2; stage > 0; stage--) begin
-+        write_valid[p][stage] = write_valid[p][stage - 1];
-+        write_address[p][stage] = write_address[p][stage - 1];
-+        write_word[p][stage] = write_word[p][stage - 1];
-+      end
-       write_valid[p][0] = 1'b0;
-     end
-   endfunction
-@@ -832,6 +846,7 @@
+@@ -833,6 +846,7 @@
              fail($sformatf("lnk%0d_tx_flit %h, expected %h from port %0d", o, tx_flit[o][271:0], word.flit, word.source));
            end else begin
              flits_checked++;
@@ -139,7 +83,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
              if (word.source < LINKS && word.drive_ps >= 0) begin
                source_checked[word.source]++;
                latency = int'(n - word.drive_ps / period_ps);
-@@ -848,6 +863,19 @@
+@@ -849,6 +863,19 @@
                  // Measure the figure at the smallest safe offset only
                  if (measure_on && rx_delay[word.source] == 2 && latency > worst_latency) worst_latency = latency;
                end
@@ -159,16 +103,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
                if (measure_on && word.drive_ps / period_ps >= measure_from && word.drive_ps / period_ps < measure_to) begin
                  rx_count[word.source]++;
                end
-@@ -1096,7 +1124,7 @@
-         inj_valid = 1'b1;
-         inj_data = offer_queue[0].payload;
-       end
--    end else if (fabric_slot_valid[(t - 2) % 4] && !draining(t)) begin
-+    end else if (fabric_slot_valid[(t - 2) % 4]) begin
-       fabric_drive(t);
-     end else if (!running && !start_pending && !stat_run_request) begin
-       if (offer_queue.size() != 0) begin
-@@ -1629,7 +1657,7 @@
+@@ -1633,7 +1660,7 @@
      rx_delay[3] = delay3;
    endfunction
  
@@ -177,7 +112,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    task automatic test_workload();
      real rate;
      real lowest;
-@@ -1639,7 +1667,7 @@
+@@ -1643,7 +1670,7 @@
      rx_phase[3] = 720;
      set_links(9, 32, 55, 78, 2, 2, 2, 2);
      reset_router();
@@ -186,7 +121,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      drain_image = 1;
      load_image(1'b1);
      start_schedule(0);
-@@ -1660,8 +1688,17 @@
+@@ -1664,8 +1691,17 @@
      end
      $display("FIGURE payload_gbps %.2f", lowest);
      $display("FIGURE hop_latency_cycles %0d", worst_latency);
@@ -205,7 +140,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    endtask
  
    // Receive clock phase swept across receive resets
-@@ -2333,7 +2370,7 @@
+@@ -2337,7 +2373,7 @@
      image[LOCAL][170] = make_entry(1'b1, 24, 1'b0, 0, 0) ^ 34'h200000;
      image[1][180] = make_entry(1'b1, 25, 1'b0, 0, 7);
  
@@ -214,7 +149,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      image[0][190] = make_entry(1'b1, 26, 1'b1, 14, 2) ^ 34'h280000;
      image[LOCAL][195] = make_entry(1'b1, 27, 1'b1, 15, 3) ^ 34'h280000;
      load_image(1'b0);
-@@ -2341,7 +2378,7 @@
+@@ -2345,7 +2381,7 @@
      wait_slot(2, 200);
      stop_schedule(1'b0);
      checkpoint("collisions and bad entries");
@@ -223,7 +158,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        fail($sformatf("stat_err_collision %b stat_err_table %b", stat_err_collision, stat_err_table));
      end
    endtask
-@@ -2470,6 +2507,9 @@
+@@ -2474,6 +2510,9 @@
      end
    endtask
  
@@ -233,7 +168,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
    // Slot tables as stored: every entry that the model knows must be in its table memory with
    // all 34 bits, the unchecked bits [33:22] too, as the configuration command wrote it
    function automatic void check_tables();
-@@ -2529,8 +2569,8 @@
+@@ -2533,8 +2572,8 @@
      end
    endfunction
  
@@ -244,7 +179,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      int required;
      eject_mode = EJECT_ALWAYS;
      settle(60);
-@@ -2542,22 +2582,24 @@
+@@ -2546,22 +2585,24 @@
      if (flits_checked == 0) fail("no link flit was checked");
      check_buffer_writes();
      check_tables();
@@ -278,13 +213,9 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
      checks_on = 1'b0;
      core_rst_n = 1'b1;
      rx_rst_n = '1;
-@@ -2630,12 +2672,22 @@
-     end
-     for (int p = 0; p < PORTS; p++) begin
+@@ -2636,9 +2677,20 @@
        for (int s = 0; s < SLOTS; s++) table_model[p][s] = 'x;
--      write_valid[p][0] = 1'b0;
--      write_valid[p][1] = 1'b0;
-+      write_valid[p] = '{3{1'b0}};
+       write_valid[p] = '{3{1'b0}};
      end
 -    note($sformatf("test %s, seed %0d", test_name, seed));
 -    check_codes();
@@ -306,7 +237,7 @@ diff -ruN a/tb/router_tb.sv b/tb/router_tb.sv
        "workload": test_workload();
        "phase_sweep": test_phase_sweep();
        "align_error": test_align_error();
-@@ -2648,8 +2700,39 @@
+@@ -2651,8 +2703,39 @@
        "injection": test_injection();
        "drain": test_drain();
        "random": test_random();

@@ -210,13 +210,13 @@ module router_tb;
 
   // Buffers and write pipelines
   model_word_t buffer [PORTS][BUFFER_ENTRIES];
-  bit          write_valid [PORTS][2];
+  bit          write_valid [PORTS][3];
   // Buffer writes of the model by kind of word, for the check of the memories' write counts
   int unsigned model_flit_writes [PORTS];
   int unsigned model_either_writes [PORTS];
   bit          write_counts_started;
-  int          write_address [PORTS][2];
-  model_word_t write_word [PORTS][2];
+  int          write_address [PORTS][3];
+  model_word_t write_word [PORTS][3];
 
   // Expected transmit words, by cycle
   model_word_t tx_expect [LINKS][8];
@@ -677,11 +677,10 @@ module router_tb;
         buffer[p][a] = idle_word();
       end
       // A write in flight at the reset may still reach the memories: count it as undecided
-      for (int stage = 0; stage < 2; stage++) begin
+      for (int stage = 1; stage < 3; stage++) begin
         if (write_valid[p][stage] && write_word[p][stage].kind != WORD_IDLE) model_either_writes[p]++;
       end
-      write_valid[p][0] = 1'b0;
-      write_valid[p][1] = 1'b0;
+      write_valid[p] = '{3{1'b0}};
     end
     for (int link = 0; link < LINKS; link++) begin
       for (int i = 0; i < 8; i++) begin
@@ -793,14 +792,16 @@ module router_tb;
   // Buffer writes at the end of c(s)+2
   function automatic void commit_writes();
     for (int p = 0; p < PORTS; p++) begin
-      if (write_valid[p][1]) begin
-        buffer[p][write_address[p][1]] = write_word[p][1];
-        if (write_word[p][1].kind == WORD_FLIT) model_flit_writes[p]++;
-        if (write_word[p][1].kind == WORD_EITHER) model_either_writes[p]++;
+      if (write_valid[p][2]) begin
+        buffer[p][write_address[p][2]] = write_word[p][2];
+        if (write_word[p][2].kind == WORD_FLIT) model_flit_writes[p]++;
+        if (write_word[p][2].kind == WORD_EITHER) model_either_writes[p]++;
       end
-      write_valid[p][1] = write_valid[p][0];
-      write_address[p][1] = write_address[p][0];
-      write_word[p][1] = write_word[p][0];
+      for (int stage = 2; stage > 0; stage--) begin
+        write_valid[p][stage] = write_valid[p][stage - 1];
+        write_address[p][stage] = write_address[p][stage - 1];
+        write_word[p][stage] = write_word[p][stage - 1];
+      end
       write_valid[p][0] = 1'b0;
     end
   endfunction
@@ -1088,6 +1089,9 @@ module router_tb;
       stat_clear = random64()[0];
       return;
     end
+
+    // Choose the injection word. The fabric's slots take no draining() check, because
+    // stop_requested stays set until c(0) of the next start and the check would skip that c(0).
     if (running && draining(t)) begin
       if (drain_offer_valid) begin
         inj_valid = 1'b1;
@@ -1096,7 +1100,7 @@ module router_tb;
         inj_valid = 1'b1;
         inj_data = offer_queue[0].payload;
       end
-    end else if (fabric_slot_valid[(t - 2) % 4] && !draining(t)) begin
+    end else if (fabric_slot_valid[(t - 2) % 4]) begin
       fabric_drive(t);
     end else if (!running && !start_pending && !stat_run_request) begin
       if (offer_queue.size() != 0) begin
@@ -2630,8 +2634,7 @@ module router_tb;
     end
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLOTS; s++) table_model[p][s] = 'x;
-      write_valid[p][0] = 1'b0;
-      write_valid[p][1] = 1'b0;
+      write_valid[p] = '{3{1'b0}};
     end
     note($sformatf("test %s, seed %0d", test_name, seed));
     check_codes();
