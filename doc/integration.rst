@@ -174,20 +174,41 @@ Clocks
 ------
 
 ``core_clk`` enters at the notch and has one tree in the top, rooted at the crossbar. Each
-partition has its own tree from a clock pin on its edge facing the crossbar, and the top balances
-to the latency in each partition's timing view. Keep the partitions' insertion delays close to one
-another, so that the top's balancing buffers stay few. Registers on partition ports must stay close
-to the partition's mean arrival, which is the reference of every budget above.
+partition has its own tree from a clock pin on its edge facing the crossbar. Every port budget of a
+partition counts from the mean clock arrival at its registers, so the clock interface between the
+top and its partitions is a budget on that mean, which the specification gives in section Clocking
+and floorplan.
 
-A view gives the tree builder the latency of the partition's latest clock sink, a memory clock pin:
-249 ps in the link port and 261 ps in the local port at the slow corner, against 209 ps and 174 ps
-at their registers. The top's registers therefore clock after the partitions' registers. That
-suits the fabric inputs, which the local port takes into its ejection memories, its latest sinks.
-A top that delayed each partition's clock pin to line its registers up with the top's needed hold
-buffers on ``ej_ready``, which then missed setup by 56 ps, so the top keeps the tree builder's
-balance. Where that balance leaves the fabric inputs short of setup, the top's repair after routing
-delays the local port's clock pin by one buffer at a time, as long as the fabric outputs keep 40 ps
-more slack than the inputs and the inputs keep 25 ps of hold.
+Each partition's view gives this mean, as measured on its routed layout at the view's corner, to
+the top's tree builder as the clock pin's clock-tree path at every input slew, in place of the
+latest sink that the timing model writes. The top's tree then aims every partition's registers and
+its own at one mean at the slow corner, where it balances, and each partition's port margins carry
+into flat timing. The tree keeps its sinks within its 30 ps skew bound and spends that room on
+timing, so the groups' means still differ by up to 30 ps at the slow corner and 17 ps at the fast
+corner (run record Clock budget between the levels). The views step checks the mean and the macro offset against the table at
+each corner and stops the build when either falls outside. The local port meets the budget with buffers between its clock pin and its tree's
+root (one in the base, two in the final drop), and the link port with its tree alone.
+
+The targets are the link port's own tree, whose registers clock 196 ps to 198 ps after the pin at
+the slow corner. The tolerance bounds the two things the top cannot balance. The top evens out
+partitions that differ by up to 24 ps with about one tree buffer. At the fast corner the partitions'
+trees and the top's buffers scale alike (0.57 of the slow corner's delay), so two partitions lined
+up at the slow corner stand within about 2 ps of each other at the fast corner, well inside the
+15 ps hold margin of the partitions' flows, less the 4 to 6 ps by which flat timing reads hold
+inside a partition worse than the partition alone.
+
+Before this budget, each view gave the tree builder its latest sink, a memory clock pin, 30 to 65
+ps after the registers. The top therefore clocked the partitions' registers 14 to 80 ps ahead of
+its own, a change inside one partition moved every other partition's place against the mean, and
+the final drop's flat timing missed hold at the fast corner by 9.9 ps at the local port's fabric
+inputs (run record Clock budget between the levels).
+
+A macro clock pin hangs on the register tree one buffer after a leaf's input net, beside the
+macro, and clocks after the registers' mean. The buffer-read path launches from it, so its offset
+is budgeted too. At 65 ps the link port's buffer-read path keeps 104 ps at the slow corner
+(909 - 25 - 65 - 240 - 35 - 440, in the terms of the table under Bypass path budget), above the
+base's 100 ps reserve. The offset is not trimmed to zero, since the memories' inputs, which
+registers launch, would then need more hold delay.
 
 Each view is written in a session with one corner, and it is timed on the SPEF that the same
 session writes from the extraction. Without the SPEF, the router's timer keeps its wire estimates,

@@ -900,10 +900,30 @@ Clocking and floorplan
 ----------------------
 
 One ``core_clk`` tree serves the top, with its root at the crossbar. Each partition has its own tree
-from a clock pin on its edge facing the crossbar, and the top's tree is balanced to the
-partitions' registers, as the integration notes describe. Macro clock pins hang on the register
-tree. Each receive clock runs from the south edge straight to its port's pin, and its tree keeps
-the receive pin register close to the pin.
+from a clock pin on its edge facing the crossbar, and the top's tree clocks every partition's
+registers and its own on one mean. Macro clock pins hang on the register tree. Each receive clock
+runs from the south edge straight to its port's pin, and its tree keeps the receive pin register
+close to the pin.
+
+Each partition's registers must clock within the budget below, counted from an ideal edge at its
+``core_clk`` pin, midway between early and late, and its macro clock pins within the offset given
+after that mean. The integration notes derive both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers' mean arrival from the clock pin
+     - Macro clock pins after that mean
+   * - SS
+     - 203 ps +/- 12 ps
+     - 0 to 65 ps
+   * - TT
+     - 147 ps +/- 9 ps
+     - 0 to 47 ps
+   * - FF
+     - 116 ps +/- 7 ps
+     - 0 to 37 ps
 
 The top is a 2:1 rectangle along the die's south edge, with its southeast corner notched for the
 clock generator. The four link ports stand in a row along the south edge, west of the notch, with

@@ -44,6 +44,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 
+# Partition clock budget at each corner, which the views step checks: the
+# registers' mean arrival from the clock pin, its tolerance, and the latest
+# macro clock pin after that mean, in ps
+export CLOCK_BUDGET_SLOW = 203 12 65
+export CLOCK_BUDGET_TYPICAL = 147 9 47
+export CLOCK_BUDGET_FAST = 116 7 37
+
 # Timing repair after the tree and at global route, both corners. The
 # hold margin covers the flat timing at the top, which reads hold inside
 # a partition a few picoseconds worse than the partition alone.

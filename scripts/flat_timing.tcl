@@ -74,6 +74,11 @@ proc flat_timing {} {
     $corner $mode $setup $setup_total $hold $hold_total]
   set channel [open $report w]
   puts $channel $summary
+
+  # Record each group's clock arrival, which the port budgets count from
+  set groups {link0 u_link0 link1 u_link1 link2 u_link2 link3 u_link3 local u_local top ""}
+  report_clock_groups core_clk $groups $channel
+  report_clock_groups core_clk $groups
   close $channel
   report_checks -path_delay max -group_path_count 10 -format end >> $report
   report_checks -path_delay min -group_path_count 10 -format end >> $report
@@ -144,6 +149,7 @@ proc partition_constraints {mode} {
   }
 }
 
+source [file join [file dirname [info script]] clock_groups.tcl]
 set sta_recovery_removal_checks_enabled 1
 if {[catch {flat_timing} met]} {
   puts "flat timing: FAIL: $met"

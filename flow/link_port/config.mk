@@ -39,3 +39,6 @@ export EARLY_CLOCK_OUTPUT_DELAY = HB4xp67_ASAP7_75t_R
 export EARLY_CLOCK_ROOT = BUFx16f_ASAP7_75t_R
 export EARLY_CLOCK_LEAF = BUFx8_ASAP7_75t_R
 export EARLY_CLOCK_FANOUT = 36
+
+# Clock budget, derived in the integration notes: the tree alone meets it
+export CLOCK_BUDGET_PORT = core_clk

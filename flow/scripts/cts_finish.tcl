@@ -259,6 +259,26 @@ dict for {net_name iterms} $resets {
 }
 detailed_placement
 
+# Pad the tree's insertion delay up to the clock budget with buffers
+# between the clock port and the tree's root. The views step checks the
+# routed result against the budget.
+if {[info exists ::env(CLOCK_BUDGET_BUFFERS)] && [llength $::env(CLOCK_BUDGET_BUFFERS)] > 0} {
+  set port [$block findBTerm $::env(CLOCK_BUDGET_PORT)]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu)}]]
+  set count 0
+  foreach cell $::env(CLOCK_BUDGET_BUFFERS) {
+    set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -location $location]
+    $buffer rename "clock_budget_$count"
+    [[$buffer findITerm Y] getNet] rename "clock_budget_net_$count"
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts "clock tree: budget buffer clock_budget_$count ($cell) after port [$port getName]"
+    incr count
+  }
+  detailed_placement
+}
+
 # Time ports against the built tree, as sign-off does, then repair setup
 # and hold at both corners
 set ::clock_tree_built 1
