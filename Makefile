@@ -15,6 +15,7 @@ include tools/flow.mk
 -include mk/signoff.mk
 -include mk/final.mk
 -include mk/drop.mk
+-include mk/formal.mk
 
 .PHONY: help model-test unit bench ci
 

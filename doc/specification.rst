@@ -689,6 +689,19 @@ It therefore reaches the check no earlier than the jump in the write count would
 synchronized reset has already dropped the alignment. A receive clock that stops without a reset
 is flagged by the lap comparison at the first read of an entry that it left unwritten.
 
+While the receive edge stays on one side of the core edge, the lap comparison never fails without
+the count comparison, since a read outside the window fails the count comparison first. If the
+receive phase moves across a core edge while the link is aligned, the lap comparison can fail one
+cycle before the count comparison, which then fails in the next cycle. The lap comparison alone
+flags a read only when the count synchronizer and the read register take one receive edge on
+opposite sides, because the edge falls within the skew between their clock branches. A read one
+cycle early then finds the previous lap in every cycle while the count distance stays at 2D-2
+(the early edge of its passing range), and without the lap comparison the link would read every
+word as idle with no window error. The property checks in ``tests/formal`` prove the first
+statement at a fixed phase, the second for a phase that moves by up to one cycle, and for the
+third that a lap failure without a count failure occurs only at a count distance of D-3 or 2D-2.
+Each runs with ``make formal-lap``, which also requires a copy with a widened count window to fail.
+
 Schedule control
 ----------------
 

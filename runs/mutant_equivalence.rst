@@ -94,10 +94,21 @@ The one survivor left is 7 of the link port's draw (and its twin in the final dr
 window test runs offsets one and two cycles outside each side of the window at every receive
 phase. One cycle outside, a simulation without clock-tree delays always finds the word's lap, so
 the link runs on with no flag, as the test demands; two cycles outside, the test demands the flag,
-and the mutant's survival shows that the write-count check alone raises it there. By reasoning
-from the receive FIFO's timing, not shown by any run, a read that finds a wrong lap the count
-check misses needs a receive clock edge within the clock trees' skew of the core edge, which a
-simulation without clock-tree delays does not give. So no test here shows this mutant, and it
+and the mutant's survival shows that the write-count check alone raises it there.
+
+The reason given for the survivor at release 1.2 (no read finds a wrong lap that the count check
+misses) rested on reasoning, and a property check on the link's receive unit shows that it holds
+only at a fixed phase (``make formal-lap``, files in ``tests/formal``; specification, Lap bit and receive
+reset hazard). At a fixed receive phase the lap flag never rises without the count flag: proved by
+k-induction, and every bench run holds one phase at a time, so no run here can show the mutant.
+When the receive phase moves across a core edge while the link is aligned, the lap flag rises one
+cycle before the count flag (counterexample of 42 steps, task ``wander``), so the mutant would set
+``stat_err_align`` one cycle late; that the count flag then follows in the next cycle is proved for
+a phase that moves by up to one cycle. When the count synchronizer's clock branch lags the read
+register's across a receive edge, the lap flag rises while the count check passes in every later
+cycle (counterexample of 58 steps, task ``skew_next``), and the mutant raises no window error at
+all. A bench run that moves the receive edge across a core edge during traffic and checks the
+cycle in which the flag rises would catch the mutant; until such a run is in the sign-off list it
 stays a listed survivor.
 
 The equivalence proofs below came first. They stay on record, and ``make equiv-mutants`` still
