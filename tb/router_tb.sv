@@ -1770,6 +1770,9 @@ module router_tb;
 
     // Two cycles outside each side
     window_edges('{0, RX_FIFO_DEPTH + 1, 2, RX_FIFO_DEPTH - 1}, 1);
+
+    // Receive edge moved across the core edge while aligned
+    window_wander(0);
   endtask
 
   // New receive phases, each set during a receive reset while the schedule is stopped
@@ -1833,6 +1836,83 @@ module router_tb;
                        rx_delay[link] + 1));
       end
     end
+  endtask
+
+  // One link at offset A+D+1 with its receive edge just after the core edge, where every read finds
+  // its lap, then moved earlier across the core edge while the link runs. The lap comparison sees
+  // the first read of an overwritten entry one cycle before the count comparison sees the jump in
+  // the write count, so the flag is checked in its exact cycle.
+  task automatic window_wander(input int link);
+    int after_edge_phase;
+    int before_edge_phase;
+    longint last_edge;
+    longint first_edge;
+    longint last_read;
+    longint replaced_read;
+    longint wrong_read;
+    longint write_ps;
+    after_edge_phase = 5;
+    before_edge_phase = period_ps - 5;
+
+    // Phase and read delays
+    receive_reset(link, $time + random_below(period_ps), 6 * period_ps, after_edge_phase);
+    settle(8);
+    for (int l = 0; l < LINKS; l++) rx_delay[l] = l == link ? RX_FIFO_DEPTH : 2;
+    note($sformatf("phase wander: link %0d at offset A+%0d, receive edge %0d ps after the core edge", link,
+                   rx_delay[link] + 1, rx_phase[link]));
+    clear_flags();
+    start_schedule(0);
+
+    // Phase move in mid-frame
+    // The phase changes while the clock is high, so that the clock's next edge already takes it.
+    // Mid-frame keeps the frame check out of the way.
+    wait_cycle(run_start + 512 + offset_model[link] + 128);
+    #(period_ps / 4);
+    last_edge = next_rx_edge(link, $time - period_ps);
+    rx_phase[link] = before_edge_phase;
+    first_edge = next_rx_edge(link, last_edge + period_ps / 2);
+
+    // First read with the wrong lap
+    // Reads count on from the last write at the old phase, since the read pointer steps once a core
+    // cycle and the write pointer once a receive cycle. A write before the read edge of the word D
+    // writes older leaves that read the next lap.
+    last_read = last_edge / period_ps + rx_delay[link];
+    wrong_read = -1;
+    for (int i = 0; i < 2 * RX_FIFO_DEPTH && wrong_read < 0; i++) begin
+      write_ps = first_edge + i * period_ps;
+      replaced_read = last_read + i + 1 - RX_FIFO_DEPTH;
+      if (write_ps < replaced_read * period_ps) wrong_read = replaced_read;
+    end
+    if (wrong_read < 0) begin
+      fail($sformatf("moving link %0d to %0d ps leaves every read its lap", link, before_edge_phase));
+      return;
+    end
+    note($sformatf("phase wander: link %0d edge %0d ps after cycle %0d, next at %0d ps, first wrong lap read in cycle %0d",
+                   link, last_edge % period_ps, last_edge / period_ps, first_edge % period_ps, wrong_read));
+    link_event(link, wrong_read, LINK_IDLE);
+
+    // Flag low in n+2 and high in n+3
+    wait_cycle(wrong_read + 2);
+    #(period_ps / 2);
+    if (stat_err_align[link] !== 1'b0) begin
+      fail($sformatf("stat_err_align[%0d] high in cycle %0d, before n+3 for the wrong lap read in cycle %0d", link,
+                     cycle, wrong_read));
+    end
+    wait_cycle(wrong_read + 3);
+    flag_set(FLAG_ALIGN + link, 0);
+    #(period_ps / 2);
+    if (stat_err_align[link] !== 1'b1) begin
+      fail($sformatf("stat_err_align[%0d] low in cycle %0d, n+3 for the wrong lap read in cycle %0d", link, cycle,
+                     wrong_read));
+    end else begin
+      note($sformatf("phase wander: stat_err_align[%0d] rose in cycle %0d", link, cycle));
+    end
+
+    // Only this link flags
+    wait_slot(2, 220);
+    stop_schedule(1'b0);
+    checkpoint("phase wander");
+    if (stat_err_align !== 4'(1 << link)) fail($sformatf("stat_err_align %b after the phase wander", stat_err_align));
   endtask
 
   // Table reloads: read before write, new entries 0 to 2, prompt starts
