@@ -416,3 +416,69 @@ parasitics. The record of each run is beside this table.
      - see record
      - n/a
      - 96,606
+   * - clock_budget
+     - link_port
+     - 1e39c90
+     - final, whole sign-off PASS; release bars PASS
+     - +48.4 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 19,719
+     - 8,783
+   * - clock_budget
+     - local_port
+     - 1e39c90
+     - final, whole sign-off PASS; release bars PASS; one budget buffer
+     - +40.1 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     - 0
+     - 0
+     - 15,200
+     - 9,392
+   * - clock_budget
+     - router
+     - 1e39c90
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +43.1 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - clock_budget (final drop)
+     - link_port
+     - 1e39c90
+     - final, whole sign-off PASS; release bars PASS
+     - +56.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 20,477
+     - 8,783
+   * - clock_budget (final drop)
+     - local_port
+     - 1e39c90
+     - final, whole sign-off PASS; release bars PASS; two budget buffers
+     - +40.1 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0
+     - 15,264
+     - 9,392
+   * - clock_budget (final drop)
+     - router
+     - 1e39c90
+     - final, whole sign-off OPEN (ir); flat timing met, hold +12.3 ps at FF
+     - +29.9 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606

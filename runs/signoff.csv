@@ -36,66 +36,66 @@ link_port_final,wire_length_um,167933
 local_port,bench_cycles,3844
 local_port,bench_hop_latency_cycles,12
 local_port,bench_payload_gbps,281.63
-local_port,cell_area_um2,2007.86
+local_port,cell_area_um2,2017.26
 local_port,core_area_um2,9181.9
 local_port,die_area_um2,9391.85
 local_port,excepted_endpoints,2
 local_port,exceptions,4
-local_port,hold_slack_ns,0.012142
+local_port,hold_slack_ns,0.013423
 local_port,period_ns,0.909
-local_port,power_mw,71.1501
-local_port,setup_slack_ns,0.040126
+local_port,power_mw,71.1551
+local_port,setup_slack_ns,0.040143
 local_port,synth_cells,10446
 local_port,timed_endpoints,16482
-local_port,wire_length_um,142970
+local_port,wire_length_um,143150
 local_port_final,bench_cycles,3844
 local_port_final,bench_hop_buffered_cycles,12
 local_port_final,bench_hop_bypassed_cycles,9
 local_port_final,bench_hop_latency_cycles,12
 local_port_final,bench_payload_gbps,281.63
-local_port_final,cell_area_um2,2013.47
+local_port_final,cell_area_um2,2024.56
 local_port_final,core_area_um2,9181.9
 local_port_final,die_area_um2,9391.85
 local_port_final,excepted_endpoints,2
 local_port_final,exceptions,4
-local_port_final,hold_slack_ns,0.01136
+local_port_final,hold_slack_ns,0.013326
 local_port_final,period_ns,0.909
-local_port_final,power_mw,71.1051
-local_port_final,setup_slack_ns,0.052945
+local_port_final,power_mw,71.1476
+local_port_final,setup_slack_ns,0.040087
 local_port_final,synth_cells,10400
 local_port_final,timed_endpoints,16494
-local_port_final,wire_length_um,145891
+local_port_final,wire_length_um,145204
 router,bench_cycles,3844
 router,bench_hop_latency_cycles,12
 router,bench_payload_gbps,281.63
-router,cell_area_um2,2392.04
+router,cell_area_um2,2230.71
 router,core_area_um2,95942.8
 router,die_area_um2,96606.5
 router,excepted_endpoints,28
 router,exceptions,9
-router,hold_slack_ns,0.011812
+router,hold_slack_ns,0.012919
 router,max_delays_ns,1.209
 router,period_ns,0.909
-router,power_mw,274.24
-router,setup_slack_ns,0.041649
+router,power_mw,274.453
+router,setup_slack_ns,0.043126
 router,synth_cells,7361
 router,timed_endpoints,22486
-router,wire_length_um,417051
+router,wire_length_um,431560
 router_final,bench_cycles,3844
 router_final,bench_hop_buffered_cycles,12
 router_final,bench_hop_bypassed_cycles,9
 router_final,bench_hop_latency_cycles,12
 router_final,bench_payload_gbps,281.63
-router_final,cell_area_um2,2548.99
+router_final,cell_area_um2,2301.99
 router_final,core_area_um2,95942.8
 router_final,die_area_um2,96606.5
 router_final,excepted_endpoints,28
 router_final,exceptions,9
-router_final,hold_slack_ns,0.011273
+router_final,hold_slack_ns,0.012188
 router_final,max_delays_ns,1.209
 router_final,period_ns,0.909
-router_final,power_mw,275.942
-router_final,setup_slack_ns,0.017701
+router_final,power_mw,275.816
+router_final,setup_slack_ns,0.029913
 router_final,synth_cells,7361
 router_final,timed_endpoints,22486
-router_final,wire_length_um,425309
+router_final,wire_length_um,432344
