@@ -210,6 +210,10 @@ is budgeted too. At 65 ps the link port's buffer-read path keeps 104 ps at the s
 base's 100 ps reserve. The offset is not trimmed to zero, since the memories' inputs, which
 registers launch, would then need more hold delay.
 
+Where the fabric inputs are short of setup after routing, the top's route ECO delays the local
+port's clock pin by one buffer at a time, as long as the fabric outputs keep 40 ps more slack than
+the inputs and the inputs keep 25 ps of hold. With the budget it adds none in either revision.
+
 Each view is written in a session with one corner, and it is timed on the SPEF that the same
 session writes from the extraction. Without the SPEF, the router's timer keeps its wire estimates,
 and the view of the local port read the hold time of ``ej_ready`` 34 ps short and its setup time

@@ -107,9 +107,14 @@ cycle before the count flag (counterexample of 42 steps, task ``wander``), so th
 a phase that moves by up to one cycle. When the count synchronizer's clock branch lags the read
 register's across a receive edge, the lap flag rises while the count check passes in every later
 cycle (counterexample of 58 steps, task ``skew_next``), and the mutant raises no window error at
-all. A bench run that moves the receive edge across a core edge during traffic and checks the
-cycle in which the flag rises would catch the mutant; until such a run is in the sign-off list it
-stays a listed survivor.
+all. The ``align_error`` run now ends with that move (commit f8b1f3a): a link aligned at A+D+1 with
+its receive edge 5 ps after the core edge has the edge moved to 5 ps before it in mid-frame, and
+the bench requires ``stat_err_align`` in exactly the third cycle after the first read that finds
+the wrong lap, which it derives from its own pointer count. The run passes on the design (first
+wrong-lap read in cycle 11457, flag in 11460) and fails on a copy with the synchronizer's stage 2
+stuck at 0 (``stat_err_align[0] low in cycle 11460, n+3 for the wrong lap read in cycle 11457``).
+Sign-off's mutants check with it reads 30 of 30 caught and 20 of 20 in the link port's default
+draw of both revisions (``runs/function_checks.txt``), so the survivor is caught.
 
 The equivalence proofs below came first. They stay on record, and ``make equiv-mutants`` still
 runs them.

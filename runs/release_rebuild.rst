@@ -139,3 +139,6 @@ Two fixes were tried and taken back, since each missed elsewhere:
 
 The cause that remains is the top's tree balancing the link ports on their views' longest clock
 path. It stays open.
+
+The miss was closed later, at commit 1e39c90, by a clock budget between the levels (record
+clock_budget).
