@@ -2,15 +2,16 @@
 # Equivalence of a level's netlist with its RTL
 #
 # tools/eqcheck/run.sh LEVEL [NETLIST [WORK]]
-# EQUIV_REMOVE_PORTS lists outputs that the check leaves out (scan_out once
-# the chains are stitched). Runs in the real folder behind build/, because
+# EQUIV_SYNTH_DIR names the synthesis folder whose sources and stages are
+# used (the final drop's). EQUIV_REMOVE_PORTS lists outputs that the check
+# leaves out (scan_out once the chains are stitched). Runs in the real folder behind build/, because
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder.
 set -euo pipefail
 
 level=$1
 root=$(pwd)
-synth=$root/build/$level/synth
+synth=$root/${EQUIV_SYNTH_DIR:-build/$level/synth}
 netlist=$(realpath "${2:-$synth/$level.v}")
 work=$(realpath -m "${3:-$root/build/$level/synth/equiv}")
 lib_dir=$(realpath "$root/${LIB_DIR:-build/lib/asap7}")
