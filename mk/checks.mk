@@ -4,7 +4,7 @@ ifndef EQUIV_SCRIPT
 include tools/flow.mk
 endif
 
-.PHONY: fourstate equiv-place-link_port cell-count utilization ir-router
+.PHONY: fourstate equiv-place-link_port cell-count utilization ir-router slvt-routed equiv-routed power-split
 
 # Run the router from unknown state and check its control outputs after reset
 fourstate:
@@ -41,6 +41,57 @@ utilization:
 		--placed $(call utilization_results,$(level))/3_place.def \
 		--routed $(call utilization_results,$(level))/6_final.def \
 		--target $(UTILIZATION_TARGET_$(level)) $(UTILIZATION_FLAGS) &&) true
+
+# Prove each level's routed netlist equal to its RTL, in both revisions,
+# with scan_en held at 0 and scan_out left out. Sign-off's own comparison
+# with the RTL leaves the parity networks' registers to random cycles. The
+# final drop's link port netlist is also compared with the base's RTL,
+# which the check must find different.
+EQUIV_ROUTED_LEVELS ?= link_port local_port router
+
+equiv-routed:
+	@status=0; \
+	for level in $(EQUIV_ROUTED_LEVELS); do \
+		echo "equivalence of the routed $$level"; \
+		EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) $(EQUIV_SCRIPT) $$level \
+			build/$$level/final/$$level.v build/$$level/equiv_routed || status=1; \
+		echo "equivalence of the final drop's routed $$level"; \
+		EQUIV_SYNTH_DIR=$(DROP_DIR)/$$level/synth EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) \
+			$(EQUIV_SCRIPT) $$level build/$$level/final-$(DROP)/$$level.v build/$$level/equiv_routed-$(DROP) || status=1; \
+	done; \
+	echo "comparing the final drop's routed link port with the base's RTL, which must differ"; \
+	if EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) $(EQUIV_SCRIPT) link_port \
+		build/link_port/final-$(DROP)/link_port.v build/link_port/equiv_routed_crossed; then \
+		echo "FAIL: the final drop's link port was proved equal to the base's RTL"; status=1; \
+	fi; \
+	exit $$status
+
+# Power of each level's sign-off run by component, each memory against
+# the specification's estimate, and the static drop per rail
+POWER_SPLIT_RUNS ?= link_port local_port router link_port_final local_port_final router_final
+
+power-split:
+	python3 scripts/power_split.py $(addprefix build/signoff/,$(POWER_SPLIT_RUNS))
+
+# SLVT share of each level's routed netlist, both revisions. The layout's
+# repair chooses among all three flavours, so the synthesized share says
+# little about the signed-off one. The link port is also counted against a
+# limit of 0.1%, which the check must fail, to show that it can.
+SLVT_ROUTED_LEVELS ?= link_port local_port router
+SLVT_ROUTED_VARIANTS ?= final final-$(DROP)
+
+slvt-routed:
+	@status=0; \
+	for variant in $(SLVT_ROUTED_VARIANTS); do \
+		for level in $(SLVT_ROUTED_LEVELS); do \
+			python3 scripts/slvt_share.py build/$$level/$$variant/$$level.v || status=1; \
+		done; \
+	done; \
+	echo "Counting the link port against a 0.1% limit, which must fail"; \
+	if python3 scripts/slvt_share.py build/link_port/final/link_port.v --limit 0.1; then \
+		echo "FAIL: the SLVT count passed a limit that the netlist exceeds"; status=1; \
+	fi; \
+	exit $$status
 
 # Static IR drop of the top, with each partition's power spread evenly over
 # the vias where the top's M6 straps join its M5 supply straps. Set

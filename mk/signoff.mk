@@ -51,6 +51,10 @@ signoff:
 	$(MAKE) --no-print-directory ir-router || status=1; \
 	echo "== utilization"; $(MAKE) --no-print-directory utilization || status=1; \
 	$(MAKE) --no-print-directory signoff-drop || status=1; \
+	echo "== SLVT share of the routed netlists"; $(MAKE) --no-print-directory slvt-routed || status=1; \
+	echo "== equivalence of the routed netlists with the RTL"; $(MAKE) --no-print-directory equiv-routed || status=1; \
+	echo "== power by component and memories against their estimates"; \
+	$(MAKE) --no-print-directory power-split || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: some steps failed"; fi; \
 	exit $$status
 

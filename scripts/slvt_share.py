@@ -40,7 +40,7 @@ def main():
         print(f"  {name:5} {counts.get(flavour, 0):8d}")
     print(f"  total {total:8d}")
     verdict = "PASS" if share <= arguments.limit else "FAIL"
-    print(f"{verdict}: SLVT share {share:.1f}% against at most {arguments.limit:.0f}%")
+    print(f"{verdict}: SLVT share {share:.1f}% against at most {arguments.limit:g}%")
     return 0 if verdict == "PASS" else 1
 
 
