@@ -148,3 +148,21 @@ signoff-router:
 			echo "note: no passing whole run of $$level in build/signoff/$$level"; \
 	done
 	signoff run signoff/router.toml -j 4 --out build/signoff/router
+
+# Pictures of the release's layouts in runs/pictures: each partition placed
+# and routed, the top placed, and the tops routed, which final-router and
+# drop-router write themselves
+.PHONY: pictures
+pictures:
+	@for level in link_port local_port; do \
+		for stage in 3_place:place 6_final:route; do \
+			picture=build/$$level/layout/reports/asap7/$$level/base/$${stage%%:*}.png; \
+			test -f $$picture || { echo "FAIL: no picture $$picture"; exit 1; }; \
+			cp $$picture runs/pictures/$${level}_$${stage##*:}.png; \
+			echo "pictures: $$picture -> runs/pictures/$${level}_$${stage##*:}.png"; \
+		done; \
+	done
+	$(call router_flow) run OPENROAD_EXE="$(LAYOUT_VIEWER) -gui" QT_QPA_PLATFORM=offscreen \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl LAYOUT_STAGE=3_place
+	cp $(ROUTER_REPORTS)/3_place.png runs/pictures/router_place.png
+	@echo "pictures: $(ROUTER_REPORTS)/3_place.png -> runs/pictures/router_place.png"
