@@ -971,6 +971,30 @@ from this figure, and it does not move with the hold buffers, clock tree and rep
 layout run adds in different numbers. ``make utilization`` reports the measure for each partition,
 with the placed and routed figures (every cell but taps and fill, over the core) beside it.
 
+Threshold flavours, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At most 28% of each level's cells may be SLVT. Synthesis and the layout's repair choose among RVT,
+LVT and SLVT, so the share is counted on each level's routed netlist (``make slvt-routed``).
+
+The static IR drop may reach 3% of the supply on each rail. It is shared as 2.0% for the top and
+1.0% for each partition, and a partition's drop adds to the top's at its supply pins. The power
+behind the drop takes, for each memory, the larger of what its Liberty gives on the workload and
+the estimate below. Where the Liberty gives less, the difference is added with ``power.macro_mw``
+in the level's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Estimate for static IR drop
+   * - Flit buffer word (128x64)
+     - 1.5 mW
+   * - Ejection buffer word (64x64)
+     - 1.0 mW
+   * - Slot table (256x34)
+     - 0.8 mW
+
 Revisions and RTL freeze
 ------------------------
 

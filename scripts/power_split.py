@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-# Static IR estimate of each memory, specification section Power and IR
+# Static IR estimate of each memory (specification, Threshold flavours, power and IR drop)
 ESTIMATE_MW = {"fakeregfile_128x64": 1.5, "fakeregfile_64x64": 1.0, "fakeram7_256x34": 0.8}
 
 GROUPS = ["clock", "sequential", "combinational", "macro", "leakage"]
