@@ -405,8 +405,8 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Only the function and the timing inside the partitions differ. The figures are from the whole
-sign-off runs of each level in the clean rebuild of both revisions (run records Clean rebuild of
-both revisions, and Final drop), setup at the slow corner and power at the typical corner.
+sign-off runs of each level in release 1.3's rebuild of both revisions (run record Clock budget
+between the levels), setup at the slow corner and power at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -430,18 +430,173 @@ both revisions, and Final drop), setup at the slow corner and power at the typic
      - +48.4 ps, +3.9 ps
      - +56.5 ps, +10.1 ps
    * - Local port, worst setup and hold slack
-     - +40.1 ps, +12.1 ps
-     - +52.9 ps, +11.4 ps
+     - +40.1 ps, +13.4 ps
+     - +40.1 ps, +13.3 ps
    * - Top power (partitions included)
-     - 274.2 mW
-     - 275.9 mW
+     - 274.5 mW
+     - 275.8 mW
    * - Top, worst setup and hold slack
-     - +41.6 ps, +11.8 ps
-     - +17.7 ps, +11.3 ps
+     - +43.1 ps, +12.9 ps
+     - +29.9 ps, +12.2 ps
    * - Buffer read to crossbar input register, slow corner
-     - 124.0 ps (link port), 175.8 ps (local port), with no mux
-     - 123.1 ps (link port), 147.4 ps (local port), through the bypass mux
+     - 124.0 ps (link port), 174.4 ps (local port), with no mux
+     - 123.1 ps (link port), 153.6 ps (local port), through the bypass mux
 
 The ports' budgets are the same in both revisions, and so are the views' pins. The timing arcs
 of the views differ by the layouts, so a top built on one revision's views must be timed again on
 the other's.
+
+Power and IR drop by component
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's, from the whole runs of release 1.3's rebuild (run record Clock
+budget between the levels), at the typical corner on the top-level testbench's workload, and
+``make power-split`` prints them from those runs. The groups add up to the total, and leakage lies
+within them. Every figure that holds a memory is an estimate, because the memories' power views
+are typical-only. The hold-delay cells are the layout's hold buffers and the delay cells on the
+receive inputs, and the clock cells are the clock trees' buffers, budget buffers included. Both
+are counted by instance from sign-off's instance table. The top's own cells are its total less the
+partitions, which it counts with their own runs' power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Link port
+     - Local port
+     - Top (own cells)
+     - Link port, final drop
+     - Local port, final drop
+     - Top, final drop (own cells)
+   * - Total
+     - 48.0
+     - 71.2
+     - 274.5 (11.2)
+     - 48.1
+     - 71.1
+     - 275.8 (12.1)
+   * - Clock
+     - 2.76
+     - 1.58
+     - 1.17
+     - 2.76
+     - 1.59
+     - 1.30
+   * - Sequential
+     - 7.09
+     - 3.25
+     - 2.44
+     - 7.10
+     - 3.25
+     - 2.51
+   * - Combinational
+     - 4.64
+     - 2.38
+     - 7.53
+     - 4.85
+     - 2.43
+     - 8.30
+   * - Macros (memories; at the top, the partitions)
+     - 33.55
+     - 63.94
+     - 263.30
+     - 33.43
+     - 63.88
+     - 263.72
+   * - Leakage, within the groups above
+     - 0.78
+     - 1.44
+     - 0.03
+     - 0.78
+     - 1.45
+     - 0.06
+   * - Hold-delay cells
+     - 0.69 (1.4%, 2,342 cells)
+     - 0.43 (0.6%, 2,015 cells)
+     - 0.05 (512 cells)
+     - 0.74 (1.5%, 2,606 cells)
+     - 0.46 (0.6%, 2,214 cells)
+     - 0.05 (725 cells)
+   * - Clock tree cells
+     - 2.76 (5.7%)
+     - 1.58 (2.2%)
+     - 1.12 (0.4%)
+     - 2.76 (5.7%)
+     - 1.59 (2.2%)
+     - 1.24 (0.5%)
+
+The memories take 70% of the link port's power and 90% of the local port's. Of each word
+memory's 6.1 mW, 5.9 mW is internal power that is the same for every instance, whatever its reads
+and writes. Sign-off's figure for each memory instance lies far
+above the specification's estimate for static IR drop, so no ``power.macro_mw`` is added and
+every IR figure below rests on sign-off's own memory power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - Sign-off, each (base and final drop)
+     - Specification's estimate
+   * - Flit buffer word (128x64)
+     - 5 in each port
+     - 6.06 to 6.11 mW
+     - 1.5 mW
+   * - Ejection buffer word (64x64)
+     - 5 in the local port
+     - 6.07 to 6.09 mW
+     - 1.0 mW
+   * - Slot table (256x34)
+     - 1 in each port
+     - 3.09 mW
+     - 0.8 mW
+
+Each rail's drop is the top's at a partition's supply pins plus the partition's own inside it. The
+sum along the hierarchy below takes the top's worst point, which lies at the local port's supply
+straps on VDD, and the worst partition's drop, so it bounds every cell's drop. Sign-off's figure
+for the top is open (below), and ``make ir-router``'s stands in for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Link port (sign-off)
+     - Local port (sign-off)
+     - Top (``make ir-router``)
+     - Top (sign-off, open)
+     - Sum, top and worst partition
+     - Limit
+   * - VDD, base
+     - 0.26%
+     - 0.58%
+     - 1.93%
+     - 6.03%
+     - 2.51%
+     - 3%
+   * - VSS, base
+     - 0.29%
+     - 0.55%
+     - 1.59%
+     - 4.90%
+     - 2.14%
+     - 3%
+   * - VDD, final drop
+     - 0.25%
+     - 0.58%
+     - 1.93%
+     - 6.04%
+     - 2.51%
+     - 3%
+   * - VSS, final drop
+     - 0.31%
+     - 0.55%
+     - 1.59%
+     - 4.91%
+     - 2.14%
+     - 3%
+
+Sign-off's ir check of the top loads each partition's whole power onto the middle of its M5
+straps, one row of the top's grid, where in the layout a partition's current enters at its 465
+(link port) or 495 (local port) crossings with the top's M6 straps. ``make ir-router`` spreads it
+over those crossings. With sign-off's figure the sum would be 6.6% on VDD, so the top's ir row
+stays open with that reason.
