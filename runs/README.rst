@@ -482,3 +482,53 @@ parasitics. The record of each run is beside this table.
      - 0
      - n/a
      - 96,606
+   * - parity_equivalence (chains rebuilt only)
+     - link_port
+     - 16a7272, synthesis rule changed
+     - final; sign-off rtl and equiv only: 28 points on random cycles
+     - +21.3 (layout)
+     - 0
+     - +4.7 (layout)
+     - n/a
+     - n/a
+     - 19,722
+     - 8,783
+   * - parity_equivalence (nothing rebuilt)
+     - link_port
+     - 16a7272, synthesis rule changed
+     - final; sign-off rtl and equiv only: 34 points on random cycles
+     - +24.1 (layout)
+     - 0
+     - +4.5 (layout)
+     - n/a
+     - n/a
+     - 19,323
+     - 8,783
+
+Pictures
+--------
+
+Each picture in ``runs/pictures`` is drawn from a layout of the clean ``make signoff`` run of
+commit 1e39c90 (record clock_budget), which is release 1.3's and 1.4's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Layout
+     - Made by
+   * - ``link_port_place.png``, ``local_port_place.png``
+     - each partition after detailed placement (``3_place``)
+     - ``make place-LEVEL``, copied by ``make pictures``
+   * - ``link_port_route.png``, ``local_port_route.png``
+     - each partition's final routed layout (``6_final``)
+     - ``make final-LEVEL``, copied by ``make pictures``
+   * - ``router_place.png``
+     - the top after detailed placement, on the partitions' final views
+     - ``make pictures``
+   * - ``router_route.png``
+     - the top's final routed layout
+     - ``make final-router``
+   * - ``router_route_bypass.png``
+     - the final drop's top, routed
+     - ``make drop-router``
