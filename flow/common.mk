@@ -51,6 +51,10 @@ export CLOCK_BUDGET_SLOW = 203 12 65
 export CLOCK_BUDGET_TYPICAL = 147 9 47
 export CLOCK_BUDGET_FAST = 116 7 37
 
+# Largest distance of the typical and fast means from the slow corner's
+# mean scaled by the budget's ratio, in ps
+export CLOCK_BUDGET_TRACKING = 3
+
 # Timing repair after the tree and at global route, both corners. The
 # hold margin covers the flat timing at the top, which reads hold inside
 # a partition a few picoseconds worse than the partition alone.

@@ -90,6 +90,42 @@ if {$routed} {
     }
     puts [format "abstract: %s within the clock budget %.1f +/- %.1f ps, macros %.1f to %.1f ps after it (at most %.1f)" \
       $port $target $tolerance $early $late $offset]
+
+    # Hold the mean to the slow corner's, scaled as the budget scales. The
+    # top balances its tree at the slow corner only, so a partition that
+    # scales apart from the others stands off the top's mean at the fast
+    # corner by that much. The slow view, written first, holds its mean.
+    if {$corner ne "slow" && [info exists ::env(CLOCK_BUDGET_TRACKING)]} {
+      set slow_view $folder/$::env(DESIGN_NAME)_slow.lib
+      if {![file exists $slow_view]} {
+        error "abstract: the tracking check needs the slow view $slow_view"
+      }
+      set slow_mean ""
+      set in_pin 0
+      set in_path 0
+      foreach line [split [read [set channel [open $slow_view]]] "\n"] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+          set in_pin [expr {$name eq $port}]
+        } elseif {$in_pin && [regexp {timing_type : min_clock_tree_path;} $line]} {
+          set in_path 1
+        } elseif {$in_path && [regexp {^\s*values\("([^,"]+)} $line -> first]} {
+          set slow_mean $first
+          break
+        }
+      }
+      close $channel
+      if {$slow_mean eq ""} {
+        error "abstract: no clock-tree path of $port in $slow_view"
+      }
+      set expected [expr {$slow_mean * $target / [lindex $::env(CLOCK_BUDGET_SLOW) 0]}]
+      set tracking $::env(CLOCK_BUDGET_TRACKING)
+      if {abs($mean - $expected) > $tracking} {
+        error [format "abstract: %s registers' mean arrival %.1f ps is %+.1f ps from the slow corner's %.1f ps scaled to %.1f ps, outside +/- %.1f ps" \
+          $port $mean [expr {$mean - $expected}] $slow_mean $expected $tracking]
+      }
+      puts [format "abstract: %s mean %.1f ps tracks the slow corner's %.1f ps scaled to %.1f ps within %.1f ps (at most %.1f)" \
+        $port $mean $slow_mean $expected [expr {abs($mean - $expected)}] $tracking]
+    }
   }
 
   set text [split [read [set channel [open $view]]] "\n"]
