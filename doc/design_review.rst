@@ -6,7 +6,9 @@ plan, and who worked concrete cases through it. Findings 1 to 10 come from that 
 findings 11 to 15 from a second review after the plan had been refined. Findings 16 to 18 came up
 while the partitions were integrated, and findings 20 to 22 from the top's first layouts. Findings
 23 to 27 come from a review of the final drop (cut-through bypass), made from the requirements,
-the specification, the interface and the integration notes. Each fix is recorded in the
+the specification, the interface and the integration notes. Findings 28 to 35 come from a review
+of the clock budget between the top and its partitions, made from the requirements, the
+specification, the integration notes and the floorplan document. Each fix is recorded in the
 specification, the interface, the integration notes or the floorplan document.
 
 .. list-table::
@@ -234,3 +236,70 @@ specification, the interface, the integration notes or the floorplan document.
        earlier drift that keeps both hops within them (A+3: 2, A+4: 1, A+5: 0 cycles).
      - test=phase_sweep, and the final drop's test=workload and test=bypass,bypass_crc,bypass_ecc,
        measure the hops at alignment. Drift after alignment is not simulated.
+   * - 28
+     - The port budgets count from each partition's mean and leave out the spread of up to 30 ps
+       that the top's tree leaves between the groups' means at SS. A path between two levels that
+       each close at 0 ps misses by 5 ps flat, and a chip pin's path through the local port by up
+       to 30 ps.
+     - high
+     - The specification and the integration notes (section Clocks) state that the budgets do not
+       carry the spread, and that flat timing and the top's sign-off, which times the chip pins
+       through the views with the real tree, close the paths between the levels. No budget is
+       changed: both checks pass with margin in both revisions, and a 15 ps top skew bound did
+       not narrow the spread.
+     - ``make flat-timing`` and ``make drop-flat-timing`` (setup +18.3 ps and +28.9 ps at SS), the
+       tops' sign-off slack
+   * - 29
+     - The hold account at FF leaves out the 17 ps spread: 15 ps of partition hold margin, less
+       6 ps for flat timing and 2 ps of tracking, less 17 ps, gives -10 ps on the local port's
+       inputs fed straight from chip pins.
+     - medium
+     - The integration notes state the gap and name flat timing at the fast corner as the check
+       that covers it.
+     - ``make flat-timing`` and ``make drop-flat-timing`` (hold +13.0 ps and +12.3 ps at FF), the
+       tops' sign-off hold
+   * - 30
+     - Each corner's window was checked alone. A partition at 215 ps (SS) and 109 ps (FF) and one
+       at 191 ps and 123 ps both passed, and after balancing at SS stood 27.7 ps apart at FF.
+     - medium
+     - The views step holds each partition's typical and fast means to its slow mean scaled by
+       147/203 and 116/203, within 3 ps, and stops the build otherwise.
+     - the views step of every partition in both revisions (largest distance 2.1 ps, the final
+       drop's local port at FF); it stops the build with a 0.5 ps bound
+   * - 31
+     - The bypass budget table gives the local port's memory clock 87 ps after its registers, over
+       the 65 ps bound, and budget buffers ahead of the tree cannot change that offset.
+     - medium
+     - The figure came from the views before the budget, which gave the latest sink. The notes say
+       so under the table and give the measured offsets under the budget: 13 to 41 ps in the local
+       port of both revisions.
+     - the views step's macro offset check; ``make bypass-local_port`` (174.4 ps base, 153.6 ps
+       with the mux)
+   * - 32
+     - The notes kept the memory clock offset because a zero offset would need more hold delay on
+       the memories' inputs. A later memory clock needs more hold delay on them, not less.
+     - low
+     - The notes give the offset's real trade: setup time on the memories' address and data inputs
+       against hold on those inputs and setup on the buffer-read path.
+     - the partitions' sign-off hold at the memory pins
+   * - 33
+     - At the 65 ps bound the link port's buffer-read path keeps 104 ps by the 129.4 ps figure but
+       99 ps by the clean rebuild's 124.0 ps, under the 100 ps reserve.
+     - low
+     - The notes state that the buffer-read reserve check on each routed layout guards the path,
+       not the bound, and derive its room from the measured 124.0 ps.
+     - ``make bypass-link_port`` (124.0 ps base, 123.1 ps with the mux)
+   * - 34
+     - The window's centre (203 ps) was not derived, and the macro bounds at TT and FF are rounded
+       down from the slow corner's 65 ps scaled.
+     - low
+     - The notes derive the centre and width from the link port's tree and the local port's budget
+       buffer steps. The rounding is kept, since it only tightens the bound.
+     - the views step
+   * - 35
+     - A top tree balanced on one revision's views is off by up to the window's 24 ps for the other
+       revision's partitions, on top of the spread, and the notes asked only for a new timing run.
+     - low
+     - The notes state that each revision's top is laid out again, tree included, on its own
+       partitions' views.
+     - ``make drop-router`` and ``make drop-flat-timing``

@@ -182,20 +182,36 @@ and floorplan.
 Each partition's view gives this mean, as measured on its routed layout at the view's corner, to
 the top's tree builder as the clock pin's clock-tree path at every input slew, in place of the
 latest sink that the timing model writes. The top's tree then aims every partition's registers and
-its own at one mean at the slow corner, where it balances, and each partition's port margins carry
-into flat timing. The tree keeps its sinks within its 30 ps skew bound and spends that room on
-timing, so the groups' means still differ by up to 30 ps at the slow corner and 17 ps at the fast
-corner (run record Clock budget between the levels). The views step checks the mean and the macro offset against the table at
-each corner and stops the build when either falls outside. The local port meets the budget with buffers between its clock pin and its tree's
-root (one in the base, two in the final drop), and the link port with its tree alone.
+its own at one mean at the slow corner, where it balances. The views step checks the mean and the
+macro offset against the table at each corner, and the typical and fast means against the slow
+mean scaled by the table's ratios (147/203 and 116/203) within 3 ps. It stops the build when any
+of them falls outside. The local port meets the budget with buffers between its clock pin and its
+tree's root (one in the base, two in the final drop), and the link port with its tree alone.
 
-The targets are the link port's own tree, whose registers clock 196 ps to 198 ps after the pin at
-the slow corner. The tolerance bounds the two things the top cannot balance. The top evens out
-partitions that differ by up to 24 ps with about one tree buffer. At the fast corner the partitions'
-trees and the top's buffers scale alike (0.57 of the slow corner's delay), so two partitions lined
-up at the slow corner stand within about 2 ps of each other at the fast corner, well inside the
-15 ps hold margin of the partitions' flows, less the 4 to 6 ps by which flat timing reads hold
-inside a partition worse than the partition alone.
+The window must hold the link port's tree alone, whose registers clock 196 ps to 198 ps after the
+pin at the slow corner in both revisions, and a local port padded by whole budget buffers, each of
+which adds 20 to 25 ps. Its width of 24 ps is what the top evens out with about one tree buffer,
+so any two partitions inside it can be balanced, and a step of one budget buffer always lands
+inside it. The centre of 203 ps leaves the link port 5 ps above the early edge, and the local port, whose
+tree alone gives 162 to 177 ps, lands at 198 ps with one buffer and 208 ps with two. The other corners scale the slow corner's figures by the
+partitions' own ratio of fast to slow delay (0.57) and typical to slow (0.72), and the tracking
+check holds each partition to that ratio. The macro bounds are rounded down, so that they never
+allow more than the slow corner's 65 ps scaled.
+
+The port budgets of the section Partition port budgets count from a partition's mean, and they do
+not carry the spread that the top's tree leaves between the groups' means. The tree keeps its sinks
+within its 30 ps skew bound and spends that room on timing, so the means still differ by up to
+30 ps at the slow corner and 17 ps at the fast corner (run record Clock budget between the levels).
+A path between two levels that each close at 0 ps can then miss by up to 5 ps flat (the 25 ps of
+uncertainty counted twice, less the spread), and a chip pin's path through the local port by up to
+the spread itself. Hold on the partition inputs fed straight from chip pins has the same gap at the
+fast corner: the partitions' 15 ps hold margin, less the 4 to 6 ps by which flat timing reads hold
+inside a partition worse, does not cover a 17 ps spread. The budgets therefore do not close the
+hierarchy by themselves. Flat timing of the routed hierarchy, in every mode at the slow and fast
+corners, and the top's own sign-off, which times the chip pins through the partitions' views with
+the real tree, are the checks that do. Both pass in both revisions (flat setup +18.3 ps and hold
++13.0 ps at the base, +28.9 ps and +12.3 ps at the final drop). A top tree with a tighter skew bound
+(15 ps) did not narrow the spread.
 
 Before this budget, each view gave the tree builder its latest sink, a memory clock pin, 30 to 65
 ps after the registers. The top therefore clocked the partitions' registers 14 to 80 ps ahead of
@@ -204,11 +220,13 @@ the final drop's flat timing missed hold at the fast corner by 9.9 ps at the loc
 inputs (run record Clock budget between the levels).
 
 A macro clock pin hangs on the register tree one buffer after a leaf's input net, beside the
-macro, and clocks after the registers' mean. The buffer-read path launches from it, so its offset
-is budgeted too. At 65 ps the link port's buffer-read path keeps 104 ps at the slow corner
-(909 - 25 - 65 - 240 - 35 - 440, in the terms of the table under Bypass path budget), above the
-base's 100 ps reserve. The offset is not trimmed to zero, since the memories' inputs, which
-registers launch, would then need more hold delay.
+macro, and clocks after the registers' mean: 13 to 28 ps in the base's link port, 15 to 61 ps in
+the final drop's, and 13 to 41 ps in the local port of both revisions, at the slow corner. The
+offset gives the memories' address and data inputs, which registers launch, that much more setup
+time, and it costs the same in hold on those inputs and in setup on the buffer-read path, which
+launches from the memory clock. The buffer-read reserve check on each routed layout, not the bound,
+guards that path: at the base's measured 124.0 ps, the link port's path keeps the 100 ps reserve
+up to an offset about 24 ps above its own, so the 65 ps bound is not a promise of the reserve.
 
 Where the fabric inputs are short of setup after routing, the top's route ECO delays the local
 port's clock pin by one buffer at a time, as long as the fabric outputs keep 40 ps more slack than
@@ -284,9 +302,16 @@ The mux figure is the kit's AND-OR gate (two inputs of two) at the slow corner, 
 input slew and 3 to 6 fF of load. Its select is a register loaded one cycle ahead from the action,
 so only the data arc lies on the path, and the select's buffer tree to the 272 flit bits and the
 valid bit has a whole cycle. The 100 ps that the base keeps on this path in each port (the
-buffer-read reserve check on the routed layout) covers the mux with at least 25 ps to spare. The
-local port's memory clock lags its registers by 47 ps more than the link port's, yet its layout
-leaves it 50 ps more slack.
+buffer-read reserve check on the routed layout) covers the mux with at least 25 ps to spare. In
+these layouts the local port's memory clock lagged its registers by 47 ps more than the link
+port's, yet its layout left it 50 ps more slack.
+
+The table is the derivation made before the final drop was laid out, on the layouts of run record
+Partitions to routed layout, whose views gave each clock pin its latest sink. Under the clock
+budget (section Clocks) the memory clock pins stand 13 to 41 ps after the registers' mean in the
+local port, not 87 ps, and the measured paths are 124.0 ps (link port) and 174.4 ps (local port)
+in the base and 123.1 ps and 153.6 ps through the bypass mux in the final drop (section What
+differs between the revisions).
 
 The final drop's sign-off must report this path in both ports, from the routed layouts with
 extracted wires at the slow corner, and its setup timing must pass there. Run the buffer-read
@@ -443,8 +468,11 @@ between the levels), setup at the slow corner and power at the typical corner.
      - 123.1 ps (link port), 153.6 ps (local port), through the bypass mux
 
 The ports' budgets are the same in both revisions, and so are the views' pins. The timing arcs
-of the views differ by the layouts, so a top built on one revision's views must be timed again on
-the other's.
+and the mean clock arrivals of the views differ by the layouts. A partition's mean may move within
+the budget's window between the revisions (the local port's moves by 10 ps at the slow corner), so
+a top tree balanced on one revision's views is not balanced for the other's. Each revision's top is
+therefore laid out again on its own partitions' views, clock tree included, as ``make drop-router``
+does, and timed flat again.
 
 Power and IR drop by component
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -938,6 +938,11 @@ after that mean. The integration notes derive both.
      - 116 ps +/- 7 ps
      - 0 to 37 ps
 
+The typical and fast means must also lie within 3 ps of the partition's slow mean scaled by the
+table's ratio (147/203 and 116/203), because the top balances its tree at the slow corner alone.
+The budget bounds the partitions' clocks, not the spread of up to 30 ps that the top's tree leaves
+between the groups, so the flat timing of the hierarchy closes the paths between the levels.
+
 The top is a 2:1 rectangle along the die's south edge, with its southeast corner notched for the
 clock generator. The four link ports stand in a row along the south edge, west of the notch, with
 ``u_link3`` beside it, and take their PCS pins on their south edges. The local port stands in the
