@@ -12,8 +12,11 @@ adds cut-through bypass: slot-table bit 19 sends the word received in a slot str
 crossbar. Its RTL and testbench are the patches in `eco/`, which `make final-src` applies to a copy
 of the base, and it is laid out again in the base's outline, pins, macro places and power grid.
 
-Release 1.3 is commit 1e39c90 (see Releases below). Its layouts and sign-off figures come from
-one uninterrupted `make signoff` in a clean checkout of that commit (run record `clock_budget`).
+Release 1.4 (see Releases below) adds measurements, proofs and documents to release 1.3's
+layouts, which no change of 1.4 alters. Its layouts and sign-off figures come from one
+uninterrupted `make signoff` in a clean checkout of release 1.3, commit 1e39c90 (run record
+`clock_budget`), and the figures that 1.4 adds from the make targets named in the table, run on
+those layouts.
 
 ![The routed top level of the final drop](runs/pictures/router_route_bypass.png)
 
@@ -41,8 +44,10 @@ comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout o
 | Outline, pins, macros, power grid | final drop as the base | link port 64.8 x 135.54 um, local port 142.56 x 65.88 um, top 439.56 x 219.78 um with the 109.89 um notch | unchanged: floorplan check and sign-off's frozen check against the base pass at every level | make signoff |
 | Channels between partitions | at most 12 um | 8.64 um between link ports, 11.88 um under the local port | the same | floorplan check |
 | Routing | partitions M1-M5 on the default seed, top M1-M7 | 0 markers | 0 markers | sign-off runs |
-| Static IR drop | 1.0% per partition, 2.0% top | partitions pass; top 1.93% (VDD) and 1.59% (VSS) by `make ir-router`, sign-off reads 6.03% and 4.90% (open) | partitions pass; top 1.93% (VDD) and 1.59% (VSS) by `make ir-router`, sign-off reads 6.04% and 4.91% (open) | sign-off runs, `make ir-router` |
-| Power | estimate | top 274.5 mW (link port 48.0 mW, local port 71.2 mW) | top 275.8 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% in sum | link port 0.26% (VDD) and 0.29% (VSS), local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.03% and 4.90% (open); sum with the worst partition 2.51% and 2.14% | link port 0.25% and 0.31%, local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.04% and 4.91% (open); sum 2.51% and 2.14% | sign-off runs, `make ir-router`; every memory's power is at least the specification's estimate |
+| SLVT share of the routed netlists | at most 28% of each level's cells | link port 0.5%, local port 15.2%, top's own cells 10.2% | link port 2.5%, local port 20.3%, top's own cells 16.2% | `make slvt-routed` on clock_budget's layouts |
+| Equivalence of the routed netlists with the RTL | every compare point proved | sign-off's rtl check passes with 47 of 13,546 (link port) and 60 of 8,204 (local port) points on random cycles, all behind parity networks; `make equiv-routed` proves every level | 45 of 13,552 and 60 of 8,210 on random cycles; `make equiv-routed` proves every level | sign-off runs, `make equiv-routed`; record parity_equivalence |
+| Power | estimate | top 274.5 mW (link port 48.0 mW, local port 71.2 mW; memories 70% and 90% of them) | top 275.8 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs; by component in the integration notes (`make power-split`) |
 | Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
 | Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top; mutants: top 30 of 30 and 20 of 20, link port 29 of 30 and 20 of 20 (30 of 30 with the phase-wander check), local port 30 of 30 and 20 of 20 | the same; link port 30 of 30 and 20 of 20 with the phase-wander check | sign-off runs; link ports' function checks at f8b1f3a |
 
@@ -93,6 +98,23 @@ Closed:
   release 1.3), and sign-off's mutants check of the link port with it reads 30 of 30 and 20 of 20 in both revisions.
 - Every listed miss stands in `signoff/pending`, under a key without a colon for the project's own
   checks: the strict-window run and the undecided step of `make equiv-mutants`.
+- SLVT share of the signed-off layouts: `make slvt-routed`, a step of `make signoff`, counts every
+  level's routed netlist in both revisions against 28% and fails on a lower limit. The highest is
+  the final drop's local port at 20.3%.
+- Every routed netlist of both revisions is proved equal to its RTL by `make equiv-routed`, a step
+  of `make signoff`, which finds the final drop's link port different from the base's RTL.
+  Sign-off's own rtl check rests some points on random cycles (below, under Open).
+- Power by component (clock, sequential, combinational, memories, leakage, hold-delay cells and
+  clock tree) and IR drop per level and rail stand in the integration notes (section Power and IR
+  drop by component). Sign-off gives every memory 3.1 to 6.1 mW at the workload, above the
+  specification's estimates for static drop (0.8 to 1.5 mW), so no power is added. Each rail's
+  sum along the hierarchy is 2.51% (VDD) and 2.14% (VSS) in both revisions, with the top's figure
+  from `make ir-router`, against 3%.
+- The clock budget between the top and its partitions was reviewed from the requirements and the
+  documents, and its eight findings stand in the design review (findings 28 to 35). The views step
+  now also holds each partition's typical and fast mean arrival to its slow mean, scaled, within
+  3 ps (largest distance 2.1 ps), and the documents state that the budgets leave the top tree's
+  spread to flat timing. No layout changed.
 
 Open:
 - Static IR drop of the top, in both revisions (`signoff/pending`, reason 'tool:'). Sign-off's ir
@@ -101,6 +123,17 @@ Open:
   (6.04% and 4.91% at the final drop). In the layout a partition's current enters the top's grid at its 465
   to 495 strap crossings. The project's check, `make ir-router`, loads them so and reads 1.93%
   (VDD) and 1.59% (VSS) at both revisions, against 2.0%.
+- Sign-off's rtl check, which compares each partition's routed netlist with the RTL, passes but
+  proves not every compare point: 47 of 13,546 at the link port and 60 of 8,204 at the local port
+  (45 of 13,552 and 60 of 8,210 in the final drop) rest on 20,000 random cycles. Every one is a
+  register behind a parity network: the flit buffer's SEC-DED check and parity bits
+  (`u_buffer.write_code`), the decoders' error flags, the transmit CRC (`u_transmit.tx_flit[287:272]`),
+  the receive CRC check, the ejection buffer's code words and the configuration packet's CRC check.
+  Synthesis shares partial XORs between the bits of one code, so the netlist holds no node that
+  matches the RTL's reduction trees, and parities of 30 to 136 inputs built in two orders lie
+  beyond the comparison's search. Synthesis without its parity rebuild still left 28 and 34 such
+  points on the link port (record parity_equivalence). `make equiv-routed` proves these registers
+  too; the tops are proved in full by sign-off.
 - `make equiv-mutants` fails at the flit buffer's own step of the idle-write mutants' proof (no
   answer at budgets up to 14,000 s); its proof of the parser's bit 22 mutant passes. The bench
   catches both idle-write mutants through the memories' write counts (specification,
@@ -115,8 +148,9 @@ Open:
   takes about three delay cells for the branch's own 55 to 72 ps.
 - The groups of registers in flat timing still stand up to 30 ps apart at the slow corner in the
   base (17 ps at the fast corner), within the top's 30 ps skew bound, which the tree spends on
-  timing. The base's flat setup fell from +42.2 to +18.3 ps at SS, on `ej_ready` into the local
-  port's ejection register.
+  timing. The port budgets do not carry that spread (design review, finding 28), so flat timing
+  closes the paths between the levels. The base's flat setup fell from +42.2 to +18.3 ps at SS, on
+  `ej_ready` into the local port's ejection register.
 
 ## Releases
 
@@ -155,6 +189,10 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make equiv-mutants` | equivalence of the mutants that no output can show: the parser's on the whole top, the idle writes unit by unit (`tests/cases/equivalent_units.tsv`), and two checks that must find a difference |
 | `make formal-lap` | property checks of the receive window's lap check against its count check (`make formal-lap-traces` rebuilds the two counterexamples) |
 | `make ir-router` | static drop of the top with each partition's current spread over its supply straps |
+| `make slvt-routed` | the SLVT share of every level's routed netlist, both revisions, against 28% |
+| `make equiv-routed` | proof of every level's routed netlist, both revisions, against its RTL |
+| `make power-split` | each sign-off run's power by component, each memory against the specification's estimate, and the drop per rail |
+| `make pictures` | the pictures in `runs/pictures` from the current layouts |
 | `make scan-shift`, `make scan-capture` | scan shift through every chain, and capture of every clock domain, in each level's routed netlist |
 | `make final-src` | the final drop's sources: a copy of the base with the patches in `eco/` applied |
 | `make drop-synth drop-layout-link_port drop-layout-local_port drop-router` | the final drop synthesized and laid out in the base's floorplans, with the floorplan check against the base |
