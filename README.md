@@ -34,7 +34,7 @@ comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout o
 | Core clock, setup | 909 ps at SS | link +48.4 ps, local +40.1 ps, top +43.1 ps | link +56.5 ps, local +40.1 ps, top +29.9 ps | sign-off runs |
 | Hold | at SS, TT and FF | link +3.9 ps, local +13.4 ps, top +12.9 ps | link +10.1 ps, local +13.3 ps, top +12.2 ps | sign-off runs |
 | Flat timing of the hierarchy | no negative slack in any mode or corner | met: setup +18.3 ps (SS), hold +13.0 ps (FF) | met: setup +28.9 ps (SS), hold +12.3 ps (FF) | `make flat-timing`, `make drop-flat-timing` |
-| Partition clock budget | registers' mean arrival 203 +/- 12 ps (SS), 116 +/- 7 ps (FF) | link 196.2 and 111.0 ps, local 197.9 and 112.1 ps | link 197.6 and 112.5 ps, local 208.2 and 116.8 ps | views step |
+| Partition clock budget | registers' mean arrival 203 +/- 12 ps (SS), 116 +/- 7 ps (FF), TT and FF within 3 ps of the SS mean scaled | link 196.2 and 111.0 ps, local 197.9 and 112.1 ps; at most 1.1 ps from the scaled mean | link 197.6 and 112.5 ps, local 208.2 and 116.8 ps; at most 2.1 ps | views step (tracking: record release_measures) |
 | Buffer read to crossbar input register | base: 100 ps reserve; final: met with the mux | link 124.0 ps, local 174.4 ps | link 123.1 ps, local 153.6 ps | `make bypass-LEVEL` |
 | Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | 281.63 Gb/s, with bypassed and buffered flows mixed | bench workload |
 | Hop latency, buffered | at most 14 cycles | 12 cycles | 12 cycles | bench workload |
