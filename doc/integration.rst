@@ -190,28 +190,30 @@ tree's root (one in the base, two in the final drop), and the link port with its
 
 The window must hold the link port's tree alone, whose registers clock 196 ps to 198 ps after the
 pin at the slow corner in both revisions, and a local port padded by whole budget buffers, each of
-which adds 20 to 25 ps. Its width of 24 ps is what the top evens out with about one tree buffer,
-so any two partitions inside it can be balanced, and a step of one budget buffer always lands
-inside it. The centre of 203 ps leaves the link port 5 ps above the early edge, and the local port, whose
-tree alone gives 162 to 177 ps, lands at 198 ps with one buffer and 208 ps with two. The other corners scale the slow corner's figures by the
-partitions' own ratio of fast to slow delay (0.57) and typical to slow (0.72), and the tracking
-check holds each partition to that ratio. The macro bounds are rounded down, so that they never
-allow more than the slow corner's 65 ps scaled.
+which adds 20 to 25 ps. Its width of 24 ps is what the top evens out with about one tree buffer, so
+any two partitions inside it can be balanced, and a step of one budget buffer always lands inside
+it. The centre of 203 ps leaves the link port 5 ps above the early edge, and the local port, whose
+tree alone gives 162 to 177 ps, lands at 198 ps with one buffer and 208 ps with two. The other
+corners scale the slow corner's figures by the partitions' own ratio of fast to slow delay (0.57)
+and of typical to slow (0.72), and the tracking check holds each partition to that ratio. The macro
+bounds are rounded down, so that they never allow more than the slow corner's 65 ps scaled.
 
 The port budgets of the section Partition port budgets count from a partition's mean, and they do
 not carry the spread that the top's tree leaves between the groups' means. The tree keeps its sinks
-within its 30 ps skew bound and spends that room on timing, so the means still differ by up to
-30 ps at the slow corner and 17 ps at the fast corner (run record Clock budget between the levels).
-A path between two levels that each close at 0 ps can then miss by up to 5 ps flat (the 25 ps of
-uncertainty counted twice, less the spread), and a chip pin's path through the local port by up to
-the spread itself. Hold on the partition inputs fed straight from chip pins has the same gap at the
-fast corner: the partitions' 15 ps hold margin, less the 4 to 6 ps by which flat timing reads hold
-inside a partition worse, does not cover a 17 ps spread. The budgets therefore do not close the
-hierarchy by themselves. Flat timing of the routed hierarchy, in every mode at the slow and fast
-corners, and the top's own sign-off, which times the chip pins through the partitions' views with
-the real tree, are the checks that do. Both pass in both revisions (flat setup +18.3 ps and hold
-+13.0 ps at the base, +28.9 ps and +12.3 ps at the final drop). A top tree with a tighter skew bound
-(15 ps) did not narrow the spread.
+within its 30 ps skew bound and spends that room on timing, so the means still differ by up to 30 ps
+at the slow corner and 17 ps at the fast corner (run record Clock budget between the levels). The
+split keeps 25 ps flat on a path between two levels, because each level carries the uncertainty, so
+two levels that each close such a path at 0 ps can miss by 5 ps. A chip pin's path through the local
+port has no such reserve and can miss by up to the spread itself. Hold on the partition inputs fed
+straight from chip pins has the same gap at the fast corner, since the partitions' 15 ps hold
+margin, less the 4 to 6 ps by which flat timing reads hold inside a partition worse, does not cover
+a 17 ps spread. The budgets therefore do not close the hierarchy by themselves. Flat timing of the
+routed hierarchy, in every mode at the slow and fast corners, and the top's own sign-off, which
+times the chip pins through the partitions' views with the real tree, are the checks that do. Both
+pass in both revisions (flat setup +18.3 ps and hold +13.0 ps at the base, +28.9 ps and +12.3 ps at
+the final drop). The typical corner is not timed flat, and the tracking check holds each partition
+there within 3 ps of its scaled slow mean. A top tree with a tighter skew bound (15 ps) did not
+narrow the spread.
 
 Before this budget, each view gave the tree builder its latest sink, a memory clock pin, 30 to 65
 ps after the registers. The top therefore clocked the partitions' registers 14 to 80 ps ahead of
