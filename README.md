@@ -49,7 +49,7 @@ comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout o
 | Equivalence of the routed netlists with the RTL | every compare point proved | sign-off's rtl check passes with 47 of 13,546 (link port) and 60 of 8,204 (local port) points on random cycles, all behind parity networks; `make equiv-routed` proves every level | 45 of 13,552 and 60 of 8,210 on random cycles; `make equiv-routed` proves every level | sign-off runs, `make equiv-routed`; record parity_equivalence |
 | Power | estimate | top 274.5 mW (link port 48.0 mW, local port 71.2 mW; memories 70% and 90% of them) | top 275.8 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs; by component in the integration notes (`make power-split`) |
 | Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top; mutants: top 30 of 30 and 20 of 20, link port 29 of 30 and 20 of 20 (30 of 30 with the phase-wander check), local port 30 of 30 and 20 of 20 | the same; link port 30 of 30 and 20 of 20 with the phase-wander check | sign-off runs; link ports' function checks at f8b1f3a |
+| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top (528 lines, 190 branches in CI); mutants: top 30 of 30 and 20 of 20, link port 29 of 30 and 20 of 20 (30 of 30 with the phase-wander check), local port 30 of 30 and 20 of 20 | the same; lines and branches 100% (532 and 192 in CI); link port 30 of 30 and 20 of 20 with the phase-wander check | sign-off runs; link ports' function checks at f8b1f3a; CI |
 
 ## What is closed and what is open
 
