@@ -199,7 +199,7 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make drop-utilization`, `make drop-flat-timing` | the same checks on the final drop |
 | `make handoff` | the hand-off views of both revisions at every level, built where missing and checked |
 | `make signoff` | both revisions of every level from a clean build to GDS, then sign-off and the project's checks |
-| `bash .ci/run` | what CI runs: 20 steps in three groups side by side on at most 8 threads, among them the lap proofs, the base bench with mutants and coverage, and the final drop's bench with coverage (all 20 passed, measured at commit 922726c from an empty HOME, in 713 s) |
+| `bash .ci/run` | what CI runs: 20 steps in three groups side by side on at most 8 threads, among them the lap proofs, the base bench with mutants and coverage, and the final drop's bench with coverage (all 20 passed at commit 0b113fc from an empty HOME, in 742 s) |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the
 floorplan and the design review. The run records are in `runs/`. Scripts that name the
