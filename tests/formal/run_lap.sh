@@ -10,7 +10,7 @@ suite=${1:-proofs}
 
 case $suite in
   proofs)
-    tasks="fixed:PASS wander_next:PASS skew_edge:PASS broken:FAIL"
+    tasks="fixed:PASS wander_next:PASS wander2_next:PASS anyorder_next:PASS skew_edge:PASS broken:FAIL"
     ;;
   traces)
     tasks="wander:FAIL skew_next:FAIL"
@@ -52,7 +52,7 @@ run_task() {
   done_line=$(grep -E '\] DONE \(' "$log" | tail -1)
   result=$(echo "$done_line" | sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p')
 
-  grep -E 'summary: (Elapsed clock|successful|counterexample|  failed)|Reached cover' "$log" \
+  grep -E 'summary: (Elapsed clock|engine_0 .* returned|successful|counterexample|  failed)|Reached cover' "$log" \
     | sed 's/^SBY *[0-9:]* \[[^]]*\] /  /'
   if [ -f "$dir/engine_0/logfile_induction.txt" ] && [ "$result" = PASS ]; then
     depth=$(sed -n 's/^depth //p' "$dir/config.sby")
