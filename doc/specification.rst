@@ -698,8 +698,12 @@ opposite sides, because the edge falls within the skew between their clock branc
 cycle early then finds the previous lap in every cycle while the count distance stays at 2D-2
 (the early edge of its passing range), and without the lap comparison the link would read every
 word as idle with no window error. The property checks in ``tests/formal`` prove the first
-statement at a fixed phase, the second for a phase that moves by up to one cycle, and for the
-third that a lap failure without a count failure occurs only at a count distance of D-3 or 2D-2.
+statement at a fixed phase. For the second they prove that the count comparison fails in the same
+cycle as the lap comparison or in the next, by k-induction for a phase that moves by up to one
+cycle, and by PDR (``abc pdr``) for a phase that moves by up to two cycles and for clocks that rise
+in any order and at any rate, with the count synchronizer and the read register on one clock
+branch. For the third they prove that a lap failure without a count failure occurs only at a
+count distance of D-3 or 2D-2.
 Each runs with ``make formal-lap``, which also requires a copy with a widened count window to fail.
 
 Schedule control

@@ -93,9 +93,12 @@ Closed:
   rises without the count flag, which is why the mutant with stage 2 of the lap-error synchronizer
   stuck at 0 survived every run. When the phase moves across a core edge, the lap flag comes one
   cycle before the count flag, and with skew between the two synchronizers' clock branches it can
-  come alone. The `align_error` run now moves a link's receive edge across the core edge while
-  it is aligned and checks the cycle of the flag; it fails on that mutant (commit f8b1f3a, after
-  release 1.3), and sign-off's mutants check of the link port with it reads 30 of 30 and 20 of 20 in both revisions.
+  come alone. Without that skew the count flag follows within one cycle, proved by k-induction
+  for a phase that moves by up to one cycle and by PDR (`abc pdr`) for a phase that moves by up
+  to two cycles and for clocks that rise in any order and at any rate. The `align_error` run now
+  moves a link's receive edge across the core edge while it is aligned and checks the cycle of
+  the flag; it fails on that mutant (commit f8b1f3a, after release 1.3), and sign-off's mutants
+  check of the link port with it reads 30 of 30 and 20 of 20 in both revisions.
 - Every listed miss stands in `signoff/pending`, under a key without a colon for the project's own
   checks: the strict-window run and the undecided step of `make equiv-mutants`.
 - SLVT share of the signed-off layouts: `make slvt-routed`, a step of `make signoff`, counts every
@@ -142,8 +145,6 @@ Open:
   word, since no check can without flagging a safe offset at some phase. The run that demands the
   flag there (`+test=align_error +window=strict`) fails in simulation and is kept as a listed miss,
   outside the sign-off list.
-- The lap check's proof that the count flag follows within one cycle holds for a phase that moves
-  by up to one cycle; for two cycles, or clocks in any order, the induction is undecided.
 - Receive hold: the receive pin registers clock from an early branch, and each receive input still
   takes about three delay cells for the branch's own 55 to 72 ps.
 - The groups of registers in flat timing still stand up to 30 ps apart at the slow corner in the
