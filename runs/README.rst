@@ -504,12 +504,78 @@ parasitics. The record of each run is beside this table.
      - n/a
      - 19,323
      - 8,783
+   * - release_measures
+     - link_port
+     - 0b113fc
+     - final, whole sign-off PASS; DEF as release 1.3
+     - +48.4 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 19,719
+     - 8,783
+   * - release_measures
+     - local_port
+     - 0b113fc
+     - final, whole sign-off PASS; DEF as release 1.3
+     - +40.1 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     - 0
+     - 0
+     - 15,200
+     - 9,392
+   * - release_measures
+     - router
+     - 0b113fc
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +43.1 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
+   * - release_measures (final drop)
+     - link_port
+     - 0b113fc
+     - final, whole sign-off PASS; DEF as release 1.3
+     - +56.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 20,477
+     - 8,783
+   * - release_measures (final drop)
+     - local_port
+     - 0b113fc
+     - final, whole sign-off PASS; DEF as release 1.3
+     - +40.1 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0
+     - 15,264
+     - 9,392
+   * - release_measures (final drop)
+     - router
+     - 0b113fc
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +29.9 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
 
 Pictures
 --------
 
 Each picture in ``runs/pictures`` is drawn from a layout of the clean ``make signoff`` run of
-commit 1e39c90 (record clock_budget), which is release 1.3's and 1.4's layout.
+commit 1e39c90 (record clock_budget), which is release 1.3's and 1.4's layout. The whole rebuild of release 1.4 drew the same pictures, byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,8 @@ Measures of the release layouts
 
 These runs measure release 1.3's layouts (the clean ``make signoff`` of commit 1e39c90, record
 clock_budget) where the release left figures unmeasured. None of them changes a layout. Each is
-now a step of ``make signoff`` or of the views step.
+now a step of ``make signoff`` or of the views step, and the whole ``make signoff`` of release 1.4
+ran them again (last section).
 
 SLVT share of the routed netlists
 ---------------------------------
@@ -125,8 +126,33 @@ layout. The load model and the figures are unchanged::
         fail drop/VDD: 6.0266 % (at most 2), 42.2 mV at u_link3 (286.848, 71.01)
         fail drop/VSS: 4.9039 % (at most 2), 34.3 mV at u_link0 (66.312, 71.01)
 
+Whole rebuild of release 1.4
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once, uninterrupted, in a clean checkout of commit
+0b113fc with an empty ``HOME``, four threads a run, from 11:01 to 14:45 UTC. It rebuilt both
+revisions of every level from the RTL, and every routed DEF is the same as release 1.3's, file for
+file, so its figures are release 1.3's (``runs/signoff.csv`` is unchanged). The views step's new
+tracking check passed on every partition with the distances in the table above. Its last lines::
+
+    SIGNOFF PASS link_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS local_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN router (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS link_port_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS local_port_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN router_final (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+    == SLVT share of the routed netlists
+    == equivalence of the routed netlists with the RTL
+    == power by component and memories against their estimates
+    make signoff: every step passed
+
+The link port's mutants check now reads 100% in both revisions within the whole run, since the
+bench carries the phase-wander check (commit f8b1f3a); release 1.3's run had one survivor there.
+The release bars (``signoff run --release``) were not run again, since the layouts are release
+1.3's, on which both partitions of both revisions pass them and both tops fail them on their ir
+rows alone (record clock_budget).
+
 Not run
 -------
 
-No layout, whole sign-off run or release bar was run again for these measures, since no item
-changes a layout.
+No layout or release bar was run again outside the whole rebuild.

@@ -12,11 +12,9 @@ adds cut-through bypass: slot-table bit 19 sends the word received in a slot str
 crossbar. Its RTL and testbench are the patches in `eco/`, which `make final-src` applies to a copy
 of the base, and it is laid out again in the base's outline, pins, macro places and power grid.
 
-Release 1.4 (see Releases below) adds measurements, proofs and documents to release 1.3's
-layouts, which no change of 1.4 alters. Its layouts and sign-off figures come from one
-uninterrupted `make signoff` in a clean checkout of release 1.3, commit 1e39c90 (run record
-`clock_budget`), and the figures that 1.4 adds from the make targets named in the table, run on
-those layouts.
+Release 1.4 is commit 0b113fc (see Releases below). Its layouts and sign-off figures come from
+one uninterrupted `make signoff` in a clean checkout of that commit (run record
+`release_measures`), which rebuilt release 1.3's layouts exactly: every DEF is the same.
 
 ![The routed top level of the final drop](runs/pictures/router_route_bypass.png)
 
@@ -24,13 +22,14 @@ those layouts.
 
 Slack is at the slow corner in `func` mode. The memories have typical-only timing and power
 views, so every slack, power and IR figure that touches them is an estimate. Every figure below
-comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout of commit 1e39c90
-(run record `clock_budget`), unless the last column names another run.
+comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout of commit 0b113fc
+(run record `release_measures`), unless the last column names another run. Its layouts are those
+of release 1.3's run (record `clock_budget`), DEF for DEF.
 
 | Target | Limit | Base | Final drop | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | clock_budget; excerpts `*_signoff.txt` |
-| Release bars | `signoff run --release` | link port PASS, local port PASS, top FAIL (ir only) | link port PASS, local port PASS, top FAIL (ir only) | clock_budget, same layouts |
+| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | release_measures; excerpts `*_signoff.txt` |
+| Release bars | `signoff run --release` | link port PASS, local port PASS, top FAIL (ir only) | link port PASS, local port PASS, top FAIL (ir only) | clock_budget, on the same layouts |
 | Core clock, setup | 909 ps at SS | link +48.4 ps, local +40.1 ps, top +43.1 ps | link +56.5 ps, local +40.1 ps, top +29.9 ps | sign-off runs |
 | Hold | at SS, TT and FF | link +3.9 ps, local +13.4 ps, top +12.9 ps | link +10.1 ps, local +13.3 ps, top +12.2 ps | sign-off runs |
 | Flat timing of the hierarchy | no negative slack in any mode or corner | met: setup +18.3 ps (SS), hold +13.0 ps (FF) | met: setup +28.9 ps (SS), hold +12.3 ps (FF) | `make flat-timing`, `make drop-flat-timing` |
@@ -45,20 +44,22 @@ comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout o
 | Channels between partitions | at most 12 um | 8.64 um between link ports, 11.88 um under the local port | the same | floorplan check |
 | Routing | partitions M1-M5 on the default seed, top M1-M7 | 0 markers | 0 markers | sign-off runs |
 | Static IR drop | 1.0% per partition, 2.0% top, 3% in sum | link port 0.26% (VDD) and 0.29% (VSS), local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.03% and 4.90% (open); sum with the worst partition 2.51% and 2.14% | link port 0.25% and 0.31%, local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.04% and 4.91% (open); sum 2.51% and 2.14% | sign-off runs, `make ir-router`; every memory's power is at least the specification's estimate |
-| SLVT share of the routed netlists | at most 28% of each level's cells | link port 0.5%, local port 15.2%, top's own cells 10.2% | link port 2.5%, local port 20.3%, top's own cells 16.2% | `make slvt-routed` on clock_budget's layouts |
+| SLVT share of the routed netlists | at most 28% of each level's cells | link port 0.5%, local port 15.2%, top's own cells 10.2% | link port 2.5%, local port 20.3%, top's own cells 16.2% | `make slvt-routed` |
 | Equivalence of the routed netlists with the RTL | every compare point proved | sign-off's rtl check passes with 47 of 13,546 (link port) and 60 of 8,204 (local port) points on random cycles, all behind parity networks; `make equiv-routed` proves every level | 45 of 13,552 and 60 of 8,210 on random cycles; `make equiv-routed` proves every level | sign-off runs, `make equiv-routed`; record parity_equivalence |
 | Power | estimate | top 274.5 mW (link port 48.0 mW, local port 71.2 mW; memories 70% and 90% of them) | top 275.8 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs; by component in the integration notes (`make power-split`) |
 | Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top (528 lines, 190 branches in CI); mutants: top 30 of 30 and 20 of 20, link port 29 of 30 and 20 of 20 (30 of 30 with the phase-wander check), local port 30 of 30 and 20 of 20 | the same; lines and branches 100% (532 and 192 in CI); link port 30 of 30 and 20 of 20 with the phase-wander check | sign-off runs; link ports' function checks at f8b1f3a; CI |
+| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top (528 lines, 190 branches in CI); mutants: top 30 of 30 and 20 of 20, link port 30 of 30 and 20 of 20, local port 30 of 30 and 20 of 20 | the same; lines and branches 100% (532 and 192 in CI) | sign-off runs; CI |
 
 ## What is closed and what is open
 
 Closed:
-- `make signoff` ran once, uninterrupted, in a clean checkout of commit 1e39c90 with an empty
-  `HOME`, rebuilt both revisions of every level from the RTL and ended with `make signoff: every
-  step passed` (record clock_budget). Both partitions of both revisions give SIGNOFF PASS, and
-  both tops SIGNOFF OPEN with only their ir rows open, which stand as a fault of the command
-  (below).
+- `make signoff` ran once, uninterrupted, in a clean checkout of commit 0b113fc with an empty
+  `HOME`, rebuilt both revisions of every level from the RTL to the same DEFs as release 1.3 and
+  ended with `make signoff: every step passed` (record release_measures). Its new steps passed:
+  the SLVT share of every routed netlist, the proof of every routed netlist against its RTL, and
+  the power split with every memory at least at its estimate. Both partitions of both revisions
+  give SIGNOFF PASS, and both tops SIGNOFF OPEN with only their ir rows open, which stand as a
+  fault of the command (below).
 - Flat timing of the hierarchy meets in every mode and corner in both revisions: base +18.3 ps
   setup (SS) and +13.0 ps hold (FF), final drop +28.9 ps and +12.3 ps, where the final drop missed
   hold by 9.9 ps before. The clock interface between the top and its partitions is now a budget:
@@ -161,10 +162,11 @@ Open:
 | 1.1 | f1cae06 | One uninterrupted `make signoff` from a clean checkout of ca19e71; the final drop's flat hold misses at FF (open) | `release_rebuild` |
 | 1.2 | 2ada47e | Bench checks that answer the mutant survivors (memory write counts, slot tables, single-edge core resets, ECC sweep, command legality); layouts of 1.1 | `mutant_equivalence`, `runs/function_checks.txt` |
 | 1.3 | 1e39c90 | Clock budget between the top and its partitions, flat timing met in both revisions, the base bench's model fixed, every listed miss in `signoff/pending` | `clock_budget` |
+| 1.4 | 0b113fc | SLVT share and proof against the RTL of every routed netlist in `make signoff`, coverage in CI, the clock budget's review (findings 28 to 35) with a tracking check in the views step, power and IR by component and level, pictures of the release layouts; the layouts of 1.3, rebuilt DEF for DEF | `release_measures`, `parity_equivalence` |
 
-Release 1.3 is the commit that `make signoff` rebuilt from a clean checkout. The commits after it
-add the lap check's proof, the phase-wander check in the bench (the link ports' function checks
-were run again with it), the run records and this README. None of them changes a layout.
+Release 1.4 is the commit that `make signoff` rebuilt from a clean checkout. The commits after it
+add the lap check's proofs for a phase that moves by two cycles and for clocks in any order, the
+run records and this README. None of them changes a layout.
 
 ## Using the repository
 
@@ -200,7 +202,7 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make drop-utilization`, `make drop-flat-timing` | the same checks on the final drop |
 | `make handoff` | the hand-off views of both revisions at every level, built where missing and checked |
 | `make signoff` | both revisions of every level from a clean build to GDS, then sign-off and the project's checks |
-| `bash .ci/run` | what CI runs: 20 steps in three groups side by side on at most 8 threads, among them the lap proofs, the base bench with mutants and coverage, and the final drop's bench with coverage (all 20 passed at commit 0b113fc from an empty HOME, in 742 s) |
+| `bash .ci/run` | what CI runs: 20 steps in three groups side by side on at most 8 threads, among them the lap proofs, the base bench with mutants and coverage, and the final drop's bench with coverage (all 20 passed at commit dbb1564 from an empty HOME, in 806 s, beside a sign-off run) |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the
 floorplan and the design review. The run records are in `runs/`. Scripts that name the
