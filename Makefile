@@ -15,6 +15,8 @@ include tools/flow.mk
 -include mk/signoff.mk
 -include mk/final.mk
 -include mk/drop.mk
+-include mk/gated.mk
+-include mk/power_groups.mk
 -include mk/formal.mk
 
 .PHONY: help model-test unit bench ci

@@ -630,3 +630,116 @@ straps, one row of the top's grid, where in the layout a partition's current ent
 (link port) or 495 (local port) crossings with the top's M6 straps. ``make ir-router`` spreads it
 over those crossings. With sign-off's figure the sum would be 6.6% on VDD, so the top's ir row
 stays open with that reason.
+
+Power by register group
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below split the sign-off power of release 1.4's final drop (commit 0b113fc, the revision
+with cut-through bypass) by register group, and set beside each group how often the workload
+(``+test=workload``, 3,844 cycles, about 1,800 of them with the schedule running) loads it.
+You get them with ``make power-groups`` and ``make group-activity``. Clock cells count by the
+share of register clock pins below them; a logic cell counts with the registers whose inputs it
+reaches first, in equal parts when it reaches several groups. Loads are the cycles in which any
+bit of the group changes; valid loads are the cycles in which it takes a valid word. The link
+port rows give the range over the four links. The written-entry vector counts its valid marks,
+most of which rewrite a mark that is already set, so its valid loads exceed its loads.
+
+link_port (link_port_final)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From the final drop\'s sign-off run build/signoff/link_port_final of release 1.4 (commit 0b113fc): 48.14 mW in all.
+
+================= ===== ======== ============= ================ ======== ======== ====== ============== ==============
+Group             Flops Clock mW Sequential mW Combinational mW Macro mW Total mW Cycles Loads          Valid loads
+================= ===== ======== ============= ================ ======== ======== ====== ============== ==============
+pin register        290    0.150         0.601            0.104    0.000    0.856  3,844          3,842 1,458 to 1,527
+fifo entries       1746    1.108         2.390            0.807    0.000    4.305  3,844          3,830 1,458 to 1,527
+fifo read           292    0.211         0.792            0.910    0.000    1.912  3,844          3,826 1,458 to 1,527
+buffer write        610    0.393         1.444            0.891    0.000    2.728  3,844          3,825 1,458 to 1,527
+written vector      128    0.086         0.156            0.008    0.000    0.249  3,844      80 to 128   912 to 1,527
+configuration        77    0.050         0.117            0.019    0.000    0.186  3,844          1,796          1,792
+crossbar transmit   860    0.554         1.500            1.329    0.000    3.383  3,844 1,796 to 1,797 1,572 to 1,591
+status                4    0.003         0.005            0.004    0.000    0.012  3,844              0              -
+other                61    0.040         0.095            0.028    0.000    0.163
+memories                   0.169         0.000            0.000   33.434   33.603
+hold delay                 0.000         0.000            0.739    0.000    0.739
+feedthrough                0.000         0.000            0.006    0.000    0.006
+physical                   0.000         0.000            0.000    0.000    0.000
+total              4068    2.763         7.100            4.846   33.434   48.143
+================= ===== ======== ============= ================ ======== ======== ====== ============== ==============
+
+local_port (local_port_final)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From the final drop\'s sign-off run build/signoff/local_port_final of release 1.4 (commit 0b113fc): 71.15 mW in all.
+
+================== ===== ======== ============= ================ ======== ======== ====== ===== ===========
+Group              Flops Clock mW Sequential mW Combinational mW Macro mW Total mW Cycles Loads Valid loads
+================== ===== ======== ============= ================ ======== ======== ====== ===== ===========
+injection register   281    0.174         0.498            0.133    0.000    0.805  3,844 2,115       1,382
+buffer write         329    0.201         0.529            0.168    0.000    0.898  3,844 2,115       1,382
+written vector       128    0.078         0.156            0.007    0.000    0.241  3,844   256       1,382
+configuration         68    0.041         0.103            0.014    0.000    0.158  3,844 1,795       1,792
+parser                52    0.031         0.077            0.203    0.000    0.312  3,844 1,933       1,285
+crossbar register    293    0.179         0.498            0.474    0.000    1.151  3,844 1,794       1,382
+ejection write       327    0.205         0.544            0.341    0.000    1.090  3,844 1,506       1,488
+ejection output      516    0.323         0.777            0.402    0.000    1.503  3,844 1,506       1,488
+status                 7    0.004         0.010            0.202    0.000    0.217  3,844     0           -
+other                 38    0.024         0.055            0.021    0.000    0.100  3,844 1,806           -
+memories                    0.335         0.000            0.000   63.880   64.214
+hold delay                  0.000         0.000            0.457    0.000    0.457
+feedthrough                 0.000         0.000            0.002    0.000    0.002
+physical                    0.000         0.000            0.000    0.000    0.000
+total               2039    1.594         3.249            2.425   63.880   71.148
+================== ===== ======== ============= ================ ======== ======== ====== ===== ===========
+
+router (router_final)
+^^^^^^^^^^^^^^^^^^^^^
+
+From the final drop\'s sign-off run build/signoff/router_final of release 1.4 (commit 0b113fc): 275.82 mW in all.
+
+=============== ===== ======== ============= ================ ======== ======== ====== ===== ===========
+Group           Flops Clock mW Sequential mW Combinational mW Macro mW Total mW Cycles Loads Valid loads
+=============== ===== ======== ============= ================ ======== ======== ====== ===== ===========
+crossbar output  1365    1.122         2.330            7.203    0.000   10.654  3,844 1,792       1,789
+slot counter       36    0.031         0.055            0.039    0.000    0.125  3,844 1,806       1,792
+table write        49    0.044         0.080            0.122    0.000    0.246  3,844 1,607       1,285
+status             27    0.028         0.038            0.038    0.000    0.103  3,844     0           -
+other               2    0.002         0.003            0.000    0.000    0.005
+partitions               0.070         0.000            0.000  263.719  263.789
+hold delay               0.000         0.000            0.049    0.000    0.049
+feedthrough              0.000         0.000            0.844    0.000    0.844
+physical                 0.000         0.000            0.000    0.000    0.000
+total            1479    1.296         2.505            8.295  263.719  275.816
+=============== ===== ======== ============= ================ ======== ======== ====== ===== ===========
+
+Where a clock gate pays
+^^^^^^^^^^^^^^^^^^^^^^^
+
+An integrated clock gate costs about what a flop does, so it pays only over a wide group that
+idles in most cycles. The link port's receive path loads a new value in nearly every cycle
+(3,825 to 3,842 of 3,844) although only 1,458 to 1,527 of its words are valid, because idle
+words carry random data. Gate these groups:
+
+- The FIFO entries (1,746 flops, 3.50 mW in clock and flops per link port), one gate per entry
+  enabled by the write pointer and the pin valid bit, so that an entry clocks only for a valid
+  word.
+- The FIFO read word (292 flops, 1.00 mW) and the buffer write stage (610 flops, 1.84 mW), on
+  the read valid bit. Holding the read word on idle words also keeps the CRC tree and the
+  SEC-DED encoders behind it quiet, about 0.9 mW of logic in each group.
+- The crossbar and transmit registers of the link port (860 flops, 2.05 mW) and the local
+  port's crossbar register (293 flops, 0.68 mW), which load in every cycle of the schedule but
+  take a valid word in 1,382 to 1,591 of them.
+- The local port's ejection write and output registers (843 flops, 1.85 mW), its injection
+  register and the top's crossbar output (1,365 flops, 3.45 mW). These already load only on
+  valid words through enable multiplexers, so a gate there stops their clock pins in the
+  cycles they hold.
+
+Hold the narrow groups rather than gate them: the configuration and table registers (68 to 77
+flops), the written-entry vector (128 flops, changed in at most 256 cycles), the parser, the
+slot counter, the table write registers and the status flags each take under 0.35 mW, and a gate
+would save little more than it costs. Load them only on valid words so that the logic behind
+them stays quiet. The pin register (290 flops, 0.75 mW) is wide enough for a gate, but its
+enable would come straight from the ``rx_valid`` pin, so check the input budget before you
+gate it. The memories (33.4 mW per link port, 63.9 mW in the local port) take most of the
+power, and no register gate reaches them.
