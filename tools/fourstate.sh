@@ -2,6 +2,9 @@
 # Four-state reset check of the router
 #
 # tools/fourstate.sh [RTL_FOLDER]
+# Simulation models of kit cells that the RTL instantiates are taken from
+# the folder cells beside RTL_FOLDER, where it exists. FOURSTATE_EXTRA adds
+# files, such as checkers bound into the design.
 # Passes only if the simulator exits with 0 and the bench's last line is BENCH PASS.
 set -uo pipefail
 
@@ -20,9 +23,15 @@ files=$work/files.f
 {
     echo tb/macros/macro_fault_pkg.sv
     ls tb/macros/fake*.sv
+    if [ -d "$rtl_dir/../cells" ]; then
+        ls "$rtl_dir"/../cells/*.sv
+    fi
     ls "$rtl_dir"/*.sv
     echo tb/router_tb_pkg.sv
     echo tb/fourstate/fourstate_tb.sv
+    for extra in ${FOURSTATE_EXTRA:-}; do
+        echo "$extra"
+    done
 } > "$files" || { echo "FAIL: sources missing"; exit 1; }
 
 # Run the bench from X, four states throughout
