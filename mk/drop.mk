@@ -1,7 +1,11 @@
 # Final drop: synthesis and layout of the patched RTL in the base's floorplan
 
-DROP := bypass
-DROP_DIR := build/final
+# A derivative of the base: the final drop by default, or the gated
+# revision with DROP=gated DROP_DIR=build/gated DROP_CONFIG=gated
+DROP ?= bypass
+DROP_DIR ?= build/final
+DROP_CONFIG ?= final
+DROP_SOURCES ?= final-src
 DROP_LEVELS := link_port local_port router
 
 drop_netlist = $(CURDIR)/$(DROP_DIR)/$(1)/synth/$(1).v
@@ -17,11 +21,15 @@ drop-synth: $(addprefix drop-synth-,$(DROP_LEVELS))
 
 define drop_synth_level
 drop-synth-$(1):
-	@test -f $(DROP_DIR)/src/rtl/router.sv || $(MAKE) --no-print-directory final-src
+	@test -f $(DROP_DIR)/src/rtl/router.sv || $(MAKE) --no-print-directory $(DROP_SOURCES)
 	@mkdir -p $(DROP_DIR)/$(1)/synth
-	@echo "Synthesizing $(1) of the final drop"
-	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-	  designs/$(1).json $(DROP_DIR)/src > $(DROP_DIR)/$(1)/synth/sources.txt
+	@echo "Synthesizing $(1) of revision $(DROP_CONFIG)"
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  designs/$(1)_$(DROP_CONFIG).json > $(DROP_DIR)/$(1)/synth/sources.txt
+	@for file in $$$$(cat $(DROP_DIR)/$(1)/synth/sources.txt); do \
+		case $$$$file in $(DROP_DIR)/src/*) test -f $$$$file || { echo "FAIL: no source $$$$file"; exit 1; };; \
+		*) echo "FAIL: $$$$file is not in $(DROP_DIR)/src"; exit 1;; esac; \
+	done
 	LIB_DIR=$(SYNTH_LIB_DIR) MACRO_LIBS="$(SYNTH_MACRO_LIBS)" BLACKBOXES="$(blackboxes_$(1))" \
 	  $(SYNTH) $(SYNTH_SCRIPT) $(1) $(DROP_DIR)/$(1)/synth/sources.txt constraints/$(1).sdc $(DROP_DIR)/$(1)/synth \
 	  > $(DROP_DIR)/$(1)/synth/synth.log 2>&1 || (tail -20 $(DROP_DIR)/$(1)/synth/synth.log; exit 1)
@@ -46,7 +54,7 @@ drop-partitions: $(addprefix drop-layout-,link_port local_port)
 DROP_ROUTER = ROUTER_DIR=$(CURDIR)/build/router/layout-$(DROP) ROUTER_FINAL=$(CURDIR)/build/router/final-$(DROP) \
 	PARTITION_SUFFIX=-$(DROP) ROUTER_NETLIST=$(call drop_netlist,router) \
 	BASE_FLOORPLAN_DEF=$(CURDIR)/build/router/layout/results/asap7/router/base/2_floorplan.def \
-	ROUTER_PICTURE=runs/pictures/router_route_$(DROP).png ROUTER_SIGNOFF=signoff/router_final.toml
+	ROUTER_PICTURE=runs/pictures/router_route_$(DROP).png ROUTER_SIGNOFF=signoff/router_$(DROP_CONFIG).toml
 
 drop-router:
 	@test -f $(CURDIR)/build/router/layout/results/asap7/router/base/2_floorplan.def || \

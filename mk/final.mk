@@ -1,9 +1,11 @@
-# Final drop sources
+# Final drop and gated revision sources
 
 FINAL_SRC ?= $(BUILD)/final/src
-FINAL_PATCHES := eco/bypass_rtl.patch $(wildcard eco/bypass_tb.patch)
+FINAL_PATCHES ?= eco/bypass_rtl.patch eco/bypass_tb.patch
+GATED_SRC ?= $(BUILD)/gated/src
+GATED_PATCHES ?= $(FINAL_PATCHES) eco/gating_rtl.patch eco/gating_tb.patch
 
-.PHONY: final-src
+.PHONY: final-src gated-src
 
 # Copy the base and apply each patch without fuzz, checking it before it touches the copy
 final-src:
@@ -16,3 +18,7 @@ final-src:
 		patch -d $(FINAL_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	@echo "final drop sources in $(FINAL_SRC)"
+
+# Gated revision: the final drop's patches, then the clock gating's
+gated-src:
+	$(MAKE) --no-print-directory final-src FINAL_SRC=$(GATED_SRC) FINAL_PATCHES="$(GATED_PATCHES)"
