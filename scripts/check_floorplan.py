@@ -393,8 +393,12 @@ def is_buffer(master):
     return directions.count("INPUT") == 1 and directions.count("OUTPUT") == 1 and "CLK" not in master["pins"]
 
 
-def trace_source(net, nets, components, masters, index):
-    """Follow a net back through buffers to a port or a driving instance."""
+def is_clock_gate(master):
+    return "GCLK" in master["pins"] and "CLK" in master["pins"]
+
+
+def trace_source(net, nets, components, masters, index, passed=None):
+    """Follow a net back through buffers and clock gates to a port or a driving instance."""
     for _ in range(64):
         for instance, pin in nets.get(net, []):
             if instance == "PIN":
@@ -403,6 +407,11 @@ def trace_source(net, nets, components, masters, index):
         if driver is None:
             return ("none", None)
         master = masters[components[driver[0]]["master"]]
+        if is_clock_gate(master):
+            if passed is not None:
+                passed.append(driver[0])
+            net = index.get((driver[0], "CLK"))
+            continue
         if not is_buffer(master):
             return ("inst", driver[0])
         inputs = [p for p, d in master["pins"].items() if d == "INPUT" and p not in ("VDD", "VSS")]
@@ -410,6 +419,33 @@ def trace_source(net, nets, components, masters, index):
         if net is None:
             return ("none", None)
     return ("none", None)
+
+
+def check_macro_clocks(components, masters, nets, failures):
+    """Every macro clock pin must reach its clock port with no clock gate on the way."""
+    index = connection_index(nets)
+    gates = sorted(n for n, c in components.items() if is_clock_gate(masters[c["master"]]))
+    pins = 0
+    for name, component in sorted(components.items()):
+        master = masters[component["master"]]
+        if master["class"] != "BLOCK":
+            continue
+        for pin, direction in sorted(master["pins"].items()):
+            if direction != "INPUT" or "clk" not in pin.lower():
+                continue
+            net = index.get((name, pin))
+            if net is None:
+                failures.add(f"macro clock pin {name}/{pin} is not connected")
+                continue
+            passed = []
+            kind, source = trace_source(net, nets, components, masters, index, passed)
+            pins += 1
+            if passed:
+                failures.add(f"macro clock pin {name}/{pin} lies behind the clock gate {passed[0]}")
+            elif kind != "port":
+                failures.add(f"macro clock pin {name}/{pin} does not reach a clock port ({kind} {source})")
+    log(f"{pins} macro clock pins, each on its clock port's tree with no clock gate on the way; "
+        f"{len(gates)} clock gates")
 
 
 def reach(net, nets, components, masters, index):
@@ -440,7 +476,7 @@ def reach(net, nets, components, masters, index):
 def check_chains(level, components, masters, nets, failures):
     index = connection_index(nets)
     flops = {n: c for n, c in components.items() if "CLK" in masters[c["master"]]["pins"]
-             and masters[c["master"]]["class"] == "CORE"}
+             and masters[c["master"]]["class"] == "CORE" and not is_clock_gate(masters[c["master"]])}
     scan = {n for n, c in flops.items() if c["master"].startswith("SDF")}
     plain = set(flops) - scan
     for name in sorted(plain):
@@ -639,6 +675,7 @@ def main():
     check_pins(args.level, pins, die_box, notch, config, failures)
     check_signoff_layer(args.level, root, failures)
     check_chains(args.level, components, masters, nets, failures)
+    check_macro_clocks(components, masters, nets, failures)
     if args.level == "router":
         check_top(components, masters, pins, die_box, notch, failures)
     if args.base:

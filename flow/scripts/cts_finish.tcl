@@ -3,7 +3,8 @@
 set block [ord::get_db_block]
 
 # Follow a clock net down through the tree and return the nets that
-# drive register clock pins, each with its driving tree cell
+# drive register clock pins, each with its driving tree cell. The walk
+# stops at clock gates, so that no memory is hung on a gated branch.
 proc register_leaves {root} {
   set leaves {}
   set frontier [list $root]
@@ -17,6 +18,8 @@ proc register_leaves {root} {
       set master [$inst getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $inst
+      } elseif {[string match "ICG*" [$master getName]]} {
+        continue
       } elseif {[$master isSequential] && [$master getType] ne "BLOCK"} {
         incr sinks
       } elseif {[$iterm isInputSignal] && [$master getType] ne "BLOCK"} {

@@ -50,8 +50,8 @@ proc net_driver {net} {
   return NULL
 }
 
-# Follow a net back through buffers and inverters to a port or a driving
-# instance; return {port NAME}, {inst INST} or {none}
+# Follow a net back through buffers, inverters and clock gates to a port
+# or a driving instance; return {port NAME}, {inst INST} or {none}
 proc trace_source {net} {
   for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
     foreach bterm [$net getBTerms] {
@@ -64,6 +64,10 @@ proc trace_source {net} {
       return none
     }
     set inst [$driver getInst]
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     if {![is_buffer $inst]} {
       return [list inst $inst]
     }
