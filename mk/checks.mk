@@ -42,10 +42,11 @@ utilization:
 		--routed $(call utilization_results,$(level))/6_final.def \
 		--target $(UTILIZATION_TARGET_$(level)) $(UTILIZATION_FLAGS) &&) true
 
-# Prove each level's routed netlist equal to its RTL, in both revisions,
+# Prove each level's routed netlist equal to its RTL, in every revision,
 # with scan_en held at 0 and scan_out left out. Sign-off's own comparison
 # with the RTL leaves the parity networks' registers to random cycles. The
-# final drop's link port netlist is also compared with the base's RTL,
+# final drop's link port netlist is also compared with the base's RTL, and the
+# gated revision's with the final drop's,
 # which the check must find different.
 EQUIV_ROUTED_LEVELS ?= link_port local_port router
 
@@ -58,27 +59,36 @@ equiv-routed:
 		echo "equivalence of the final drop's routed $$level"; \
 		EQUIV_SYNTH_DIR=$(DROP_DIR)/$$level/synth EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) \
 			$(EQUIV_SCRIPT) $$level build/$$level/final-$(DROP)/$$level.v build/$$level/equiv_routed-$(DROP) || status=1; \
+		echo "equivalence of the gated revision's routed $$level"; \
+		EQUIV_SYNTH_DIR=build/gated/$$level/synth EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) \
+			$(EQUIV_SCRIPT) $$level build/$$level/final-gated/$$level.v build/$$level/equiv_routed-gated || status=1; \
 	done; \
 	echo "comparing the final drop's routed link port with the base's RTL, which must differ"; \
 	if EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) $(EQUIV_SCRIPT) link_port \
 		build/link_port/final-$(DROP)/link_port.v build/link_port/equiv_routed_crossed; then \
 		echo "FAIL: the final drop's link port was proved equal to the base's RTL"; status=1; \
 	fi; \
+	echo "comparing the gated revision's routed link port with the final drop's RTL, which must differ"; \
+	if EQUIV_SYNTH_DIR=$(DROP_DIR)/link_port/synth EQUIV_REMOVE_PORTS=scan_out LIB_DIR=$(SYNTH_LIB_DIR) $(EQUIV_SCRIPT) \
+		link_port build/link_port/final-gated/link_port.v build/link_port/equiv_routed_gated_crossed; then \
+		echo "FAIL: the gated revision's link port was proved equal to the final drop's RTL"; status=1; \
+	fi; \
 	exit $$status
 
 # Power of each level's sign-off run by component, each memory against
 # the specification's estimate, and the static drop per rail
-POWER_SPLIT_RUNS ?= link_port local_port router link_port_final local_port_final router_final
+POWER_SPLIT_RUNS ?= link_port local_port router link_port_final local_port_final router_final \
+	link_port_gated local_port_gated router_gated
 
 power-split:
 	python3 scripts/power_split.py $(addprefix build/signoff/,$(POWER_SPLIT_RUNS))
 
-# SLVT share of each level's routed netlist, both revisions. The layout's
+# SLVT share of each level's routed netlist, every revision. The layout's
 # repair chooses among all three flavours, so the synthesized share says
 # little about the signed-off one. The link port is also counted against a
 # limit of 0.1%, which the check must fail, to show that it can.
 SLVT_ROUTED_LEVELS ?= link_port local_port router
-SLVT_ROUTED_VARIANTS ?= final final-$(DROP)
+SLVT_ROUTED_VARIANTS ?= final final-$(DROP) final-gated
 
 slvt-routed:
 	@status=0; \
