@@ -47,6 +47,18 @@ $(addprefix drop-layout-,link_port local_port): drop-layout-%:
 		$(call drop_layout,$*)
 	python3 scripts/check_floorplan.py --level $* --def build/$*/final-$(DROP)/$*.def --config flow/$*/config.mk \
 		--base $(call drop_base_floorplan,$*) --routed
+	$(if $(filter gated,$(DROP)),$(call gated_clock_check_bad,$*))
+
+# Check the check on a bad input: the layout with one memory clock pin moved
+# behind a clock gate must fail the floorplan check
+gated_clock_check_bad = python3 scripts/gate_memory_clock.py build/$(1)/final-$(DROP)/$(1).def "*u_macro" \
+	wclk > build/$(1)/final-$(DROP)/memory_behind_gate.def && \
+	if python3 scripts/check_floorplan.py --level $(1) --def build/$(1)/final-$(DROP)/memory_behind_gate.def \
+		--config flow/$(1)/config.mk --routed > build/$(1)/final-$(DROP)/memory_behind_gate.log; then \
+		echo "FAIL: the floorplan check passed a memory clock pin behind a clock gate"; exit 1; \
+	elif grep "behind the clock gate" build/$(1)/final-$(DROP)/memory_behind_gate.log; then \
+		echo "the floorplan check failed on a memory clock pin behind a clock gate, as it must"; \
+	else echo "FAIL: the floorplan check failed on the bad input for another reason"; exit 1; fi
 
 drop-partitions: $(addprefix drop-layout-,link_port local_port)
 
@@ -76,21 +88,22 @@ drop-utilization:
 	$(MAKE) --no-print-directory utilization UTILIZATION_VARIANT=$(DROP) UTILIZATION_SYNTH_DIR=$(DROP_DIR) \
 		UTILIZATION_TARGET_link_port=55 UTILIZATION_TARGET_local_port=54 UTILIZATION_FLAGS=--at-most
 
-# Hand-off views of both revisions at every level: GDS, LEF, Liberty and
+# Hand-off views of the three revisions at every level: GDS, LEF, Liberty and
 # SPEF of each corner, netlist, SDC and pin map. A revision's level is built
 # where a view is missing, then every file is checked.
 HANDOFF_LEVELS := link_port local_port router
 HANDOFF_CORNERS := slow typical fast
 handoff_files = $(1).gds $(1).lef $(1).v $(1).sdc $(1)_pins.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
-handoff_dir = build/$(1)/final$(if $(filter $(DROP),$(2)),-$(DROP))
+handoff_dir = build/$(1)/final$(if $(filter-out base,$(2)),-$(2))
 handoff_build_base = $(if $(filter router,$(1)),final-router,views-$(1))
 handoff_build_$(DROP) = $(if $(filter router,$(1)),drop-router,drop-layout-$(1))
+handoff_build_gated = $(if $(filter router,$(1)),gated-router,gated-layout-$(1))
 
 .PHONY: handoff
 handoff:
 	@status=0; \
-	$(foreach revision,base $(DROP),$(foreach level,$(HANDOFF_LEVELS), \
+	$(foreach revision,base $(DROP) gated,$(foreach level,$(HANDOFF_LEVELS), \
 		missing=0; for file in $(call handoff_files,$(level)); do \
 			test -s $(call handoff_dir,$(level),$(revision))/$$file || missing=1; \
 		done; \

@@ -426,6 +426,7 @@ def check_macro_clocks(components, masters, nets, failures):
     index = connection_index(nets)
     gates = sorted(n for n, c in components.items() if is_clock_gate(masters[c["master"]]))
     pins = 0
+    gated = 0
     for name, component in sorted(components.items()):
         master = masters[component["master"]]
         if master["class"] != "BLOCK":
@@ -441,10 +442,11 @@ def check_macro_clocks(components, masters, nets, failures):
             kind, source = trace_source(net, nets, components, masters, index, passed)
             pins += 1
             if passed:
+                gated += 1
                 failures.add(f"macro clock pin {name}/{pin} lies behind the clock gate {passed[0]}")
             elif kind != "port":
                 failures.add(f"macro clock pin {name}/{pin} does not reach a clock port ({kind} {source})")
-    log(f"{pins} macro clock pins, each on its clock port's tree with no clock gate on the way; "
+    log(f"{pins} macro clock pins traced to their clock ports, {gated} of them behind one of the "
         f"{len(gates)} clock gates")
 
 

@@ -65,6 +65,21 @@ proc flat_timing {} {
   set_propagated_clock [all_clocks]
   partition_constraints $mode
 
+  # Hold scan_en high at the scan flops alone while shifting, and leave the
+  # clock gates' test enable free, which opens them as the high level does.
+  # OpenSTA passes no rising edge through a gate whose enable is held at 1,
+  # and would leave every gated register untimed.
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {$mode eq "shift" && [llength $gates] > 0} {
+    set enables [get_pins -hierarchical -quiet -filter "name == SE"]
+    set flops [lsearch -all -inline -not -glob [lmap pin $enables {
+      list [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]
+    }] "* ICG*"]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins [lmap flop $flops {lindex $flop 0}]]
+    puts "flat timing: scan_en held at 1 on [llength $flops] scan flops, free on [llength $gates] clock gates"
+  }
+
   # Report setup and hold, with the worst paths
   set setup [worst_slack -max]
   set hold [worst_slack -min]
