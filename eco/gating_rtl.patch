@@ -25,7 +25,7 @@ diff -ruN a/rtl/clock_gate.sv b/rtl/clock_gate.sv
 +endmodule
 diff -ruN a/rtl/flit_buffer.sv b/rtl/flit_buffer.sv
 --- a/rtl/flit_buffer.sv	2026-12-26 15:28:59.729768240 +0000
-+++ b/rtl/flit_buffer.sv	2026-12-26 15:41:01.691258707 +0000
++++ b/rtl/flit_buffer.sv	2026-12-26 16:47:25.090892831 +0000
 @@ -3,6 +3,7 @@
  module flit_buffer (
    input  logic         clk,
@@ -34,10 +34,12 @@ diff -ruN a/rtl/flit_buffer.sv b/rtl/flit_buffer.sv
    input  logic         clear,
    input  logic         wr_en,
    input  logic [6:0]   wr_addr,
-@@ -23,6 +24,7 @@
+@@ -22,7 +23,8 @@
+ 
    logic [284:0] padded;
    logic [63:0]  encoded [5];
-   logic [63:0]  write_code [5];
+-  logic [63:0]  write_code [5];
++  logic [4:0][63:0] write_code;
 +  logic [3:0]   code_clk [5];
    logic         write_en;
    logic         write_valid;
@@ -161,7 +163,7 @@ diff -ruN a/rtl/local_port.sv b/rtl/local_port.sv
      .wr_addr   (wr_addr),
 diff -ruN a/rtl/rx_fifo.sv b/rtl/rx_fifo.sv
 --- a/rtl/rx_fifo.sv	2026-12-26 15:27:02.417438631 +0000
-+++ b/rtl/rx_fifo.sv	2026-12-26 15:41:01.690319078 +0000
++++ b/rtl/rx_fifo.sv	2026-12-26 16:47:25.090502641 +0000
 @@ -5,6 +5,7 @@
  ) (
    input  logic         rx_clk,
@@ -170,10 +172,12 @@ diff -ruN a/rtl/rx_fifo.sv b/rtl/rx_fifo.sv
    input  logic         wr_valid,
    input  logic         wr_frame,
    input  logic [287:0] wr_word,
-@@ -64,6 +65,8 @@
+@@ -63,7 +64,9 @@
+   logic [Depth-1:0] entry_lap;
    logic [Depth-1:0] entry_valid;
    logic [Depth-1:0] entry_frame;
-   logic [287:0]     entry_word [Depth];
+-  logic [287:0]     entry_word [Depth];
++  logic [Depth-1:0][287:0] entry_word;
 +  logic [Depth-1:0] entry_load;
 +  logic [15:0]      entry_clk [Depth];
    logic [2:0]       frame_index;
