@@ -137,6 +137,8 @@ signoff-drop:
 	echo "== revision $(DROP_CONFIG): scan shift and capture"; \
 	SCAN_SUFFIX=-$(DROP) SCAN_WORK=build/scan-$(DROP) $(MAKE) --no-print-directory scan-shift || status=1; \
 	SCAN_SUFFIX=-$(DROP) SCAN_CAPTURE_WORK=build/scan-capture-$(DROP) $(MAKE) --no-print-directory scan-capture || status=1; \
+	$(if $(filter gated,$(DROP)),echo "== revision $(DROP_CONFIG): scan checks on faulty copies of the gated link port"; \
+	$(MAKE) --no-print-directory scan-shift-bad scan-capture-bad || status=1;) \
 	echo "== revision $(DROP_CONFIG): flat timing"; $(MAKE) --no-print-directory drop-flat-timing || status=1; \
 	echo "== revision $(DROP_CONFIG): bump feed points"; \
 	python3 scripts/bump_sources.py --def build/router/final-$(DROP)/router.def \

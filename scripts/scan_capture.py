@@ -3,7 +3,6 @@
 
 import argparse
 import glob
-import gzip
 import hashlib
 import os
 import random
@@ -11,214 +10,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_liberty import (Failure, compile_function, constant_pair, gate_models,  # noqa: E402
+                          known, read_liberty)
 from scan_trace import Module, cell_ports, read_modules, threshold_aliases  # noqa: E402
 
-GROUP_RE = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
-ATTRIBUTE_RE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;')
 CONSTANT_RE = re.compile(r"^1'b([01])$")
-TOKEN_RE = re.compile(r"\s*(?:([A-Za-z_][A-Za-z0-9_\[\]\.]*)|([01])|(.))")
-
-CELL_ATTRIBUTES = {"direction", "function", "bus_type", "bit_width", "next_state", "clocked_on",
-                   "clear", "preset"}
-
-
-class Failure(Exception):
-    pass
-
-
-# Liberty
-
-class LibertyCell:
-    def __init__(self, name):
-        self.name = name
-        self.pins = {}
-        self.buses = {}
-        self.state = None
-        self.sequential = None
-        self.group = {}
-
-    def outputs(self):
-        return [pin for pin, attributes in self.pins.items() if attributes.get("direction") == "output"]
-
-
-def read_liberty(paths):
-    """Cells with their pins, functions and flop groups"""
-    cells = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        types = {}
-        targets = []
-        cell = None
-        with opener(path, "rt") as handle:
-            for line in handle:
-                opens = line.count("{")
-                depth = len(targets)
-                if opens:
-                    match = GROUP_RE.match(line)
-                    kind, name = (match.group(1), match.group(2).strip()) if match else ("", "")
-                    target = None
-                    if depth == 1 and kind == "cell":
-                        cell = cells.setdefault(name, LibertyCell(name))
-                    elif depth == 1 and kind == "type":
-                        target = types.setdefault(name, {})
-                    elif depth == 2 and cell is not None and kind in ("pin", "bus"):
-                        target = (cell.pins if kind == "pin" else cell.buses).setdefault(name, {})
-                    elif depth == 2 and cell is not None and kind in ("ff", "latch", "statetable"):
-                        cell.sequential = kind
-                        cell.state = tuple(part.strip() for part in name.split(","))
-                        target = cell.group
-                    targets.extend([target] * opens)
-                elif depth in (2, 3) and targets[-1] is not None and ":" in line:
-                    match = ATTRIBUTE_RE.match(line)
-                    if match and match.group(1) in CELL_ATTRIBUTES:
-                        targets[-1][match.group(1)] = match.group(2).strip()
-                for _ in range(line.count("}")):
-                    if targets:
-                        targets.pop()
-                        if len(targets) == 1:
-                            cell = None
-
-        # Resolve the bus widths
-        for cell in cells.values():
-            for bus in cell.buses.values():
-                if bus.get("bus_type") in types:
-                    bus["width"] = int(types[bus["bus_type"]].get("bit_width", 0))
-    return cells
-
-
-# Boolean functions on mask pairs (may be 1, may be 0), with X as (1, 1)
-
-def parse_function(text):
-    tokens = []
-    for name, digit, symbol in TOKEN_RE.findall(text):
-        if name:
-            tokens.append(("name", name))
-        elif digit:
-            tokens.append(("constant", digit))
-        elif symbol.strip():
-            tokens.append(("op", symbol))
-    position = 0
-
-    def peek():
-        return tokens[position] if position < len(tokens) else ("end", "")
-
-    def take():
-        nonlocal position
-        token = peek()
-        position += 1
-        return token
-
-    def primary():
-        kind, value = take()
-        if kind == "op" and value == "!":
-            node = ("not", primary())
-        elif kind == "op" and value == "(":
-            node = disjunction()
-            if take() != ("op", ")"):
-                raise Failure(f"unbalanced function '{text}'")
-        elif kind == "name":
-            node = ("var", value)
-        elif kind == "constant":
-            node = ("constant", value)
-        else:
-            raise Failure(f"cannot read function '{text}'")
-        while peek() == ("op", "'"):
-            take()
-            node = ("not", node)
-        return node
-
-    def exclusive():
-        node = primary()
-        while peek() == ("op", "^"):
-            take()
-            node = ("xor", node, primary())
-        return node
-
-    def conjunction():
-        node = exclusive()
-        while True:
-            kind, value = peek()
-            if kind == "op" and value in ("*", "&"):
-                take()
-                node = ("and", node, exclusive())
-            elif kind in ("name", "constant") or (kind == "op" and value in ("!", "(")):
-                node = ("and", node, exclusive())
-            else:
-                return node
-
-    def disjunction():
-        node = conjunction()
-        while peek()[0] == "op" and peek()[1] in ("+", "|"):
-            take()
-            node = ("or", node, conjunction())
-        return node
-
-    tree = disjunction()
-    if peek()[0] != "end":
-        raise Failure(f"cannot read function '{text}'")
-    return tree
-
-
-def variables(tree, found=None):
-    found = [] if found is None else found
-    if tree[0] == "var":
-        if tree[1] not in found:
-            found.append(tree[1])
-    elif tree[0] != "constant":
-        for child in tree[1:]:
-            variables(child, found)
-    return found
-
-
-def compile_function(text):
-    """Python function of (mask, *pairs) for a Liberty function, with its variable names"""
-    tree = parse_function(text)
-    names = variables(tree)
-    lines = []
-    count = 0
-
-    def emit(node):
-        nonlocal count
-        kind = node[0]
-        if kind == "constant":
-            return ("mask", "0") if node[1] == "1" else ("0", "mask")
-        if kind == "var":
-            index = names.index(node[1])
-            return (f"v{index}[0]", f"v{index}[1]")
-        if kind == "not":
-            high, low = emit(node[1])
-            return (low, high)
-        a_high, a_low = emit(node[1])
-        b_high, b_low = emit(node[2])
-        count += 1
-        high, low = f"h{count}", f"l{count}"
-        if kind == "and":
-            lines.append(f"    {high} = {a_high} & {b_high}; {low} = {a_low} | {b_low}")
-        elif kind == "or":
-            lines.append(f"    {high} = {a_high} | {b_high}; {low} = {a_low} & {b_low}")
-        else:
-            lines.append(f"    {high} = ({a_high} & {b_low}) | ({a_low} & {b_high}); "
-                         f"{low} = ({a_high} & {b_high}) | ({a_low} & {b_low})")
-        return (high, low)
-
-    high, low = emit(tree)
-    arguments = "".join(f", v{index}" for index in range(len(names)))
-    source = f"def function(mask{arguments}):\n" + "\n".join(lines) + f"\n    return ({high}, {low})\n"
-    scope = {}
-    exec(source, scope)
-    return scope["function"], names
-
-
-def constant_pair(value, mask):
-    return (mask, 0) if value else (0, mask)
-
-
-def known(pair, lane):
-    high = (pair[0] >> lane) & 1
-    low = (pair[1] >> lane) & 1
-    if high == low:
-        return None
-    return high
 
 
 # Netlist
@@ -226,7 +22,7 @@ def known(pair, lane):
 class CellModel:
     """What the evaluator needs of one library cell"""
 
-    def __init__(self, cell, macro):
+    def __init__(self, cell, macro, gate=None):
         self.name = cell.name
         self.inputs = [pin for pin, attributes in cell.pins.items() if attributes.get("direction") == "input"]
         self.kind = "combinational"
@@ -240,6 +36,11 @@ class CellModel:
                                 if bus.get("direction") == "output"}
             for pin in cell.outputs():
                 self.bus_outputs[pin] = 1
+            return
+        if gate is not None:
+            self.kind = "gate"
+            self.gate = gate
+            self.output = gate.output
             return
         if cell.sequential == "ff":
             self.kind = "flop"
@@ -377,7 +178,8 @@ class Design:
                 else:
                     if len(bits) > 1:
                         raise Failure(f"{path}: {len(bits)} bits on pin {pin}")
-                    if pin not in model.inputs and pin not in model.functions:
+                    if pin not in model.inputs and pin not in model.functions and \
+                            not (model.kind == "gate" and pin == model.output):
                         raise Failure(f"{path}: {cell} has no pin {pin}")
                     if bits:
                         pins[pin] = net(bits[0])
@@ -401,6 +203,10 @@ def build(args):
         _, text = threshold_aliases(cell_ports(args.stdcell), used)
         with open(args.aliases, "w") as handle:
             handle.write("// Threshold variants of the cell models\n\n" + text)
+    gates, text = gate_models(args.liberty, used)
+    if args.gate_models:
+        with open(args.gate_models, "w") as handle:
+            handle.write("// Clock gate models from the kit's Liberty functions\n\n" + text)
 
     paths = sorted(glob.glob(os.path.join(args.liberty, "asap7sc7p5t_*_SS_nldm_*.lib*")))
     paths = [path for path in paths if "_SRAM_" not in path and "FAKE" not in path]
@@ -413,7 +219,7 @@ def build(args):
     models = {}
     for name in sorted(used):
         if name in cells:
-            models[name] = CellModel(cells[name], False)
+            models[name] = CellModel(cells[name], False, gates.get(name))
         elif name in macros:
             models[name] = CellModel(macros[name], True)
         else:
@@ -446,6 +252,9 @@ class Capture:
                 for pin, bits in pins.items():
                     for bit, net in enumerate(bits):
                         drive(net, ("macro", index, pin, bit))
+            elif model.kind == "gate":
+                if model.output in pins:
+                    drive(pins[model.output], ("leaf", index, model.output))
             else:
                 for pin in model.functions:
                     if pin in pins:
@@ -454,15 +263,34 @@ class Capture:
         # Find each flop's clock domain
         self.flops = [index for index, (_, model, _) in enumerate(design.leaves) if model.kind == "flop"]
         self.domain_of = {}
+        self.gates_of = {}
         for index in self.flops:
             path, model, pins = design.leaves[index]
             if model.clock not in pins:
                 raise Failure(f"{path}: clock pin unconnected")
-            port, inverted = self.trace_back(pins[model.clock], f"clock of {path}")
+            port, inverted, gates = self.trace_back(pins[model.clock], f"clock of {path}")
             if inverted:
                 raise Failure(f"{path}: clocked on the falling edge of {port}")
             self.domain_of[index] = port
+            if gates:
+                self.gates_of[index] = tuple(gates)
         self.domains = sorted(set(self.domain_of.values()))
+
+        # Find each clock gate's clock and the flops behind it
+        self.gates = [index for index, (_, model, _) in enumerate(design.leaves) if model.kind == "gate"]
+        self.gate_domain = {}
+        self.behind = {index: [] for index in self.gates}
+        for index in self.gates:
+            path, model, pins = design.leaves[index]
+            if model.gate.clock not in pins:
+                raise Failure(f"clock gate {path}: clock pin unconnected")
+            port, inverted, _ = self.trace_back(pins[model.gate.clock], f"clock of clock gate {path}")
+            if inverted:
+                raise Failure(f"clock gate {path}: clocked on the falling edge of {port}")
+            self.gate_domain[index] = port
+        for index, gates in self.gates_of.items():
+            for gate in gates:
+                self.behind[gate].append(index)
 
         # Trace every chain from scan_out back to scan_in
         count = sum(1 for port in design.ports if port.startswith("scan_out["))
@@ -494,16 +322,23 @@ class Capture:
         return f"{source[0]} {source[1]}"
 
     def trace_back(self, net, what):
-        """Follow buffers and inverters back to an input port"""
+        """Follow buffers, inverters and clock gates back to an input port"""
         inverted = 0
+        gates = []
         for _ in range(10000):
             source = self.driver.get(self.design.find(net))
             if source is None:
                 raise Failure(f"{what}: net {self.design.names[self.design.find(net)]} has no driver")
             if source[0] == "port":
-                return source[1], inverted
+                return source[1], inverted, gates
             if source[0] == "leaf":
                 path, model, pins = self.design.leaves[source[1]]
+                if model.kind == "gate":
+                    if model.gate.clock not in pins:
+                        raise Failure(f"{what}: clock gate {path} has no clock")
+                    gates.append(source[1])
+                    net = pins[model.gate.clock]
+                    continue
                 polarity = model.follower()
                 if polarity is not None and model.inputs[0] in pins:
                     inverted ^= polarity
@@ -647,6 +482,10 @@ class Capture:
             for pin, (function, names) in model.functions.items():
                 if pin in pins:
                     values[find(pins[pin])] = function(mask, *[current[name] for name in names])
+        for index in self.gates:
+            path, model, pins = design.leaves[index]
+            if model.output in pins:
+                values[find(pins[model.output])] = unknown
         for index in self.order:
             path, model, pins = design.leaves[index]
             for pin, (function, names) in model.functions.items():
@@ -687,6 +526,48 @@ class Capture:
         low = (low & ~preset & ~doubt) | clear | doubt
         return (high, low)
 
+    def enables(self, values, mask):
+        """Each clock gate's latch value from the nets' values while its clock is low"""
+        result = {}
+        for index in self.gates:
+            path, model, pins = self.design.leaves[index]
+            pairs = [self.read(values, pins, pin, mask) for pin in model.gate.enables]
+            result[index] = model.gate.enable(mask, pairs)
+        return result
+
+    def gate_open(self, index, enables, mask):
+        """Whether the gates in front of a flop pass its clock edge, as a mask pair"""
+        high, low = mask, 0
+        for gate in self.gates_of.get(index, ()):
+            high &= enables[gate][0]
+            low |= enables[gate][1]
+        return (high, low)
+
+    def gated(self, index, enables, before, after, mask):
+        """A flop's state after its clock edge, kept where a clock gate holds the edge back"""
+        if index not in self.gates_of:
+            return after
+        high, low = self.gate_open(index, enables, mask)
+        return ((high & after[0]) | (low & before[0]), (high & after[1]) | (low & before[1]))
+
+    def check_gates(self):
+        """Every clock gate must clock a flop, stay open through the shift and depend on the state in capture"""
+        design = self.design
+        unknown = (1, 1)
+        self.undriven = set()
+        for scan_en in (1, 0):
+            values = self.propagate(1, scan_en, {}, {}, None)
+            for index, pair in self.enables(values, 1).items():
+                path = design.leaves[index][0]
+                if scan_en and pair != (1, 0):
+                    raise Failure(f"clock gate {path} may close in the shift")
+                if not scan_en and pair != unknown:
+                    raise Failure(f"clock gate {path} is {'open' if pair[0] else 'closed'} "
+                                  f"in capture whatever the state")
+        for index in self.gates:
+            if not self.behind[index]:
+                raise Failure(f"clock gate {design.leaves[index][0]} clocks no flop")
+
     def evaluate(self, lanes, held, state, macro):
         """Every chain flop's state after the capture edge, on bit-parallel lanes"""
         mask = (1 << lanes) - 1
@@ -702,18 +583,26 @@ class Capture:
         settled = {index: unknown for index in off_chain}
         for _ in range(self.settle_cycles):
             values = self.propagate(mask, 1, held, settled, None)
-            settled = {index: self.clocked(index, values, settled[index], mask) for index in off_chain}
+            enables = self.enables(values, mask)
+            settled = {index: self.gated(index, enables, settled[index],
+                                         self.clocked(index, values, settled[index], mask), mask)
+                       for index in off_chain}
 
-        # Capture with scan_en low
+        # Capture with scan_en low; each gate's latch takes its value before the edge
         current = dict(settled)
         current.update(state)
         values = self.propagate(mask, 0, held, current, macro)
+        self.capture_enables = self.enables(values, mask)
+        self.ungated = {}
         captured = {}
         for index in self.on_chain:
             path, model, pins = self.design.leaves[index]
             if self.read(values, pins, "SE", mask) != (0, mask):
                 raise Failure(f"{path}: scan enable is not 0 in capture")
-            captured[index] = self.clocked(index, values, state[index], mask)
+            after = self.clocked(index, values, state[index], mask)
+            if index in self.gates_of:
+                self.ungated[index] = after
+            captured[index] = self.gated(index, self.capture_enables, state[index], after, mask)
         return captured, settled
 
 
@@ -762,6 +651,12 @@ def prepare(args):
     for index in off_chain:
         print(f"{args.top}: {leaves[index][0]} ({leaves[index][1].name}, clock "
               f"{capture.domain_of[index]}) is on no chain")
+    for domain in domains:
+        gates = [index for index in capture.gates if capture.gate_domain[index] == domain]
+        flops = [index for index in capture.gates_of if capture.domain_of[index] == domain]
+        if gates:
+            print(f"{args.top}: clock {domain}, {len(gates)} clock gates in front of {len(flops)} flops")
+    capture.check_gates()
 
     # Sort the inputs: clocks, scan controls, resets and held data
     inputs = [port for port, direction in design.port_direction.items() if direction == "input"]
@@ -784,41 +679,73 @@ def prepare(args):
     state = {}
     held = {port: 0 for port in held_ports}
     macro = {(index, pin): [0] * width for index, pin, width in macros}
-    held_words = []
-    macro_words = []
-    for lane, (domain, pattern) in enumerate(lanes):
-        generator = random.Random(f"{args.seed}/{args.top}/{domain}/{pattern}")
+    held_words = [0] * count
+    macro_words = [0] * count
+
+    def draw(lane, attempt):
+        domain, pattern = lanes[lane]
+        generator = random.Random(f"{args.seed}/{args.top}/{domain}/{pattern}" + (f"/{attempt}" if attempt else ""))
+        bit = 1 << lane
+        if attempt:
+            for index in capture.on_chain:
+                state[index] = state.get(index, 0) & ~bit
+            for port in held:
+                held[port] &= ~bit
+            for key, values in macro.items():
+                macro[key] = [value & ~bit for value in values]
         digest = hashlib.sha1()
         for chain, record in enumerate(chains):
             bits = generator.getrandbits(len(record["flops"]))
             digest.update(bits.to_bytes((len(record["flops"]) + 7) // 8, "little"))
             for position, (index, _, _, _) in enumerate(record["flops"]):
                 if (bits >> position) & 1:
-                    state[index] = state.get(index, 0) | (1 << lane)
+                    state[index] = state.get(index, 0) | bit
         word = generator.getrandbits(len(held_ports)) if held_ports else 0
         asserted = pattern == 1
         for position, port in enumerate(held_ports):
             if port in resets:
                 word = word & ~(1 << position) if asserted else word | (1 << position)
             if (word >> position) & 1:
-                held[port] |= 1 << lane
-        held_words.append(word)
+                held[port] |= bit
+        held_words[lane] = word
         word = generator.getrandbits(macro_bits) if macro_bits else 0
-        macro_words.append(word)
+        macro_words[lane] = word
         offset = 0
         for index, pin, width in macros:
-            for bit in range(width):
-                if (word >> (offset + bit)) & 1:
-                    macro[(index, pin)][bit] |= 1 << lane
+            for position in range(width):
+                if (word >> (offset + position)) & 1:
+                    macro[(index, pin)][position] |= bit
             offset += width
-        print(f"pattern {domain}/{pattern}: seed {args.seed}, state {digest.hexdigest()[:12]}, "
-              f"inputs {hashlib.sha1(str(held_words[-1]).encode()).hexdigest()[:8]}, "
+        print(f"pattern {domain}/{pattern}: seed {args.seed}{f' draw {attempt}' if attempt else ''}, "
+              f"state {digest.hexdigest()[:12]}, "
+              f"inputs {hashlib.sha1(str(held_words[lane]).encode()).hexdigest()[:8]}, "
               f"memories {hashlib.sha1(str(word).encode()).hexdigest()[:8]}, "
               f"resets {'asserted' if asserted else 'released'}")
 
+    for lane in range(count):
+        draw(lane, 0)
+
+    # Redraw the patterns of a clock whose gated flops never open, or never hold, with a change
+    # to see, all but the one with the resets asserted. Random state opens few gates where a
+    # gate needs a valid flag, a write index and a released reset at once.
     mask = (1 << count) - 1
-    pairs = {index: (state.get(index, 0), mask & ~state.get(index, 0)) for index in capture.on_chain}
-    captured, settled = capture.evaluate(count, held, pairs, macro)
+    attempts = [0] * count
+    for redraw in range(args.redraws + 1):
+        pairs = {index: (state.get(index, 0), mask & ~state.get(index, 0)) for index in capture.on_chain}
+        captured, settled = capture.evaluate(count, held, pairs, macro)
+        outcomes, held_back = gate_outcomes(capture, lanes, pairs, captured)
+        short = [domain for domain, counts in outcomes.items() if not counts["both"]]
+        if not short or redraw == args.redraws:
+            break
+        for domain in short:
+            counts = outcomes[domain]
+            print(f"redraw {domain}: {counts['changed']} gated flops open with a change "
+                  f"and {counts['differ']} held with one")
+            for lane, (name, pattern) in enumerate(lanes):
+                if name == domain and (pattern != 1 or args.patterns == 1):
+                    attempts[lane] += 1
+                    draw(lane, attempts[lane])
+    bypassed_gate = report_gates(args, capture, outcomes, held_back)
     for index, pair in settled.items():
         lanes_known = sum(1 for lane in range(count) if known(pair, lane) is not None)
         print(f"{args.top}: {leaves[index][0]} is known in {lanes_known} of {count} patterns after the shift")
@@ -891,7 +818,7 @@ def prepare(args):
         else:
             print(f"fault: {domains[0]} pulses in two capture cycles")
 
-    write_bench(args, design, capture, held_ports, macros, longest, len(lanes), len(runs))
+    write_bench(args, design, capture, held_ports, macros, longest, len(lanes), len(runs), bypassed_gate)
     with open(os.path.join(args.out, "stimulus.txt"), "w") as handle:
         for lane in range(count):
             fields = [hex_of(held_words[lane], len(held_ports)), hex_of(macro_words[lane], macro_bits)]
@@ -913,7 +840,77 @@ def prepare(args):
           f"{len(unknown_flops)} flops unchecked")
 
 
-def write_bench(args, design, capture, held_ports, macros, longest, lanes, runs):
+def gate_outcomes(capture, lanes, pairs, captured):
+    """Count the gated flops whose gate opens and those it holds, for each clock and its patterns"""
+    mask = (1 << len(lanes)) - 1
+    outcomes = {}
+    held_back = {}
+    for domain in capture.domains:
+        flops = [index for index in capture.on_chain
+                 if index in capture.gates_of and capture.domain_of[index] == domain]
+        if not flops:
+            continue
+        domain_lanes = [lane for lane, (name, _) in enumerate(lanes) if name == domain]
+        counts = {"flops": len(flops), "patterns": len(domain_lanes), "opened": 0, "changed": 0,
+                  "held": 0, "differ": 0, "unknown": 0}
+        gates_opened = set()
+        gates_held = set()
+        for index in flops:
+            open_pair = capture.gate_open(index, capture.capture_enables, mask)
+            for lane in domain_lanes:
+                before = known(pairs[index], lane)
+                state = known(open_pair, lane)
+                if state is None:
+                    counts["unknown"] += 1
+                elif state:
+                    counts["opened"] += 1
+                    counts["changed"] += known(captured[index], lane) not in (None, before)
+                    gates_opened.update(capture.gates_of[index])
+                else:
+                    counts["held"] += 1
+                    gates_held.update(capture.gates_of[index])
+                    if known(capture.ungated[index], lane) not in (None, before):
+                        counts["differ"] += 1
+                        for gate in capture.gates_of[index]:
+                            held_back[gate] = held_back.get(gate, 0) + 1
+        counts["gates"] = sum(1 for index in capture.gates if capture.gate_domain[index] == domain)
+        counts["gates_opened"] = len(gates_opened)
+        counts["gates_held"] = len(gates_held)
+        counts["both"] = bool(counts["changed"] and counts["differ"])
+        outcomes[domain] = counts
+    return outcomes, held_back
+
+
+def report_gates(args, capture, outcomes, held_back):
+    """Report the gate outcomes, and pick the gate to bypass for --bypass-gate"""
+    leaves = capture.design.leaves
+    lines = []
+    for domain, counts in outcomes.items():
+        print(f"{args.top} {domain}: {counts['flops']} gated flops x {counts['patterns']} patterns, "
+              f"{counts['opened']} opened ({counts['changed']} change), "
+              f"{counts['held']} held ({counts['differ']} would change), {counts['unknown']} unknown; "
+              f"{counts['gates_opened']} of {counts['gates']} gates open "
+              f"and {counts['gates_held']} closed in some pattern")
+        if not counts["both"]:
+            raise Failure(f"{args.top} {domain}: the patterns do not both open and hold the clock gates "
+                          f"with a change to see ({counts['opened']} opened, {counts['changed']} change; "
+                          f"{counts['held']} held, {counts['differ']} would change)")
+        lines.append(f"{domain} {counts['opened']} {counts['held']}")
+    with open(os.path.join(args.out, "gating.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+    # Pick the gate that holds back the most changes
+    if not args.bypass_gate:
+        return None
+    if not held_back:
+        raise Failure(f"{args.top}: no clock gate to bypass")
+    gate = max(held_back, key=lambda index: (held_back[index], -index))
+    print(f"fault: clock gate {leaves[gate][0]} bypassed in the simulation, "
+          f"{held_back[gate]} held flops a phase would change")
+    return gate
+
+
+def write_bench(args, design, capture, held_ports, macros, longest, lanes, runs, bypassed_gate=None):
     domains = capture.domains
     chains = len(capture.chains)
     lines = [
@@ -963,6 +960,11 @@ def write_bench(args, design, capture, held_ports, macros, longest, lanes, runs)
         offset += width
     lines.append("endtask")
     lines.append("")
+    if bypassed_gate is not None:
+        path, model, _ = design.leaves[bypassed_gate]
+        gate = f"dut.{sv_path(path)}"
+        lines.append(f"initial force {gate}.{model.gate.output} = {gate}.{model.gate.clock};")
+        lines.append("")
     lines.append("task release_macros();")
     for index, pin, width in macros:
         lines.append(f"  release dut.{sv_path(design.leaves[index][0])}.{pin};")
@@ -989,7 +991,8 @@ def read_hex(text, length):
 def compare(args):
     expected_path = os.path.join(args.out, "expected.txt")
     response_path = os.path.join(args.out, "response.txt")
-    for path in (expected_path, response_path):
+    gating_path = os.path.join(args.out, "gating.txt")
+    for path in (expected_path, response_path, gating_path):
         if not os.path.isfile(path):
             raise Failure(f"missing {path}")
     with open(expected_path) as handle:
@@ -1082,6 +1085,13 @@ def compare(args):
     summary = (f"{top}, {clocks} x {patterns} patterns x {phases} phases, "
                f"{run_count} captures of {bits} bits, {total_wrong} wrong, "
                f"{total_unchecked // max(1, run_count)} unchecked a capture, {changed} phase changes")
+    with open(gating_path) as handle:
+        gating = [line.split() for line in handle if line.strip()]
+    if any(len(fields) != 3 or fields[0] not in domains for fields in gating):
+        raise Failure(f"{gating_path} is malformed")
+    if gating:
+        summary += ", gated flops opened/held " + ", ".join(
+            f"{domain} {opened}/{held}" for domain, opened, held in gating)
     passed = total_wrong == 0 and changed == 0
     result = ("PASS: " if passed else "FAIL: ") + summary
     print(result)
@@ -1107,6 +1117,11 @@ def main():
                        help="pulse a second clock in each capture cycle")
     setup.add_argument("--corrupt-expected", action="store_true",
                        help="invert one expected bit")
+    setup.add_argument("--redraws", type=int, default=8,
+                       help="rounds of redrawing at most, for a clock whose gates do not both open and hold")
+    setup.add_argument("--bypass-gate", action="store_true",
+                       help="pass the clock around one clock gate in the simulation only")
+    setup.add_argument("--gate-models", help="file for the clock gates' models, from their Liberty cells")
     setup.add_argument("netlists", nargs="+")
     check = commands.add_parser("compare", help="compare the simulated response with the expected state")
     check.add_argument("--out", required=True)

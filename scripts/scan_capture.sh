@@ -7,8 +7,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: scripts/scan_capture.sh [--double-pulse] [--corrupt-expected] [--seed N] [--patterns N]"
-  echo "         [--phases PS,PS,...] [--netlists DIR] [--simulator HOOK] [LEVEL ...]"
+  echo "usage: scripts/scan_capture.sh [--double-pulse] [--corrupt-expected] [--bypass-gate] [--seed N]"
+  echo "         [--patterns N] [--phases PS,PS,...] [--netlists DIR] [--simulator HOOK] [LEVEL ...]"
 }
 
 flow=${FLOW_HOME:-/opt/orfs/flow}
@@ -29,6 +29,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --double-pulse) faults+=(--double-pulse) ;;
     --corrupt-expected) faults+=(--corrupt-expected) ;;
+    --bypass-gate) faults+=(--bypass-gate) ;;
     --seed) seed=$2; shift ;;
     --patterns) patterns=$2; shift ;;
     --phases) phases=$2; shift ;;
@@ -40,7 +41,7 @@ while [ $# -gt 0 ]; do
   esac
   shift
 done
-[ ${#levels[@]} -eq 0 ] && levels=(link_port local_port router)
+[ ${#levels[@]} -eq 0 ] && read -ra levels <<< "${SCAN_LEVELS:-link_port local_port router}"
 [ "$threads" -gt 6 ] && threads=6
 
 # Keep a faulty run's files apart from the real ones
@@ -53,7 +54,7 @@ fi
 # Check the inputs before any build
 missing=0
 for path in "$stdcell" "$liberty" tb/macros/macro_fault_pkg.sv tb/scan/scan_capture_tb.sv \
-    tb/scan/scan_cells.sv scripts/scan_capture.py scripts/scan_trace.py; do
+    tb/scan/scan_cells.sv scripts/scan_capture.py scripts/scan_trace.py scripts/scan_liberty.py; do
   if [ ! -e "$path" ]; then
     echo "FAIL: missing $path"
     missing=1
@@ -63,6 +64,13 @@ if [ -n "$simulator" ]; then
   [ -x "$simulator" ] || { echo "FAIL: simulator hook $simulator is not executable"; missing=1; }
 else
   command -v verilator >/dev/null || { echo "FAIL: no verilator on PATH"; missing=1; }
+fi
+
+# Under Verilator a clock forced around a gate breaks the shift through the gated flops, which
+# hides the capture fault; a bypassed gate needs a simulator hook.
+if [ -z "$simulator" ] && [[ " ${faults[*]} " == *" --bypass-gate "* ]]; then
+  echo "FAIL: --bypass-gate needs a simulator hook"
+  missing=1
 fi
 if [ "$missing" -ne 0 ]; then
   echo "0 passed, 1 failed"
@@ -74,7 +82,8 @@ echo "scan capture: seed $seed, $patterns patterns a clock, offsets $phases ps,"
 started=$SECONDS
 
 # A hook runs the kit's own cell models in four states. Verilator cannot run the kit's
-# sequential tables, so it takes the flop models in tb/scan with the combinational models.
+# sequential tables, so it takes the flop models in tb/scan and the clock gate models written
+# from the Liberty cells, with the combinational models.
 kit_models=$(ls "$stdcell"/asap7sc7p5t_*.v 2>/dev/null)
 combinational=$(echo "$kit_models" | grep -v _SEQ_)
 macros="tb/macros/macro_fault_pkg.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv
@@ -87,7 +96,7 @@ build_verilator() {
     -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-MULTIDRIVEN --x-initial unique --x-assign unique"
   local stamp
   stamp=$( (echo "$flags"; cat $netlists $combinational tb/scan/scan_cells.sv tb/scan/scan_capture_tb.sv \
-    $macros "$out/threshold_cells.v" "$case_dir/bench.svh") | sha1sum | cut -c1-40)
+    $macros "$out/gate_cells.v" "$out/threshold_cells.v" "$case_dir/bench.svh") | sha1sum | cut -c1-40)
   if [ -x "$out/obj/scan_capture" ] && [ "$(cat "$out/stamp" 2>/dev/null)" = "$stamp" ]; then
     echo "== $level: simulation is up to date"
     return 0
@@ -97,7 +106,7 @@ build_verilator() {
   rm -f "$out/stamp"
   cp "$case_dir/bench.svh" "$out/bench.svh"
   verilator $flags --top-module scan_capture_tb -I"$out" --Mdir "$out/obj" -o scan_capture \
-    $macros $combinational tb/scan/scan_cells.sv "$out/threshold_cells.v" $netlists \
+    $macros $combinational tb/scan/scan_cells.sv "$out/gate_cells.v" "$out/threshold_cells.v" $netlists \
     tb/scan/scan_capture_tb.sv > "$out/build.log" 2>&1 || {
       tail -20 "$out/build.log"
       echo "FAIL: $level: simulation did not build, see $out/build.log"
@@ -137,7 +146,8 @@ run_level() {
   # Trace, draw the patterns and compute the expected state
   echo "== $level: expected state from the netlist and the kit's cell functions"
   python3 scripts/scan_capture.py prepare --top "$level" --liberty "$liberty" --out "$case_dir" \
-    --stdcell "$stdcell" --aliases "$out/threshold_cells.v" --seed "$seed" --patterns "$patterns" \
+    --stdcell "$stdcell" --aliases "$out/threshold_cells.v" --gate-models "$out/gate_cells.v" \
+    --seed "$seed" --patterns "$patterns" \
     --phases="$phases" "${faults[@]}" $netlists > "$case_dir/prepare.log" 2>&1
   local status=$?
   cat "$case_dir/prepare.log"

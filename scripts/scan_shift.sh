@@ -6,14 +6,17 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+flow=${FLOW_HOME:-/opt/orfs/flow}
+stdcell=$flow/platforms/asap7/verilog/stdcell
+liberty=$flow/platforms/asap7/lib/NLDM
 work=${SCAN_WORK:-build/scan}
 netlist_dir=${SCAN_NETLISTS:-build}
 levels=${SCAN_LEVELS:-"link_port local_port router"}
 threads=${SCAN_THREADS:-6}
 suffix=${SCAN_SUFFIX:-}
 
-# Take the kit's combinational models; the sequential ones are in tb/scan
+# Take the kit's combinational models; the flops are in tb/scan and the clock gates are
+# written from their Liberty cells
 combinational=$(ls "$stdcell"/asap7sc7p5t_*.v 2>/dev/null | grep -v _SEQ_)
 
 passed=0
@@ -21,7 +24,8 @@ failed=0
 
 # Check the inputs before any build
 missing=0
-for path in "$stdcell" tb/macros/macro_fault_pkg.sv tb/scan/scan_shift_tb.sv tb/scan/scan_cells.sv; do
+for path in "$stdcell" "$liberty" tb/macros/macro_fault_pkg.sv tb/scan/scan_shift_tb.sv tb/scan/scan_cells.sv \
+    scripts/scan_trace.py scripts/scan_liberty.py; do
   if [ ! -e "$path" ]; then
     echo "FAIL: missing $path"
     missing=1
@@ -64,7 +68,8 @@ run_level() {
   # Trace the chains through the netlist
   echo "== $level: tracing chains $chains"
   python3 scripts/scan_trace.py --top "$level" --chains "$chains" --stdcell "$stdcell" \
-    "${routes[@]}" --plusargs "$out/chains.args" --aliases "$out/threshold_cells.v" $netlists || return 1
+    --liberty "$liberty" --gate-models "$out/gate_cells.v" "${routes[@]}" --plusargs "$out/chains.args" \
+    --aliases "$out/threshold_cells.v" $netlists || return 1
 
   # Build the simulation
   echo "== $level: building"
@@ -74,8 +79,8 @@ run_level() {
     --x-initial unique --x-assign unique \
     --top-module scan_shift_tb -D$define --Mdir "$out/obj" -o scan_shift \
     tb/macros/macro_fault_pkg.sv tb/macros/fakeregfile_128x64.sv tb/macros/fakeregfile_64x64.sv \
-    tb/macros/fakeram7_256x34.sv $combinational tb/scan/scan_cells.sv "$out/threshold_cells.v" \
-    $netlists tb/scan/scan_shift_tb.sv > "$out/build.log" 2>&1 || {
+    tb/macros/fakeram7_256x34.sv $combinational tb/scan/scan_cells.sv "$out/gate_cells.v" \
+    "$out/threshold_cells.v" $netlists tb/scan/scan_shift_tb.sv > "$out/build.log" 2>&1 || {
       tail -20 "$out/build.log"
       echo "FAIL: $level did not build, see $out/build.log"
       return 1

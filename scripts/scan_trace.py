@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_liberty import Failure, gate_models  # noqa: E402
+
 IDENT = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
 MODULE_RE = re.compile(r"^module\s+(" + IDENT + r")\s*\((.*?)\);(.*?)^endmodule", re.S | re.M)
 DECL_RE = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*?);", re.M)
@@ -14,6 +17,9 @@ INSTANCE_RE = re.compile(r"^\s*(" + IDENT + r")\s+(" + IDENT + r")\s*\((\s*\..*?
 PIN_RE = re.compile(r"\.(" + IDENT + r")\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
 ASSIGN_RE = re.compile(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", re.M)
 BIT_RE = re.compile(r"^(" + IDENT + r")\s*\[\s*(\d+)\s*\]$")
+
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINVDC")
 
 
 def clean(name):
@@ -113,11 +119,15 @@ def threshold_aliases(cells, used):
 
 
 class Tracer:
-    def __init__(self, modules, outputs):
+    def __init__(self, modules, outputs, gates=None):
         self.sources = modules
         self.outputs = outputs
+        self.gates = gates or {}
         self.parsed = {}
         self.cache = {}
+        self.inner = {}
+        self.clock_cache = {}
+        self.tested = set()
         self.errors = []
 
     def module(self, name):
@@ -152,6 +162,7 @@ class Tracer:
         flops = []
         parity = 0
         route = []
+        inner_chains = []
         net = f"scan_out[{index}]"
         target = f"scan_in[{index}]"
         steps = 0
@@ -174,6 +185,7 @@ class Tracer:
                 flops.append((name, length))
                 parity ^= inner_parity
                 route.append(f"{name}[{inner}]")
+                inner_chains.append((cell, name, inner, connections))
                 net = connections["scan_in"][inner]
             elif cell.startswith("SDF"):
                 if pin != "QN":
@@ -181,9 +193,9 @@ class Tracer:
                 flops.append((name, 1))
                 parity ^= 1
                 net = connections["SI"][0]
-            elif cell.startswith(("BUF", "HB")):
+            elif cell.startswith(BUFFERS):
                 net = connections["A"][0]
-            elif cell.startswith("INV"):
+            elif cell.startswith(INVERTERS):
                 parity ^= 1
                 net = connections["A"][0]
             else:
@@ -191,6 +203,98 @@ class Tracer:
         length = sum(count for _, count in flops)
         result = (length, parity, [name for name, count in flops if count == 1], list(reversed(route)))
         self.cache[key] = result
+        self.inner[key] = inner_chains
+        return result
+
+    def follow(self, module_name, net, what):
+        """Walk a clock back through buffers, inverters and clock gates to an input port"""
+        module = self.module(module_name)
+        driver_of = self.drivers(module)
+        inverted = 0
+        gates = []
+        for _ in range(100000):
+            if net in module.assigns:
+                net = module.assigns[net]
+                continue
+            if net not in driver_of:
+                if module.ports.get(net) == "input":
+                    return net, inverted, gates
+                if re.fullmatch(r"1'b[01]", net):
+                    raise RuntimeError(f"{module_name}: {what} is tied to {net}")
+                raise RuntimeError(f"{module_name}: {what} reaches net {net}, which has no driver")
+            cell, name, pin, connections = driver_of[net]
+            gate = self.gates.get(cell)
+            if gate is not None and pin == gate.output:
+                self.check_test_pin(module_name, name, gate, connections)
+                gates.append(name)
+                bits = connections.get(gate.clock)
+            elif cell.startswith(BUFFERS):
+                bits = connections.get("A")
+            elif cell.startswith(INVERTERS):
+                inverted ^= 1
+                bits = connections.get("A")
+            else:
+                raise RuntimeError(f"{module_name}: {what} reaches {cell} {name} pin {pin}")
+            if not bits:
+                raise RuntimeError(f"{module_name}: {what} reaches the unconnected input of {name}")
+            net = bits[0]
+        raise RuntimeError(f"{module_name}: {what} runs in a loop near net {net}")
+
+    def check_test_pin(self, module_name, name, gate, connections):
+        """A gate must take its test pin from scan_en, so that it is open through the shift"""
+        if (module_name, name) in self.tested:
+            return
+        if gate.test is None:
+            raise RuntimeError(f"{module_name}: clock gate {name} has no test pin")
+        bits = connections.get(gate.test)
+        if not bits:
+            raise RuntimeError(f"{module_name}: clock gate {name} pin {gate.test} is unconnected")
+        port, inverted, through = self.follow(module_name, bits[0], f"{gate.test} of clock gate {name}")
+        if port != "scan_en" or inverted or through:
+            raise RuntimeError(f"{module_name}: clock gate {name} takes {gate.test} from "
+                               f"{'inverted ' if inverted else ''}{port}, not from scan_en")
+        self.tested.add((module_name, name))
+
+    def chain_clocks(self, module_name, index):
+        """Clock ports of a chain, how many of its flops sit behind clock gates, and those gates"""
+        key = (module_name, index)
+        if key in self.clock_cache:
+            return self.clock_cache[key]
+        module = self.module(module_name)
+        if not hasattr(module, "by_name"):
+            module.by_name = {name: connections for _, name, connections in module.instances}
+        length, _, own, _ = self.chain(module_name, index)
+        ports = set()
+        gated = 0
+        gates = set()
+        for name in own:
+            bits = module.by_name[name].get("CLK")
+            if not bits:
+                raise RuntimeError(f"{module_name}: {name} has no clock")
+            port, inverted, through = self.follow(module_name, bits[0], f"clock of {name}")
+            if inverted:
+                raise RuntimeError(f"{module_name}: {name} is clocked on the falling edge of {port}")
+            ports.add(port)
+            if through:
+                gated += 1
+                gates.update(through)
+        for cell, name, inner, connections in self.inner[key]:
+            inner_ports, inner_gated, inner_gates = self.chain_clocks(cell, inner)
+            outer_gated = False
+            for inner_port in inner_ports:
+                bits = connections.get(inner_port)
+                if not bits:
+                    raise RuntimeError(f"{module_name}: {name} pin {inner_port} is unconnected")
+                port, inverted, through = self.follow(module_name, bits[0], f"clock {inner_port} of {name}")
+                if inverted:
+                    raise RuntimeError(f"{module_name}: {name} takes {inner_port} inverted from {port}")
+                ports.add(port)
+                outer_gated |= bool(through)
+                gates.update(through)
+            gated += self.chain(cell, inner)[0] if outer_gated else inner_gated
+            gates.update(f"{name}/{gate}" for gate in inner_gates)
+        result = (ports, gated, gates)
+        self.clock_cache[key] = result
         return result
 
     def scan_cells(self, module_name):
@@ -206,6 +310,8 @@ def main():
     parser.add_argument("--route", action="append", default=[],
                         help="INDEX=PATH, the partition chains that top chain INDEX must pass")
     parser.add_argument("--aliases", help="file for the threshold variants' cell models")
+    parser.add_argument("--liberty", help="folder of the kit's Liberty files, for the clock gates")
+    parser.add_argument("--gate-models", help="file for the clock gates' models, from their Liberty cells")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -221,7 +327,25 @@ def main():
     if args.aliases:
         with open(args.aliases, "w") as handle:
             handle.write("// Threshold variants of the cell models\n\n" + aliases)
-    tracer = Tracer(modules, outputs)
+
+    # Model the clock gates from their Liberty cells
+    gates = {}
+    if args.liberty:
+        try:
+            gates, models = gate_models(args.liberty, used)
+        except Failure as error:
+            print(f"FAIL: {error}")
+            return 1
+        for name, gate in gates.items():
+            outputs[name] = {gate.output}
+            print(f"{args.top}: clock gate {name}, {gate.output} = {gate.clock} & latch of {gate.latch_expression()}")
+        if args.gate_models:
+            with open(args.gate_models, "w") as handle:
+                handle.write("// Clock gate models from the kit's Liberty functions\n\n" + models)
+    elif args.gate_models or any(cell.startswith("ICG") for cell in used):
+        print("FAIL: clock gates need --liberty")
+        return 1
+    tracer = Tracer(modules, outputs, gates)
     if args.top not in tracer.sources:
         print(f"FAIL: no module {args.top} in {' '.join(args.netlists)}")
         return 1
@@ -245,6 +369,14 @@ def main():
             failures += 1
         through = f", through {' '.join(route)}" if route else ""
         print(f"{args.top} chain {index}: {length} flops, scan_out {'inverted' if parity else 'true'}{through}")
+        try:
+            ports, gated, gate_names = tracer.chain_clocks(args.top, index)
+        except RuntimeError as error:
+            print(f"FAIL: {error}")
+            failures += 1
+            continue
+        behind = f"{gated} flops behind {len(gate_names)} clock gates" if gate_names else "no clock gates"
+        print(f"{args.top} chain {index}: clock {' '.join(sorted(ports))}, {behind}")
         plusargs += [f"+length{index}={length}", f"+invert{index}={parity}"]
 
     # Check each module's scan flops sit on exactly one chain
