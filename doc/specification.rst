@@ -42,8 +42,10 @@ The design is a hierarchy of hardened partitions under one top.
      - five 128x64 two-port, one 256x34, five 64x64 two-port
 
 The macros sit behind the wrappers ``mem_tp_128x64``, ``mem_tp_64x64`` and ``mem_sp_256x34``,
-which are the only modules that name a macro. The design contains no clock gates. Every register
-that holds its value does so through an enable.
+which are the only modules that name a macro. The base and the final drop contain no clock gates,
+and every register that holds its value does so through an enable. The gated revision (section
+Gated revision) adds clock gates behind the wrapper ``clock_gate``, the only module that names the
+library's integrated clock gate.
 
 Clocks
 ------
@@ -1107,3 +1109,146 @@ entries.
 - During a drain, local bypass entries send idle slots and link bypass entries keep forwarding.
 - The base, loaded with a bypass entry, suppresses both of its actions (``inj_ready`` low in a
   local slot) and sets ``stat_err_table`` from c(s)+1.
+
+Gated revision
+--------------
+
+The gated revision is the final drop with clock gating, built from it by a further patch. It has
+the final drop's pins, function, throughput and latency, and is laid out in the base's outline,
+pin map, macro places and power grid. Only the registers of the receive datapath change: they load
+valid words alone, so that idle words neither clock them nor ripple through the CRC and SEC-DED
+trees behind them. The workload runs the schedule for about 1,800 of its 3,844 cycles, and the
+links carry idle words in the rest.
+
+Gated and held groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Three groups load through clock gates and one through an enable. A gated group had no enable in
+the final drop except the entry words, whose enable multiplexer the gates replace. Each enable is
+computed in the cycle before the edge that it opens, from registers of the gate's own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 38 20
+
+   * - Group
+     - Flops and gates
+     - Clock
+     - Enable
+     - Held contents used by
+   * - Receive FIFO entry words ``entry_word[e]`` (link port), gated
+     - 6 x 288, 16 gates of 18 bits per entry
+     - ``rx_clk``
+     - ``rx_rst_n & wr_valid & (write_index == e)``: the pin register's valid bit and the write
+       pointer, in the receive cycle in which the pin register holds the word
+     - the FIFO read, only where ``entry_valid`` is set
+   * - FIFO read word ``rd_word`` (link port), held by an enable
+     - 288
+     - ``core_clk``
+     - ``read_load``, the term that also loads ``read_valid``: aligned, no error, the expected lap
+       and ``entry_valid`` of the entry that the read pointer names
+     - the CRC check, only with ``rd_valid``
+   * - CRC check register ``buf_wr_flit`` (link port), gated
+     - 272, 16 gates of 17 bits
+     - ``core_clk``
+     - ``rd_valid``, the read word's valid bit after the frame check
+     - the flit buffer's encoders and the bypass, only with ``buf_wr_valid``
+   * - Buffer write code ``write_code`` (both ports), gated
+     - 320, 20 gates of 16 bits
+     - ``core_clk``
+     - ``wr_valid``, the write flit's valid bit
+     - the memories' write, only with ``write_valid``
+
+The flags of each FIFO entry (lap, valid and frame), the pointers, the synchronizers and every
+control register keep their enables and load in every cycle as in the final drop. A held register
+keeps its last valid word while idle words pass. Every reader of a held register qualifies it by a
+valid bit that was loaded at the same edge as the register's last load, so the held contents are
+never used.
+
+The FIFO read word is held by an enable and not gated, because its enable starts at the receive
+side's ``entry_valid`` flags. A gate's latch closes at the clock edge at the gate, which comes
+earlier than the edge at ``read_valid`` by the gate's own delay. A flag that changed between the
+two edges, as it can on a read outside the window, would keep the old word while ``read_valid``
+marks the new one valid, and the CRC of the old word is good. With the enable, the word and
+``read_valid`` take the flag at the same edge, as in the final drop.
+
+The memories' clock pins stay on the ungated tree. Their views charge every clock edge alike
+whatever the access, so a saving there could not be told from the view. The transmit side, the
+crossbar and the top are unchanged.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the library's latch-based integrated clock gate ``ICGx8DC_ASAP7_75t_L`` behind
+``clock_gate``. Its latch is open while the clock is low and holds the OR of the functional enable
+and the test enable, ``scan_en``. In scan shift every gate is open, so every gated register
+shifts. In scan capture (``scan_en`` low) each gate opens on its functional enable, so a capture
+cycle clocks a gated register only where its enable is high in the shifted-in state.
+
+Each gate drives 16 to 18 registers directly and stands in the tree below a leaf buffer, so a
+gated register's clock passes one cell more than an ungated one's, and the tree builder balances
+the two. The gate is the low-threshold flavour of the largest size because its delay and its
+ratio between the corners lie closest to the budget's. The table gives the delay for 12 fF and a
+20 ps input slew, from the Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - SS
+     - TT / SS
+     - FF / SS
+   * - Budget (section Clocking and floorplan)
+     - 203 ps
+     - 0.724
+     - 0.571
+   * - ``ICGx8DC_ASAP7_75t_L`` (chosen)
+     - 24.6 ps
+     - 0.732
+     - 0.560
+   * - ``ICGx8DC_ASAP7_75t_R``
+     - 32.0 ps
+     - 0.718
+     - 0.535
+   * - ``ICGx2_ASAP7_75t_R``
+     - 61.1 ps
+     - 0.669
+     - 0.477
+   * - ``BUFx12f_ASAP7_75t_R`` (tree leaf)
+     - 30.7 ps
+     - 0.749
+     - 0.580
+
+A gate in front of a whole group of 288 or 320 registers needed a subtree of its own below it,
+and the tree builder delayed every other register to match, by 30 ps in the link port and 70 ps
+in the local port. With the regular-threshold gate of the same size, the link port's slow mean
+stood at 214.0 ps, 1 ps inside the budget, and its fast mean 3.0 ps from the slow mean scaled,
+at the tracking limit (run record Gated revision).
+
+A gate's enable must be stable at the gate's latch before the clock rises there. The enables are
+short paths from registers of the same clock.
+
+Resets
+   A receive reset closes the entry gates with the write side, as the write enable did. A core
+   reset clears ``aligned``, ``read_valid``, ``buf_wr_valid`` and the injection's valid bit at its
+   first edge, so the held groups load once more at that edge, which nothing reads, and every
+   core-side gate and enable is closed from the second edge of the reset. The held registers then
+   keep their contents, which nothing reads until a valid word has loaded them again. No held
+   register has a reset, as in the final drop.
+
+Clock trees
+   Each gate is a sink of its partition's tree for its clock. The tree builder balances each
+   gated branch, gate included, against the ungated registers, so the registers' mean arrival
+   stays within the partition's clock budget (section Clocking and floorplan) at every corner,
+   with the typical and fast means within 3 ps of the slow mean scaled. The link port has 96
+   gates on ``rx_clk`` and 36 on ``core_clk``, and the local port 20. The gated trees come out
+   earlier than the budget's centre, so each takes budget buffers ahead of its root: the link port
+   one low-threshold buffer, whose corner ratios lie above the budget's, and the local port two,
+   as in the final drop. A regular-threshold buffer in the link port brought the slow mean to
+   213.5 ps but left the fast mean 5.1 ps early.
+
+Power
+   The specification's power ceilings at the top-level testbench's workload are 45.5 mW for each
+   link port (48.1 mW in the final drop), 71.2 mW for the local port, which must not rise, and
+   266.0 mW for the top with its partitions (275.8 mW in the final drop).
+

@@ -40,5 +40,8 @@ export EARLY_CLOCK_ROOT = BUFx16f_ASAP7_75t_R
 export EARLY_CLOCK_LEAF = BUFx8_ASAP7_75t_R
 export EARLY_CLOCK_FANOUT = 36
 
-# Clock budget, derived in the integration notes: the tree alone meets it
+# Clock budget, derived in the integration notes. The base's and the final
+# drop's trees meet it alone. The gated revision's tree comes earlier, and a
+# buffer between the clock port and the tree's root brings it up.
 export CLOCK_BUDGET_PORT = core_clk
+export CLOCK_BUDGET_BUFFERS = $(if $(filter gated,$(FLOW_VARIANT)),BUFx24_ASAP7_75t_SL)

@@ -37,4 +37,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pin_access.tcl
 # Clock budget, derived in the integration notes: buffers between the clock
 # port and the tree's root bring the registers' mean arrival up to it
 export CLOCK_BUDGET_PORT = core_clk
-export CLOCK_BUDGET_BUFFERS = $(if $(filter bypass,$(FLOW_VARIANT)),BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R,BUFx12f_ASAP7_75t_R)
+export CLOCK_BUDGET_BUFFERS = $(if $(filter bypass gated,$(FLOW_VARIANT)),BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R,BUFx12f_ASAP7_75t_R)
