@@ -16,6 +16,7 @@ include tools/flow.mk
 -include mk/final.mk
 -include mk/drop.mk
 -include mk/gated.mk
+-include mk/gating.mk
 -include mk/power_groups.mk
 -include mk/formal.mk
 

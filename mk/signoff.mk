@@ -13,7 +13,7 @@ SIGNOFF_RUN = bash scripts/job_slot.sh build/signoff/slots $(SIGNOFF_SLOTS) sign
 BASE_TOP_DONE = build/signoff/base-top.done
 BASE_FINISHED = build/signoff/base.finished
 
-.PHONY: signoff signoff-base signoff-partitions signoff-drop signoff-gated
+.PHONY: signoff signoff-base signoff-partitions signoff-drop signoff-gated gated-function-checks
 
 # Build and sign off one partition of the base from its floorplan, which
 # the whole run makes first
@@ -81,8 +81,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base SIGNOFF_FLOORPLANS_MADE=1 > build/signoff/base.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-drop SIGNOFF_WAIT_BASE=1 > build/signoff/final.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-gated SIGNOFF_WAIT_BASE=1 > build/signoff/gated.log 2>&1 & \
+	$(MAKE) --no-print-directory gated-function-checks > build/signoff/gated-checks.log 2>&1 & \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for revision in base final gated; do cat build/signoff/$$revision.log; done; \
+	for revision in base final gated gated-checks; do cat build/signoff/$$revision.log; done; \
 	echo "== SLVT share of the routed netlists"; $(MAKE) --no-print-directory slvt-routed || status=1; \
 	echo "== equivalence of the routed netlists with the RTL"; $(MAKE) --no-print-directory equiv-routed || status=1; \
 	echo "== power by component and memories against their estimates"; \
@@ -156,3 +157,16 @@ signoff-drop:
 # The gated revision, by the same steps
 signoff-gated:
 	$(MAKE) --no-print-directory signoff-drop $(GATED)
+
+# The gated revision's own function checks: unit benches on its sources,
+# held registers against ungated copies on every bench run, gate enables
+# known after reset in four states, and the receive reset holding the
+# FIFO entries, with the copy that breaks it
+gated-function-checks:
+	@status=0; \
+	echo "== gated revision: unit benches"; $(MAKE) --no-print-directory gated-unit || status=1; \
+	echo "== gated revision: held registers"; $(MAKE) --no-print-directory gated-held || status=1; \
+	echo "== gated revision: gate enables in four states"; $(MAKE) --no-print-directory gated-fourstate || status=1; \
+	echo "== gated revision: receive reset and the FIFO entries"; \
+	bash tests/gating/receive_reset_check.sh $(GATED_SRC) || status=1; \
+	exit $$status
