@@ -8,8 +8,12 @@ while the partitions were integrated, and findings 20 to 22 from the top's first
 23 to 27 come from a review of the final drop (cut-through bypass), made from the requirements,
 the specification, the interface and the integration notes. Findings 28 to 35 come from a review
 of the clock budget between the top and its partitions, made from the requirements, the
-specification, the integration notes and the floorplan document. Each fix is recorded in the
-specification, the interface, the integration notes or the floorplan document.
+specification, the integration notes and the floorplan document. Findings 36 to 40 come from a
+review of the plan for the gated revision and its power ceilings, made from the requirements and
+release 1.4's power split. Findings 41 to 44 come from a review of the gating design, made from the
+requirements, the specification's clocking and receive sections, the floorplan document and the
+gating plan, and findings 45 and 46 from the gated revision's first layouts. Each fix is recorded in
+the specification, the interface, the integration notes or the floorplan document.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +307,94 @@ specification, the interface, the integration notes or the floorplan document.
      - The notes state that each revision's top is laid out again, tree included, on its own
        partitions' views.
      - ``make drop-router`` and ``make drop-flat-timing``
+   * - 36
+     - The 128x64 memory's view charges 1.345 pJ on every edge of each clock pin and nothing per
+       access, and the schedule runs for about 1,800 of the workload's 3,844 cycles. A gate on each
+       memory clock by its read or write enable would cut about 17 mW per link port in the view
+       and meet the ceiling with no logic change, while a real memory saves most of that inside.
+     - medium
+     - The memories' clock pins stay on the ungated tree. The clock tree step hangs them only on
+       leaves of ungated registers, and the floorplan check traces every memory clock pin to its
+       port and fails one that lies behind a gate.
+     - the floorplan check of the gated layouts (``make gated-layout-link_port`` and
+       ``-local_port``), and its run on a layout with one memory clock pin moved behind a gate,
+       which must fail
+   * - 37
+     - Gating the six FIFO entries alone saves about 2.0 mW of flop clock power and 0.8 mW of
+       tree, gives back about 0.4 mW as the entries' inputs follow random idle words, and adds hold
+       cells, for 45.3 mW (44.8 to 45.8) against 45.5. One-flop gates save nothing.
+     - medium
+     - The entries load valid words only, through gates, and so do the CRC check register and the
+       buffer write code. The FIFO read word is held on idle words by an enable. No gate drives
+       fewer than 16 registers.
+     - ``make power-groups`` on the gated revision's sign-off runs against the final drop's
+       (integration notes, Power by register group)
+   * - 38
+     - With the link port at 45.8 mW its run is open on its power goal, the top's levels check
+       needs every partition's run to pass, and the top reads 4 x 45.8 + 71.1 + 12.1 = 266.4 mW
+       against 266.0.
+     - low
+     - A goal that three well-founded attempts miss stays in ``signoff/pending`` with its best
+       figure and cause, and the level is then open only on it, the top also on levels and its own
+       goal besides the ir rows.
+     - the release's sign-off runs and ``signoff/pending``
+   * - 39
+     - A gate whose test enable follows ``test_mode`` stays open in capture, so a stuck-at-0 on
+       entry 3's write decode shows in no capture, while in function that entry is never written
+       and the link never aligns.
+     - medium
+     - The gates' test enable is ``scan_en`` (shift only), and the scan capture simulation models
+       each gate with its functional enable.
+     - ``make scan-capture`` on the gated netlists
+   * - 40
+     - 266.0 - 4 x 45.5 - 12.1 = 71.9 mW, so the top's ceiling alone let the local port rise by
+       0.8 mW.
+     - low
+     - A local port ceiling of 71.2 mW, release 1.4's figure.
+     - the local port's sign-off goal
+   * - 41
+     - The FIFO read word's gate sampled the receive-side ``entry_valid`` flag at the gate's clock
+       edge, ahead of ``read_valid``'s edge by the gate's delay. On a read outside the window, a
+       flag that changed between the two edges kept the old word while ``read_valid`` marked the
+       new one valid, and the old word's CRC is good, so a duplicate flit left unflagged.
+     - medium
+     - The read word is held by an enable, the term that also loads ``read_valid``, and not gated.
+       No gate's enable crosses a clock domain.
+     - ``make gated-held``, which compares every held register with an ungated copy wherever it
+       is used, on every bench run
+   * - 42
+     - A gate's delay scales between the corners by less than the budget's ratio (0.48 and 0.67
+       of the slow delay at FF and TT for the small gate, against 0.571 and 0.724), so gated
+       registers land early at FF, and the local port stood 2.1 ps from the 3 ps tracking limit.
+     - medium
+     - The gates are the low-threshold flavour of the largest size, whose ratios are 0.560 and
+       0.732, and each drives 16 to 18 registers directly at the leaves of the tree.
+     - the views step: 0.3 and 1.0 ps in the link port, 0.4 and 0.0 ps in the local port
+   * - 43
+     - The plan said that every gate replaced an enable multiplexer and that every enable came
+       from the gate's own clock. Only the entry words had an enable, and the read word's enable
+       came from the receive side.
+     - low
+     - The specification states which groups had an enable, and the read word is no longer gated.
+     - the specification, section Gated revision
+   * - 44
+     - The plan said that every core-side gate closes from the first cycle of a core reset. The
+       valid bits clear at the first reset edge, so the groups load once more at that edge.
+     - low
+     - The specification says that the gates close from the second reset edge, and that the load
+       at the first is never read.
+     - ``make gated-held`` on the bench's reset runs
+   * - 45
+     - One gate in front of each whole group needed a subtree below it, and the tree builder
+       delayed every other register to match: the registers' slow mean stood at 228.4 ps in the
+       link port and 269.6 ps in the local port, outside 203 +/- 12 ps.
+     - medium
+     - Gates of 16 to 18 registers each, which the tree drives as leaves.
+     - the views step of both gated partitions
+   * - 46
+     - The clock tree step hung a memory's clock pins beside the nearest leaf that drives
+       registers, and took a leaf that drives only gates for one. That memory's clock came 17.5 ps
+       before the registers' mean, below the 0 ps bound.
+     - low
+     - The step counts only registers as a leaf's sinks and does not walk through gates.
+     - the views step's macro clock offset check

@@ -390,10 +390,11 @@ needs no restart, because the link realigns by itself.
 Hand-off views
 --------------
 
-Each revision (the base and the final drop with bypass) is handed over with the views below, for
-the top and for each partition. ``make handoff`` builds any that is missing and checks them all,
-in ``build/LEVEL/final`` for the base and ``build/LEVEL/final-bypass`` for the final drop. The final
-drop keeps the base's outline, pins, pin order, macro placement and power grid. Its layouts start
+Each revision (the base, the final drop with bypass, and the gated revision) is handed over with
+the views below, for the top and for each partition. ``make handoff`` builds any that is missing
+and checks them all, in ``build/LEVEL/final`` for the base, ``build/LEVEL/final-bypass`` for the
+final drop and ``build/LEVEL/final-gated`` for the gated revision. The final drop and the gated
+revision keep the base's outline, pins, pin order, macro placement and power grid. Its layouts start
 from the base's floorplan, and the floorplan check and sign-off's frozen check compare them with
 it. Slot tables that set the bypass bit run only on the final drop. A base chip rejects each such
 entry as illegal and sets ``stat_err_table``, so a table loaded into the wrong revision shows in
@@ -475,6 +476,23 @@ the budget's window between the revisions (the local port's moves by 10 ps at th
 a top tree balanced on one revision's views is not balanced for the other's. Each revision's top is
 therefore laid out again on its own partitions' views, clock tree included, as ``make drop-router``
 does, and timed flat again.
+
+The gated revision has the final drop's pins, function and latency, and its views are used in the
+same way. For the top-level owner it differs from the final drop in these points.
+
+- Each link port holds 132 clock gates (``ICGx8DC_ASAP7_75t_L``) and the local port 20, each in
+  front of 16 to 18 registers. The top has none. No memory clock pin lies behind a gate.
+- The gates' test enable is ``scan_en``. In shift every gate is open, and the chains are those of
+  the final drop. In capture a gated register takes a new value only where its gate's enable is
+  high in the shifted-in state, so a pattern generator must model the gates. The capture rule of
+  one clock domain a cycle is unchanged.
+- Static timing tools that hold ``scan_en`` at 1 by case analysis may pass no clock edge through a
+  gate and leave the gated registers untimed in shift mode. The project's flat timing holds
+  ``scan_en`` at the scan flops alone in shift mode for that reason.
+- The partitions' means stay within the clock budget, with budget buffers ahead of each tree's
+  root: one SLVT buffer in the link port and two in the local port.
+- Power at the workload is lower, mostly in the link ports (integration notes, Power by register
+  group).
 
 Power and IR drop by component
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
