@@ -33,6 +33,24 @@ link_port_final,setup_slack_ns,0.056457
 link_port_final,synth_cells,15247
 link_port_final,timed_endpoints,27425
 link_port_final,wire_length_um,167933
+link_port_gated,bench_cycles,3844
+link_port_gated,bench_hop_buffered_cycles,12
+link_port_gated,bench_hop_bypassed_cycles,9
+link_port_gated,bench_hop_latency_cycles,12
+link_port_gated,bench_payload_gbps,281.63
+link_port_gated,cell_area_um2,2899.96
+link_port_gated,core_area_um2,8596.83
+link_port_gated,die_area_um2,8782.99
+link_port_gated,excepted_endpoints,1819
+link_port_gated,exceptions,15
+link_port_gated,hold_slack_ns,0.007461
+link_port_gated,max_delays_ns,1.509
+link_port_gated,period_ns,0.909
+link_port_gated,power_mw,43.6415
+link_port_gated,setup_slack_ns,0.031645
+link_port_gated,synth_cells,12391
+link_port_gated,timed_endpoints,27821
+link_port_gated,wire_length_um,162731
 local_port,bench_cycles,3844
 local_port,bench_hop_latency_cycles,12
 local_port,bench_payload_gbps,281.63
@@ -65,6 +83,23 @@ local_port_final,setup_slack_ns,0.040087
 local_port_final,synth_cells,10400
 local_port_final,timed_endpoints,16494
 local_port_final,wire_length_um,145204
+local_port_gated,bench_cycles,3844
+local_port_gated,bench_hop_buffered_cycles,12
+local_port_gated,bench_hop_bypassed_cycles,9
+local_port_gated,bench_hop_latency_cycles,12
+local_port_gated,bench_payload_gbps,281.63
+local_port_gated,cell_area_um2,2046.81
+local_port_gated,core_area_um2,9181.9
+local_port_gated,die_area_um2,9391.85
+local_port_gated,excepted_endpoints,2
+local_port_gated,exceptions,4
+local_port_gated,hold_slack_ns,0.01098
+local_port_gated,period_ns,0.909
+local_port_gated,power_mw,70.9641
+local_port_gated,setup_slack_ns,0.041773
+local_port_gated,synth_cells,10467
+local_port_gated,timed_endpoints,16554
+local_port_gated,wire_length_um,146590
 router,bench_cycles,3844
 router,bench_hop_latency_cycles,12
 router,bench_payload_gbps,281.63
