@@ -761,3 +761,67 @@ them stays quiet. The pin register (290 flops, 0.75 mW) is wide enough for a gat
 enable would come straight from the ``rx_valid`` pin, so check the input budget before you
 gate it. The memories (33.4 mW per link port, 63.9 mW in the local port) take most of the
 power, and no register gate reaches them.
+
+Gated revision against the final drop
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The gated revision gates or holds the groups that load in nearly every cycle but take a valid word
+in only about 40% of them, and that are wide enough for a gate to pay: the FIFO entries, the FIFO
+read word and the buffer write stage. It leaves the crossbar and transmit registers, which load
+new values only in the 1,797 cycles of the running schedule and whose transmit register must load
+zeros after each flit, the pin register, whose enable would come straight from the ``rx_valid``
+pin under the receive input budget, and every narrow group. The link port meets its ceiling with
+1.9 mW to spare without them. The table compares the two revisions'
+partitions by group, from the gated partitions' first whole sign-off runs (``make power-groups
+POWER_GROUPS_RUN=gated`` on build/signoff/link_port_gated and local_port_gated, the layouts of
+commit c80292a) with the final drop's of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Final drop
+     - Gated revision
+     - Change
+   * - Link port, FIFO entries (1,746 flops)
+     - 4.305
+     - 1.888
+     - -2.417
+   * - Link port, FIFO read and CRC (292)
+     - 1.912
+     - 1.328
+     - -0.584
+   * - Link port, buffer write stage (610)
+     - 2.728
+     - 1.557
+     - -1.171
+   * - Link port, crossbar and transmit (860)
+     - 3.383
+     - 3.235
+     - -0.148
+   * - Link port, hold delay cells
+     - 0.739
+     - 0.565
+     - -0.174
+   * - Link port, clock / sequential / combinational
+     - 2.763 / 7.100 / 4.846
+     - 2.616 / 4.301 / 3.301
+     - -0.147 / -2.799 / -1.545
+   * - Link port, total (ceiling 45.5)
+     - 48.143
+     - 43.642
+     - -4.501
+   * - Local port, buffer write stage (329)
+     - 0.898
+     - 0.725
+     - -0.173
+   * - Local port, total (ceiling 71.2)
+     - 71.148
+     - 70.964
+     - -0.184
+
+The clock column of the link port hardly moves: the gates themselves (clock-tree power of their
+groups) take most of what the gated registers' share of the tree gave back, and the saving is in
+the registers' own clock pins (sequential) and in the logic behind them, which no longer follows
+idle words.
+
