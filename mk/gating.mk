@@ -2,11 +2,12 @@
 
 GATING_SRC ?= $(GATED_SRC)
 GATING_BUILD ?= $(BUILD)/gating
-GATING_HELD_BREAKS := flit-late read-late code-late bypass-late entry-ahead
+GATING_HELD_BREAKS := flit-late read-late code-late bypass-late entry-ahead gate-open
 GATING_FOURSTATE_BREAKS := aligned-unreset scan-open
 GATING_HELD_BAD_RUNS := workload\|bypass,bypass_crc
 
-.PHONY: gated-unit gated-bench gated-held gated-fourstate gated-held-bad gated-fourstate-bad gated-checks
+.PHONY: gating-copy gated-unit gated-bench gated-held gated-fourstate gated-held-bad gated-fourstate-bad \
+	gated-checks
 
 # Make the gated copy where it is missing
 gating-copy:
@@ -14,8 +15,6 @@ gating-copy:
 		echo "no gated copy in $(GATING_SRC), making it"; \
 		$(MAKE) --no-print-directory gated-src GATED_SRC=$(GATING_SRC); \
 	fi
-
-.PHONY: gating-copy
 
 # Unit benches of the copy, run inside it
 gated-unit: gating-copy
@@ -57,17 +56,21 @@ gated-fourstate: gating-copy
 
 gating_fourstate = FOURSTATE_EXTRA=tests/gating/gate_known.sv FOURSTATE_WORK=$(2) bash tools/fourstate.sh $(1)
 
-# Each break must fail the held register checks, by a checker's own report
+# Each break must fail the held register checks, by a checker's own report in a run
+# Each copy's bench build is removed after its run, since each takes about 200 MB.
 gated-held-bad: gating-copy
 	@failed=0; \
 	for fault in $(GATING_HELD_BREAKS); do \
 		copy=$(GATING_BUILD)/bad-$$fault; \
 		echo "== $$fault"; \
 		python3 tests/gating/break_copy.py $$fault $(GATING_SRC) $$copy || exit 1; \
-		if HELD_BUILD=$$copy/build HELD_ONLY='$(GATING_HELD_BAD_RUNS)' bash scripts/held_check.sh $$copy > $$copy/held.log 2>&1; then \
+		HELD_BUILD=$$copy/build HELD_ONLY='$(GATING_HELD_BAD_RUNS)' bash scripts/held_check.sh $$copy > $$copy/held.log 2>&1; \
+		status=$$?; \
+		rm -rf $$copy/build/obj; \
+		if [ $$status -eq 0 ]; then \
 			echo "FAIL $$fault: the held register checks passed"; failed=1; continue; \
 		fi; \
-		report=$$(grep -h -m 1 "held_check.sv.*Assertion failed\|%Error: .*held_check" $$copy/build/*.log | head -n 1); \
+		report=$$(cat $$copy/build/test=*.log 2> /dev/null | grep -m 1 "Assertion failed in [^ ]*u_held_check"); \
 		if [ -z "$$report" ]; then \
 			echo "FAIL $$fault: the run failed without a held register report"; tail -n 5 $$copy/held.log; failed=1; continue; \
 		fi; \
@@ -85,7 +88,7 @@ gated-fourstate-bad: gating-copy
 		if $(call gating_fourstate,$$copy/rtl,$$copy/fourstate) > $$copy/fourstate.log 2>&1; then \
 			echo "FAIL $$fault: the four-state check passed"; failed=1; continue; \
 		fi; \
-		report=$$(grep -m 1 "gate_known .*:" $$copy/fourstate/sim.log); \
+		report=$$(grep -m 1 "^ERROR: .*gate_known fourstate_tb\." $$copy/fourstate/sim.log); \
 		if [ -z "$$report" ]; then \
 			echo "FAIL $$fault: the check failed without a gate report"; tail -n 5 $$copy/fourstate.log; failed=1; continue; \
 		fi; \

@@ -6,10 +6,12 @@ set -uo pipefail
 
 root=$(pwd)
 src=$(realpath "${1:-build/gated/src}")
-build=$root/${HELD_BUILD:-build/gating/held}
+build=${HELD_BUILD:-build/gating/held}
+[ "${build#/}" = "$build" ] && build=$root/$build
 checker=$root/tests/gating/held_check.sv
 bench_list=$src/tb/run_bench.sh
 groups="entry_word rd_word buf_wr_flit write_code bypass"
+held_groups="entry_word rd_word buf_wr_flit write_code"
 
 for file in "$checker" "$bench_list" "$src/tb/router_tb.sv"; do
   if [ ! -f "$file" ]; then
@@ -56,7 +58,7 @@ while read -r plusargs; do
   if [ "$verdict" != "BENCH PASS" ]; then problems="$problems last line '$verdict';"; fi
   if grep -q "BENCH FAIL\|%Error\|%Fatal" "$log"; then problems="$problems errors in the log;"; fi
 
-  # Add up the checks of each group over its instances
+  # Add up the checks of each group over its instances, and the hold checks of a held group
   counts=""
   for group in $groups; do
     lines=$(grep "^HELD .* $group: " "$log")
@@ -64,13 +66,24 @@ while read -r plusargs; do
       problems="$problems no $group count;"
       continue
     fi
-    if echo "$lines" | grep -qv "^HELD [^ ]* $group: [0-9]* checks, [0-9]* [a-z ]*$"; then
+    format="^HELD [^ ]* $group: [0-9]* checks, [0-9]* [a-z ]*"
+    held=0
+    if echo " $held_groups " | grep -q " $group "; then
+      held=1
+      format="$format, [0-9]* holds"
+    fi
+    if echo "$lines" | grep -qv "$format\$"; then
       problems="$problems unparsed $group count;"
       continue
     fi
     total=$(echo "$lines" | awk '{ sum += $4 } END { print sum }')
     instances=$(echo "$lines" | wc -l)
     counts="$counts $group $total/$instances"
+    if [ $held -eq 1 ]; then
+      holds=$(echo "$lines" | awk '{ sum += $(NF - 1) } END { print sum }')
+      counts="$counts ($holds holds)"
+      if [ "$holds" -eq 0 ]; then problems="$problems no $group hold checked;"; fi
+    fi
   done
 
   if [ -z "$problems" ]; then
@@ -83,6 +96,7 @@ done <<< "$runs"
 
 passed=$(grep -c "^PASS" "$build/summary.txt")
 failed=$(grep -c "^FAIL" "$build/summary.txt")
-echo "checks are totals over the group's instances (checks/instances); runs took $(( $(date +%s) - start )) s"
+echo "checks are totals over the group's instances (checks/instances); holds are the edges checked with"
+echo "the group's enable low; runs took $(( $(date +%s) - start )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

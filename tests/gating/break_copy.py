@@ -37,6 +37,12 @@ BREAKS = {
         "assign entry_load[e] = rx_rst_n & wr_valid & (write_index == 3'(e));\n",
         "assign entry_load[e] = rx_rst_n & wr_valid & (write_index_next == 3'(e));\n",
     ),
+    # The write code gates' test enable is tied high, so each gate is always open
+    "gate-open": (
+        "rtl/flit_buffer.sv",
+        "        .test_enable (scan_en),\n",
+        "        .test_enable (1'b1),\n",
+    ),
     # aligned loses its reset, so read_valid, the CRC check register's enable, starts unknown
     "aligned-unreset": (
         "rtl/rx_fifo.sv",

@@ -1,5 +1,11 @@
 // Held register checks of the gated revision
 
+// Two kinds of check per group: a held word, where it is used, matches an ungated shadow, and a
+// hold: outside scan shift, an edge at which the group's enable was low leaves the group unchanged.
+// A hold check samples the enable and the word just before each edge, in one process of the
+// group's clock, and compares the word before the next edge with the word before the last. The
+// word before an edge is what the last edge left, so no other process's order at an edge matters.
+
 package held_check_pkg;
 
   timeunit 1ps;
@@ -37,6 +43,7 @@ module held_check_fifo #(
 ) (
   input logic         rx_clk,
   input logic         rx_rst_n,
+  input logic         scan_en,
   input logic [2:0]   write_index,
   input logic         wr_valid,
   input logic [287:0] wr_word,
@@ -60,6 +67,12 @@ module held_check_fifo #(
   longint unsigned entry_traffic;
   longint unsigned read_checks;
   longint unsigned read_traffic;
+  logic [287:0]    entry_last [Depth];
+  logic [Depth-1:0] entry_closed = '0;
+  logic [287:0]    read_last;
+  logic            read_closed = 1'b0;
+  longint unsigned entry_holds;
+  longint unsigned read_holds;
 
   // Write every word, valid or idle, as the final drop did
   always @(posedge rx_clk) begin
@@ -69,6 +82,33 @@ module held_check_fifo #(
         entry_shadow_valid[e] <= wr_valid;
       end
     end
+  end
+
+  // Hold each entry over a write to another entry or an idle word
+  always @(posedge rx_clk) begin
+    for (int e = 0; e < Depth; e++) begin
+      if (entry_closed[e]) begin
+        entry_holds++;
+        if (entry_word[e] !== entry_last[e]) begin
+          $error("%m: entry %0d changed from %h to %h at an edge with its enable low", e, entry_last[e],
+                 entry_word[e]);
+        end
+      end
+      entry_last[e] = entry_word[e];
+      entry_closed[e] = !scan_en && !(rx_rst_n && wr_valid && write_index == 3'(e));
+    end
+  end
+
+  // Hold the read word without read_load
+  always @(posedge core_clk) begin
+    if (read_closed) begin
+      read_holds++;
+      if (rd_word !== read_last) begin
+        $error("%m: rd_word changed from %h to %h at an edge with read_load low", read_last, rd_word);
+      end
+    end
+    read_last = rd_word;
+    read_closed = !scan_en && !read_load;
   end
 
   always @(posedge core_clk) begin
@@ -97,8 +137,9 @@ module held_check_fifo #(
   end
 
   final begin
-    $display("HELD %m entry_word: %0d checks, %0d valid reads", entry_checks, entry_traffic);
-    $display("HELD %m rd_word: %0d checks, %0d valid loads", read_checks, read_traffic);
+    $display("HELD %m entry_word: %0d checks, %0d valid reads, %0d holds", entry_checks, entry_traffic,
+             entry_holds);
+    $display("HELD %m rd_word: %0d checks, %0d valid loads, %0d holds", read_checks, read_traffic, read_holds);
     if (entry_traffic != 0 && entry_checks == 0) $error("%m: valid reads but no entry word checked");
     if (read_traffic != 0 && read_checks == 0) $error("%m: valid loads but no read word checked");
   end
@@ -108,6 +149,7 @@ endmodule
 // Link receive: the CRC check register
 module held_check_receive (
   input logic         core_clk,
+  input logic         scan_en,
   input logic         read_valid,
   input logic [287:0] read_word,
   input logic         crc_bad,
@@ -123,6 +165,9 @@ module held_check_receive (
   logic [271:0]    flit_next;
   longint unsigned flit_checks;
   longint unsigned flit_traffic;
+  logic [271:0]    flit_last;
+  logic            flit_closed = 1'b0;
+  longint unsigned flit_holds;
   string           port;
 
   initial begin
@@ -152,8 +197,21 @@ module held_check_receive (
     if (read_valid) flit_traffic++;
   end
 
+  // Hold the write flit without read_valid, the FIFO's rd_valid
+  always @(posedge core_clk) begin
+    if (flit_closed) begin
+      flit_holds++;
+      if (buf_wr_flit !== flit_last) begin
+        $error("%m: buf_wr_flit changed from %h to %h at an edge with read_valid low", flit_last, buf_wr_flit);
+      end
+    end
+    flit_last = buf_wr_flit;
+    flit_closed = !scan_en && !read_valid;
+  end
+
   final begin
-    $display("HELD %m buf_wr_flit: %0d checks, %0d valid loads", flit_checks, flit_traffic);
+    $display("HELD %m buf_wr_flit: %0d checks, %0d valid loads, %0d holds", flit_checks, flit_traffic,
+             flit_holds);
     if (flit_traffic != 0 && flit_checks == 0) $error("%m: valid loads but no write flit checked");
   end
 
@@ -163,6 +221,7 @@ endmodule
 module held_check_buffer (
   input logic         clk,
   input logic         rst_n,
+  input logic         scan_en,
   input logic         wr_en,
   input logic         wr_valid,
   input logic [63:0]  encoded [5],
@@ -185,6 +244,9 @@ module held_check_buffer (
   longint unsigned code_traffic;
   longint unsigned bypass_checks;
   longint unsigned bypass_traffic;
+  logic [4:0][63:0] code_last;
+  logic            code_closed = 1'b0;
+  longint unsigned code_holds;
   string           name;
   string           port;
   bit              linked;
@@ -234,8 +296,21 @@ module held_check_buffer (
     last_edge = $time;
   end
 
+  // Hold the write code without wr_valid
+  always @(posedge clk) begin
+    if (code_closed) begin
+      code_holds++;
+      if (write_code !== code_last) begin
+        $error("%m: write_code changed from %h to %h at an edge with wr_valid low", code_last, write_code);
+      end
+    end
+    code_last = write_code;
+    code_closed = !scan_en && !wr_valid;
+  end
+
   final begin
-    $display("HELD %m write_code: %0d checks, %0d valid writes", code_checks, code_traffic);
+    $display("HELD %m write_code: %0d checks, %0d valid writes, %0d holds", code_checks, code_traffic,
+             code_holds);
     if (code_traffic != 0 && code_checks == 0) $error("%m: valid writes but no write code checked");
     if (held_check_pkg::flit_time.exists(port)) begin
       $display("HELD %m bypass: %0d checks, %0d valid bypass selects", bypass_checks, bypass_traffic);
@@ -250,6 +325,7 @@ bind rx_fifo held_check_fifo #(
 ) u_held_check (
   .rx_clk      (rx_clk),
   .rx_rst_n    (rx_rst_n),
+  .scan_en     (scan_en),
   .write_index (write_index),
   .wr_valid    (wr_valid),
   .wr_word     (wr_word),
@@ -264,6 +340,7 @@ bind rx_fifo held_check_fifo #(
 
 bind link_receive held_check_receive u_held_check (
   .core_clk     (core_clk),
+  .scan_en      (scan_en),
   .read_valid   (read_valid),
   .read_word    (read_word),
   .crc_bad      (crc_bad),
@@ -274,6 +351,7 @@ bind link_receive held_check_receive u_held_check (
 bind flit_buffer held_check_buffer u_held_check (
   .clk         (clk),
   .rst_n       (rst_n),
+  .scan_en     (scan_en),
   .wr_en       (wr_en),
   .wr_valid    (wr_valid),
   .encoded     (encoded),
