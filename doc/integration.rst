@@ -820,6 +820,12 @@ commit c80292a) with the final drop's of release 1.4.
      - 70.964
      - -0.184
 
+In the gated revision's workload (``make group-activity ACTIVITY_SRC=build/gated/src``) link 0's
+FIFO read group changes in 1,528 cycles (3,826 in the final drop) and its buffer write stage in
+1,794 (3,825), the cycles of the running schedule, in which the write address still loads. The
+FIFO entry group still changes in 3,824 cycles, because the entries' flags load in every receive
+cycle, while the entry words load only in the 1,527 cycles with a valid word.
+
 The clock column of the link port hardly moves: the gates themselves (clock-tree power of their
 groups) take most of what the gated registers' share of the tree gave back, and the saving is in
 the registers' own clock pins (sequential) and in the logic behind them, which no longer follows
