@@ -570,6 +570,39 @@ parasitics. The record of each run is beside this table.
      - 0
      - n/a
      - 96,606
+   * - release_gated (gated revision)
+     - link_port
+     - a2d435e
+     - final, whole sign-off PASS
+     - +31.6 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 17,380
+     - 8,783
+   * - release_gated (gated revision)
+     - local_port
+     - a2d435e
+     - final, whole sign-off PASS
+     - +41.8 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0
+     - 15,281
+     - 9,392
+   * - release_gated (gated revision)
+     - router
+     - a2d435e
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +18.3 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - 96,606
 
 Pictures
 --------
@@ -598,3 +631,6 @@ commit 1e39c90 (record clock_budget), which is release 1.3's and 1.4's layout. T
    * - ``router_route_bypass.png``
      - the final drop's top, routed
      - ``make drop-router``
+   * - ``router_route_gated.png``
+     - the gated revision's top, routed, from release 1.5's clean ``make signoff`` (commit a2d435e)
+     - ``make gated-router``

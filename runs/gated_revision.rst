@@ -91,3 +91,16 @@ buffer must make up the difference with a fast-to-slow ratio above the budget's 
 regular buffer's is about 0.5 and the low-threshold one's 0.571, and the SLVT BUFx24's about 0.66.
 The link port's slow mean stands 2.5 ps inside the budget, which is deterministic for these
 inputs at four threads, but a change of netlist names can move the tree by 20 ps.
+
+Sign-off
+--------
+
+The gated levels' whole runs in release 1.5's ``make signoff`` (record release_gated, excerpts
+``runs/*_gated_signoff.txt``) give SIGNOFF PASS for both partitions and SIGNOFF OPEN for the top,
+whose only open check is ir. Sign-off's ir check of the top loads each partition's whole power onto
+the middle of its M5 straps, as at the base and the final drop, and reads 5.48% (38.3 mV, VDD) at
+``u_link3`` and 4.46% (31.2 mV, VSS) at ``u_link0``. ``make ir-router``, which spreads each
+partition's current over its strap crossings, reads 1.93% (VDD) and 1.44% (VSS) against the top's
+2.0%, and the sums with the worst partition (the local port, 0.58% and 0.54%) are 2.51% and 1.99%
+against 3%.
+

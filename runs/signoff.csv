@@ -134,3 +134,21 @@ router_final,setup_slack_ns,0.029913
 router_final,synth_cells,7361
 router_final,timed_endpoints,22486
 router_final,wire_length_um,432344
+router_gated,bench_cycles,3844
+router_gated,bench_hop_buffered_cycles,12
+router_gated,bench_hop_bypassed_cycles,9
+router_gated,bench_hop_latency_cycles,12
+router_gated,bench_payload_gbps,281.63
+router_gated,cell_area_um2,2210.59
+router_gated,core_area_um2,95942.8
+router_gated,die_area_um2,96606.5
+router_gated,excepted_endpoints,28
+router_gated,exceptions,9
+router_gated,hold_slack_ns,0.012016
+router_gated,max_delays_ns,1.209
+router_gated,period_ns,0.909
+router_gated,power_mw,256.79
+router_gated,setup_slack_ns,0.018291
+router_gated,synth_cells,7361
+router_gated,timed_endpoints,22486
+router_gated,wire_length_um,432251

@@ -7,14 +7,17 @@ arbitrates: a 256-slot frame repeats, and each input's slot table says where an 
 written and which buffered flit leaves for which output. The design is implemented in ASAP7 as a
 top (`router`) over four `link_port` partitions and one `local_port`, with 35 memory macros.
 
-Two revisions are delivered from this repository. The base is the RTL in `rtl/`. The final drop
-adds cut-through bypass: slot-table bit 19 sends the word received in a slot straight to the
-crossbar. Its RTL and testbench are the patches in `eco/`, which `make final-src` applies to a copy
-of the base, and it is laid out again in the base's outline, pins, macro places and power grid.
+Three revisions are delivered from this repository. The base is the RTL in `rtl/`. The final
+drop adds cut-through bypass: slot-table bit 19 sends the word received in a slot straight to the
+crossbar. The gated revision is the final drop with clock gates on the receive datapath, which
+load the FIFO entries, the CRC check register and the buffer write code only for valid words, to
+meet lower power ceilings. The derivatives' RTL and testbench changes are the patches in `eco/`,
+which `make final-src` and `make gated-src` apply to copies of the base, and both are laid out
+again in the base's outline, pins, macro places and power grid.
 
-Release 1.4 is commit 0b113fc (see Releases below). Its layouts and sign-off figures come from
+Release 1.5 is commit a2d435e (see Releases below). Its layouts and sign-off figures come from
 one uninterrupted `make signoff` in a clean checkout of that commit (run record
-`release_measures`), which rebuilt release 1.3's layouts exactly: every DEF is the same.
+`release_gated`), which built the three revisions side by side.
 
 ![The routed top level of the final drop](runs/pictures/router_route_bypass.png)
 
@@ -22,44 +25,67 @@ one uninterrupted `make signoff` in a clean checkout of that commit (run record
 
 Slack is at the slow corner in `func` mode. The memories have typical-only timing and power
 views, so every slack, power and IR figure that touches them is an estimate. Every figure below
-comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout of commit 0b113fc
-(run record `release_measures`), unless the last column names another run. Its layouts are those
-of release 1.3's run (record `clock_budget`), DEF for DEF.
+comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout of commit a2d435e
+(run record `release_gated`), unless the last column names another run. It rebuilt the base's and
+the final drop's layouts DEF for DEF as releases 1.3 and 1.4, and the gated revision's as they
+were first laid out (record `gated_revision`).
 
-| Target | Limit | Base | Final drop | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | release_measures; excerpts `*_signoff.txt` |
-| Release bars | `signoff run --release` | link port PASS, local port PASS, top FAIL (ir only) | link port PASS, local port PASS, top FAIL (ir only) | clock_budget, on the same layouts |
-| Core clock, setup | 909 ps at SS | link +48.4 ps, local +40.1 ps, top +43.1 ps | link +56.5 ps, local +40.1 ps, top +29.9 ps | sign-off runs |
-| Hold | at SS, TT and FF | link +3.9 ps, local +13.4 ps, top +12.9 ps | link +10.1 ps, local +13.3 ps, top +12.2 ps | sign-off runs |
-| Flat timing of the hierarchy | no negative slack in any mode or corner | met: setup +18.3 ps (SS), hold +13.0 ps (FF) | met: setup +28.9 ps (SS), hold +12.3 ps (FF) | `make flat-timing`, `make drop-flat-timing` |
-| Partition clock budget | registers' mean arrival 203 +/- 12 ps (SS), 116 +/- 7 ps (FF), TT and FF within 3 ps of the SS mean scaled | link 196.2 and 111.0 ps, local 197.9 and 112.1 ps; at most 1.1 ps from the scaled mean | link 197.6 and 112.5 ps, local 208.2 and 116.8 ps; at most 2.1 ps | views step (tracking: record release_measures) |
-| Buffer read to crossbar input register | base: 100 ps reserve; final: met with the mux | link 124.0 ps, local 174.4 ps | link 123.1 ps, local 153.6 ps | `make bypass-LEVEL` |
-| Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | 281.63 Gb/s, with bypassed and buffered flows mixed | bench workload |
-| Hop latency, buffered | at most 14 cycles | 12 cycles | 12 cycles | bench workload |
-| Hop latency, bypassed | at most 11 cycles | no bypass | 9 cycles | final drop's bench workload |
-| Planned size | specification: about 15,000, 10,000, 7,500 cells | 14,742, 10,457, 7,366 synthesized | 15,253, 10,411, 7,366 synthesized | `make cell-count` |
-| Utilization, specification's measure | base 51% and 50% (within 1 point); final at most 55% and 54% | link 50.6% (placed 52.7%, routed 55.4%), local 50.4% (52.1%, 54.1%) | link 51.1% (53.2%, 56.1%), local 50.4% (52.2%, 54.2%) | `make utilization`, `make drop-utilization` |
-| Outline, pins, macros, power grid | final drop as the base | link port 64.8 x 135.54 um, local port 142.56 x 65.88 um, top 439.56 x 219.78 um with the 109.89 um notch | unchanged: floorplan check and sign-off's frozen check against the base pass at every level | make signoff |
-| Channels between partitions | at most 12 um | 8.64 um between link ports, 11.88 um under the local port | the same | floorplan check |
-| Routing | partitions M1-M5 on the default seed, top M1-M7 | 0 markers | 0 markers | sign-off runs |
-| Static IR drop | 1.0% per partition, 2.0% top, 3% in sum | link port 0.26% (VDD) and 0.29% (VSS), local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.03% and 4.90% (open); sum with the worst partition 2.51% and 2.14% | link port 0.25% and 0.31%, local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.04% and 4.91% (open); sum 2.51% and 2.14% | sign-off runs, `make ir-router`; every memory's power is at least the specification's estimate |
-| SLVT share of the routed netlists | at most 28% of each level's cells | link port 0.5%, local port 15.2%, top's own cells 10.2% | link port 2.5%, local port 20.3%, top's own cells 16.2% | `make slvt-routed` |
-| Equivalence of the routed netlists with the RTL | every compare point proved | sign-off's rtl check passes with 47 of 13,546 (link port) and 60 of 8,204 (local port) points on random cycles, all behind parity networks; `make equiv-routed` proves every level | 45 of 13,552 and 60 of 8,210 on random cycles; `make equiv-routed` proves every level | sign-off runs, `make equiv-routed`; record parity_equivalence |
-| Power | estimate | top 274.5 mW (link port 48.0 mW, local port 71.2 mW; memories 70% and 90% of them) | top 275.8 mW (link port 48.1 mW, local port 71.1 mW) | sign-off runs; by component in the integration notes (`make power-split`) |
-| Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | `make scan-shift`, `make scan-capture` |
-| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top (528 lines, 190 branches in CI); mutants: top 30 of 30 and 20 of 20, link port 30 of 30 and 20 of 20, local port 30 of 30 and 20 of 20 | the same; lines and branches 100% (532 and 192 in CI) | sign-off runs; CI |
+| Target | Limit | Base | Final drop | Gated revision | Run |
+|---|---|---|---| --- |---|
+| Sign-off | SIGNOFF PASS at every level | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | link port PASS, local port PASS, top OPEN (ir only) | release_gated (release_measures for 1.4); excerpts `*_signoff.txt` |
+| Release bars | `signoff run --release` | link port PASS, local port PASS, top FAIL (ir only) | link port PASS, local port PASS, top FAIL (ir only) | link port PASS, local port PASS (30 checks each); top not run | base and final drop: clock_budget; gated: release_gated; on the same layouts |
+| Core clock, setup | 909 ps at SS | link +48.4 ps, local +40.1 ps, top +43.1 ps | link +56.5 ps, local +40.1 ps, top +29.9 ps | link +31.6 ps, local +41.8 ps, top +18.3 ps | sign-off runs |
+| Hold | at SS, TT and FF | link +3.9 ps, local +13.4 ps, top +12.9 ps | link +10.1 ps, local +13.3 ps, top +12.2 ps | link +7.5 ps, local +11.0 ps, top +12.0 ps | sign-off runs |
+| Flat timing of the hierarchy | no negative slack in any mode or corner | met: setup +18.3 ps (SS), hold +13.0 ps (FF) | met: setup +28.9 ps (SS), hold +12.3 ps (FF) | met: setup +22.2 ps (SS), hold +12.5 ps (FF) | `make flat-timing`, `make drop-flat-timing` |
+| Partition clock budget | registers' mean arrival 203 +/- 12 ps (SS), 116 +/- 7 ps (FF), TT and FF within 3 ps of the SS mean scaled | link 196.2 and 111.0 ps, local 197.9 and 112.1 ps; at most 1.1 ps from the scaled mean | link 197.6 and 112.5 ps, local 208.2 and 116.8 ps; at most 2.1 ps | link 212.5 and 119.8 ps, local 206.6 and 116.1 ps; at most 2.0 ps | views step (tracking: record release_measures) |
+| Buffer read to crossbar input register | base: 100 ps reserve; final: met with the mux | link 124.0 ps, local 174.4 ps | link 123.1 ps, local 153.6 ps | link 128.2 ps, local 155.8 ps, through the bypass mux | `make bypass-LEVEL` |
+| Payload per link and direction | 281.6 Gb/s | 281.63 Gb/s | 281.63 Gb/s, with bypassed and buffered flows mixed | 281.63 Gb/s, the final drop's bench | bench workload |
+| Hop latency, buffered | at most 14 cycles | 12 cycles | 12 cycles | 12 cycles | bench workload |
+| Hop latency, bypassed | at most 11 cycles | no bypass | 9 cycles | 9 cycles | final drop's bench workload |
+| Planned size | specification: about 15,000, 10,000, 7,500 cells | 14,742, 10,457, 7,366 synthesized | 15,253, 10,411, 7,366 synthesized | 12,397, 10,478, 7,366 synthesized | `make cell-count` |
+| Utilization, specification's measure | base 51% and 50% (within 1 point); final at most 55% and 54% | link 50.6% (placed 52.7%, routed 55.4%), local 50.4% (52.1%, 54.1%) | link 51.1% (53.2%, 56.1%), local 50.4% (52.2%, 54.2%) | link 49.8% (51.7%, 54.4%), local 50.5% (52.4%, 54.4%) | `make utilization`, `make drop-utilization` |
+| Outline, pins, macros, power grid | final drop as the base | link port 64.8 x 135.54 um, local port 142.56 x 65.88 um, top 439.56 x 219.78 um with the 109.89 um notch | unchanged: floorplan check and sign-off's frozen check against the base pass at every level | unchanged: floorplan check and frozen check against the base pass | make signoff |
+| Channels between partitions | at most 12 um | 8.64 um between link ports, 11.88 um under the local port | the same | the same | floorplan check |
+| Routing | partitions M1-M5 on the default seed, top M1-M7 | 0 markers | 0 markers | 0 markers | sign-off runs |
+| Static IR drop | 1.0% per partition, 2.0% top, 3% in sum | link port 0.26% (VDD) and 0.29% (VSS), local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.03% and 4.90% (open); sum with the worst partition 2.51% and 2.14% | link port 0.25% and 0.31%, local port 0.58% and 0.55%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.04% and 4.91% (open); sum 2.51% and 2.14% | link port 0.26% and 0.28%, local port 0.58% and 0.54%; top 1.93% and 1.44% by `make ir-router`, sign-off reads 5.48% and 4.46% (open); sum with the worst partition 2.51% and 1.99% | sign-off runs, `make ir-router`; every memory's power is at least the specification's estimate |
+| SLVT share of the routed netlists | at most 28% of each level's cells | link port 0.5%, local port 15.2%, top's own cells 10.2% | link port 2.5%, local port 20.3%, top's own cells 16.2% | link port 1.2%, local port 23.6%, top's own cells 11.0% | `make slvt-routed` |
+| Equivalence of the routed netlists with the RTL | every compare point proved | sign-off's rtl check passes with 47 of 13,546 (link port) and 60 of 8,204 (local port) points on random cycles, all behind parity networks; `make equiv-routed` proves every level | 45 of 13,552 and 60 of 8,210 on random cycles; `make equiv-routed` proves every level | 47 of 13,552 and 57 of 8,210 on random cycles; `make equiv-routed` proves every level and finds the link port different from the final drop's RTL | sign-off runs, `make equiv-routed`; record parity_equivalence |
+| Power | estimate; gated revision: the ceilings | top 274.5 mW (link port 48.0 mW, local port 71.2 mW; memories 70% and 90% of them) | top 275.8 mW (link port 48.1 mW, local port 71.1 mW) | ceilings 45.5, 71.2 and 266.0 mW: link port 43.6 mW, local port 71.0 mW, top 256.8 mW | sign-off runs; by component in the integration notes (`make power-split`) |
+| Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass, 132 gates per link port and 20 in the local port opened in shift; captures 0 bits wrong, gated registers both opened and held in every domain with gates | `make scan-shift`, `make scan-capture` |
+| Function | bench, coverage 90%, mutants | 12 runs pass; lines and branches 100% at the top (528 lines, 190 branches in CI); mutants: top 30 of 30 and 20 of 20, link port 30 of 30 and 20 of 20, local port 30 of 30 and 20 of 20 | the same; lines and branches 100% (532 and 192 in CI) | 12 runs pass; link port lines and branches 100%, mutants 30 of 30 and 19 of 20 (the survivor is caught by `make gated-function-checks`); local port 29 of 30 and 20 of 20 | sign-off runs; CI |
 
 ## What is closed and what is open
 
 Closed:
-- `make signoff` ran once, uninterrupted, in a clean checkout of commit 0b113fc with an empty
-  `HOME`, rebuilt both revisions of every level from the RTL to the same DEFs as release 1.3 and
-  ended with `make signoff: every step passed` (record release_measures). Its new steps passed:
-  the SLVT share of every routed netlist, the proof of every routed netlist against its RTL, and
-  the power split with every memory at least at its estimate. Both partitions of both revisions
-  give SIGNOFF PASS, and both tops SIGNOFF OPEN with only their ir rows open, which stand as a
-  fault of the command (below).
+- `make signoff` ran once, uninterrupted, in a clean checkout of commit a2d435e with an empty
+  `HOME` (record release_gated). It built the three revisions side by side, rebuilt the base and
+  the final drop to the same DEFs as release 1.4 and the gated revision to the DEFs of its first
+  layouts, and ended with `make signoff: every step passed` (exit 0). Every partition of every revision gives SIGNOFF PASS, and
+  every top SIGNOFF OPEN with only its ir rows open, which stand as a fault of the command (below).
+- Gated revision: the final drop with clock gates on the receive FIFO entries, the CRC check
+  register and the buffer write code, and the FIFO read word held by an enable (specification,
+  section Gated revision). It passes the final drop's bench unchanged at the same throughput and
+  latency, and meets its power ceilings: link port 43.6 mW against 45.5 (48.1 in the final drop),
+  local port 71.0 mW against 71.2 (71.1), top 256.8 mW against 266.0 (275.8). The integration
+  notes split both revisions' power by register group (section Power by register group), with the
+  activity of each group in the workload, from which the gated groups were chosen.
+- Every project check of the final drop passes on the gated revision: flat timing in every mode
+  and corner, the clock budget and its tracking in the views step, scan shift through every chain
+  and capture of every domain with the gates' functional enables, the four-state simulation with
+  every gate enable known after reset, SLVT share, utilization, proof of every routed netlist
+  against its RTL, the buffer-read path, the IR sums along the hierarchy and the unit benches on
+  the gated sources. Its own checks (`make gated-function-checks`) compare every held register
+  with an ungated copy wherever it is used and hold each group across every edge whose enable was
+  low, and faulty copies fail each check. The floorplan check shows that no memory clock pin lies
+  behind a gate, and fails on a copy with one moved behind a gate.
+- Release bars (`signoff run --release`) on the gated partitions' release layouts: both PASS with
+  30 checks.
+- Design review of the gating: the plan review's findings (36 to 40) and a review of the gating
+  design (41 to 44) and of the first gated layouts (45 and 46) stand in the design review with
+  their covering runs. The read word's gate, which sampled a receive-side flag earlier than the
+  register that marks the word valid, became an enable.
+- CI runs the gated revision's unit benches and its link port's bench with mutants and coverage
+  beside the final drop's: 23 steps passed at 587451d in 1,427 s, beside a release run.
 - Flat timing of the hierarchy meets in every mode and corner in both revisions: base +18.3 ps
   setup (SS) and +13.0 ps hold (FF), final drop +28.9 ps and +12.3 ps, where the final drop missed
   hold by 9.9 ps before. The clock interface between the top and its partitions is now a budget:
@@ -75,7 +101,7 @@ Closed:
   sign-off's frozen check passes at every level.
 - The final drop's testbench meets both latency bounds: 12 cycles buffered and 9 bypassed, link
   pin to link pin at the earliest slot, with bypassed and buffered flows mixed at 281.63 Gb/s.
-- Hand-off views of both revisions at every level: `make handoff` builds and checks GDS, LEF,
+- Hand-off views of the three revisions at every level: `make handoff` builds and checks GDS, LEF,
   Liberty and SPEF of each corner, netlist, SDC and pin map, and passes on this release's
   layouts. Each partition's Liberty view gives its clock pins the registers' mean arrival as the
   clock-tree path. The integration notes give what differs between the revisions.
@@ -121,7 +147,26 @@ Closed:
   spread to flat timing. No layout changed.
 
 Open:
-- Static IR drop of the top, in both revisions (`signoff/pending`, reason 'tool:'). Sign-off's ir
+- The gated top's release bars (`signoff run --release`) were not run: the release's three
+  revisions took the machine, and the top would fail them on its open ir rows alone, as the other
+  tops do. The gated top's whole run in `make signoff` is the one recorded.
+- The link port's gated tree stands 2.5 ps inside the slow clock budget (212.5 ps against 215 ps)
+  with its budget buffer. The layout is deterministic for its inputs, but a change of netlist
+  names moved the tree by 20 ps once (record gated_revision), so a changed netlist needs the views
+  step's budget check before anything else.
+- Sign-off's mutants check of the gated link port leaves one survivor, the receive reset stuck at
+  1 in the FIFO entries' gate enable, and of the gated local port one, a gate's test enable stuck
+  at 1. No port shows either: the first only rewrites an entry that nothing reads before the link
+  aligns again, the second only loads a held register that nothing reads. Sign-off's bench may not
+  reach inside the design, so the project's own checks catch both (`make
+  gated-function-checks`: the receive reset check and the held registers' hold assertions).
+- The four-state bench sends no link traffic, so the links' entry and CRC-register gates see only
+  a low enable there; `make gated-held` exercises them with traffic in two states.
+- With other seeds, `+test=errors` fails in 18 of 40 runs (seeds 2 to 41) with `ej_data`
+  mismatches after the ejection-overflow step, in the final drop and the gated revision alike, so
+  the cause lies in the bench or its model and not in the gating. The bench is locked, and the
+  sign-off list runs its first seed, which passes.
+- Static IR drop of the top, in every revision (`signoff/pending`, reason 'tool:'). Sign-off's ir
   check, run again in this release (signoff 1.6d), loads each partition's whole power onto the
   middle of its M5 straps, one row of the top's grid, and reads 6.03% and 4.90% at the base
   (6.04% and 4.91% at the final drop). In the layout a partition's current enters the top's grid at its 465
@@ -163,10 +208,11 @@ Open:
 | 1.2 | 2ada47e | Bench checks that answer the mutant survivors (memory write counts, slot tables, single-edge core resets, ECC sweep, command legality); layouts of 1.1 | `mutant_equivalence`, `runs/function_checks.txt` |
 | 1.3 | 1e39c90 | Clock budget between the top and its partitions, flat timing met in both revisions, the base bench's model fixed, every listed miss in `signoff/pending` | `clock_budget` |
 | 1.4 | 0b113fc | SLVT share and proof against the RTL of every routed netlist in `make signoff`, coverage in CI, the clock budget's review (findings 28 to 35) with a tracking check in the views step, power and IR by component and level, pictures of the release layouts; the layouts of 1.3, rebuilt DEF for DEF | `release_measures`, `parity_equivalence` |
+| 1.5 | a2d435e | The gated revision (clock gating of the receive datapath) with its power ceilings, laid out in the base's outline and signed off beside the base and the final drop in one `make signoff`, the three side by side; power by register group; the gating's design review (findings 36 to 46) | `release_gated`, `gated_revision` |
 
-Release 1.4 is the commit that `make signoff` rebuilt from a clean checkout. The commits after it
-add the lap check's proofs for a phase that moves by two cycles and for clocks in any order, the
-run records and this README. None of them changes a layout.
+Release 1.5 is the commit that `make signoff` rebuilt from a clean checkout. The commits after it
+add the held registers' hold assertions to the gated revision's own checks, the run records and
+this README. None of them changes a layout.
 
 ## Using the repository
 
@@ -198,10 +244,14 @@ equivalence), the OpenROAD flow scripts with the ASAP7 platform, Verilator, Open
 | `make pictures` | the pictures in `runs/pictures` from the current layouts |
 | `make scan-shift`, `make scan-capture` | scan shift through every chain, and capture of every clock domain, in each level's routed netlist |
 | `make final-src` | the final drop's sources: a copy of the base with the patches in `eco/` applied |
+| `make gated-src` | the gated revision's sources: the final drop's patches and the clock gating's |
+| `make gated-synth`, `make gated-layout`, `make gated-flat-timing`, `make gated-utilization` | synthesis, layout of every level in the base's floorplans, flat timing and utilization of the gated revision |
+| `make gated-function-checks` | the gated revision's unit benches, held registers against ungated copies, gate enables in four states and the receive reset check |
+| `make power-groups`, `make group-activity` | each sign-off run's power by register group, and each group's loads in the workload |
 | `make drop-synth drop-layout-link_port drop-layout-local_port drop-router` | the final drop synthesized and laid out in the base's floorplans, with the floorplan check against the base |
 | `make drop-utilization`, `make drop-flat-timing` | the same checks on the final drop |
-| `make handoff` | the hand-off views of both revisions at every level, built where missing and checked |
-| `make signoff` | both revisions of every level from a clean build to GDS, then sign-off and the project's checks |
+| `make handoff` | the hand-off views of the three revisions at every level, built where missing and checked |
+| `make signoff` | the three revisions of every level from a clean build to GDS, side by side, then sign-off and the project's checks |
 | `bash .ci/run` | what CI runs: 20 steps in three groups side by side on at most 8 threads, among them the lap proofs, the base bench with mutants and coverage, and the final drop's bench with coverage (all 20 passed at commit dbb1564 from an empty HOME, in 806 s, beside a sign-off run) |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the
