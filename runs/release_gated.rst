@@ -15,7 +15,7 @@ Layouts
 -------
 
 Every routed DEF of the base and the final drop is the same as release 1.4's, and every routed DEF
-of the gated revision the same as its first layouts' (record gated_revision), compared file for
+of the gated revision the same as the last layouts of its design runs (record gated_revision), compared file for
 file.
 
 Verdicts

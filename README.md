@@ -27,8 +27,8 @@ Slack is at the slow corner in `func` mode. The memories have typical-only timin
 views, so every slack, power and IR figure that touches them is an estimate. Every figure below
 comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout of commit a2d435e
 (run record `release_gated`), unless the last column names another run. It rebuilt the base's and
-the final drop's layouts DEF for DEF as releases 1.3 and 1.4, and the gated revision's as they
-were first laid out (record `gated_revision`).
+the final drop's layouts DEF for DEF as releases 1.3 and 1.4, and the gated revision's as the
+last layouts of its design runs (record `gated_revision`).
 
 | Target | Limit | Base | Final drop | Gated revision | Run |
 |---|---|---|---| --- |---|
@@ -59,8 +59,9 @@ were first laid out (record `gated_revision`).
 Closed:
 - `make signoff` ran once, uninterrupted, in a clean checkout of commit a2d435e with an empty
   `HOME` (record release_gated). It built the three revisions side by side, rebuilt the base and
-  the final drop to the same DEFs as release 1.4 and the gated revision to the DEFs of its first
-  layouts, and ended with `make signoff: every step passed` (exit 0). Every partition of every revision gives SIGNOFF PASS, and
+  the final drop to the same DEFs as release 1.4 and the gated revision to the DEFs of the last
+  layouts of its design runs in 2 h 15 min (release 1.4's two revisions in sequence took 3 h 44 min),
+  and ended with `make signoff: every step passed` (exit 0). Every partition of every revision gives SIGNOFF PASS, and
   every top SIGNOFF OPEN with only its ir rows open, which stand as a fault of the command (below).
 - Gated revision: the final drop with clock gates on the receive FIFO entries, the CRC check
   register and the buffer write code, and the FIFO read word held by an enable (specification,
