@@ -86,7 +86,8 @@ Closed:
   their covering runs. The read word's gate, which sampled a receive-side flag earlier than the
   register that marks the word valid, became an enable.
 - CI runs the gated revision's unit benches and its link port's bench with mutants and coverage
-  beside the final drop's: 23 steps passed at 587451d in 1,427 s, beside a release run.
+  beside the final drop's: 23 steps passed at 0f10f02 in 999 s from an empty `HOME` (1,427 s at
+  587451d, beside the release run).
 - Flat timing of the hierarchy meets in every mode and corner in both revisions: base +18.3 ps
   setup (SS) and +13.0 ps hold (FF), final drop +28.9 ps and +12.3 ps, where the final drop missed
   hold by 9.9 ps before. The clock interface between the top and its partitions is now a budget:
