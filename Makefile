@@ -19,6 +19,7 @@ include tools/flow.mk
 -include mk/gating.mk
 -include mk/power_groups.mk
 -include mk/formal.mk
+-include mk/reset.mk
 
 .PHONY: help model-test unit bench ci
 

@@ -65,10 +65,11 @@ set_output_delay {*}$core_outside -max $tx_budget $tx_outputs
 set_output_delay {*}$core_outside -min 0 $tx_outputs
 
 if {$mode eq "func"} {
-    # The core reset gates tx_valid after its register, which resets to 0.
-    # The release therefore cannot change the output, and the assertion acts
-    # asynchronously by design, so this path needs no setup budget.
-    set_false_path -from [get_ports core_rst_n] -to [get_ports tx_valid]
+    # The core reset gates tx_valid and tx_flit after their registers, which
+    # hold 0 from the first edge of the reset. The release therefore cannot
+    # change the outputs, and the assertion acts asynchronously by design, so
+    # these paths need no setup budget.
+    set_false_path -from [get_ports core_rst_n] -to [get_ports {tx_valid tx_flit[*]}]
 }
 
 # Scan chain 0 and test pins

@@ -48,12 +48,13 @@ set_output_delay {*}$core_outside -min 0 $fabric_outputs
 
 # Reset gates of the ready and valid outputs
 if {$mode eq "func"} {
-    # The core reset reaches inj_ready, ej_valid and lnkN_tx_valid through
-    # each partition's output gates, after registers that reset to 0. The
-    # release therefore cannot change these outputs, and the assertion acts
-    # asynchronously by design, so these paths need no setup budget.
+    # The core reset reaches inj_ready, ej_valid, lnkN_tx_valid and
+    # lnkN_tx_flit through each partition's output gates, after registers
+    # that hold 0 from the first edge of the reset. The release therefore
+    # cannot change these outputs, and the assertion acts asynchronously by
+    # design, so these paths need no setup budget.
     set_false_path -through [get_pins {u_link*/core_rst_n u_local/core_rst_n}] \
-        -to [get_ports {inj_ready ej_valid lnk*_tx_valid}]
+        -to [get_ports {inj_ready ej_valid lnk*_tx_valid lnk*_tx_flit[*]}]
 }
 
 # Status

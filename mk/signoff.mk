@@ -65,7 +65,9 @@ signoff-base:
 # Rebuild every level of the three revisions from a clean build, sign each
 # off, and run the project's own checks. The base, the final drop and the
 # gated revision run side by side after synthesis and the base's partition
-# floorplans, each with its log in build/signoff. Every step runs even after
+# floorplans, with the gated revision's function checks and the transmit
+# reset check of every revision beside them, each with its log in
+# build/signoff. Every step runs even after
 # a failure, and the target fails if any step did.
 signoff:
 	@mkdir -p build/signoff
@@ -82,8 +84,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-drop SIGNOFF_WAIT_BASE=1 > build/signoff/final.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-gated SIGNOFF_WAIT_BASE=1 > build/signoff/gated.log 2>&1 & \
 	$(MAKE) --no-print-directory gated-function-checks > build/signoff/gated-checks.log 2>&1 & \
+	$(MAKE) --no-print-directory transmit-reset-check > build/signoff/reset-check.log 2>&1 & \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for revision in base final gated gated-checks; do cat build/signoff/$$revision.log; done; \
+	for revision in base final gated gated-checks reset-check; do cat build/signoff/$$revision.log; done; \
 	echo "== SLVT share of the routed netlists"; $(MAKE) --no-print-directory slvt-routed || status=1; \
 	echo "== equivalence of the routed netlists with the RTL"; $(MAKE) --no-print-directory equiv-routed || status=1; \
 	echo "== power by component and memories against their estimates"; \

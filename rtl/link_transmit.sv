@@ -15,6 +15,7 @@ module link_transmit (
   logic [271:0] in_flit;
   logic [15:0]  crc;
   logic         pin_valid;
+  logic [287:0] tx_word;
   logic [4:0]   frame_delay;
 
   // Register the crossbar output
@@ -45,7 +46,7 @@ module link_transmit (
   end
 
   always_ff @(posedge clk) begin
-    tx_flit <= {crc, in_flit} & {288{in_valid}};
+    tx_word <= {crc, in_flit} & {288{in_valid}};
   end
 
   // Delay the slot-zero mark to the pins, five cycles behind the actions
@@ -59,7 +60,9 @@ module link_transmit (
 
   assign tx_frame = frame_delay[4];
 
-  // Refuse the transfer in the cycle the reset asserts
+  // Refuse the transfer and drive a word of zeros from the moment the reset
+  // asserts, ahead of the first edge that clears the registers behind them
   assign tx_valid = pin_valid & rst_n;
+  assign tx_flit = tx_word & {288{rst_n}};
 
 endmodule

@@ -211,7 +211,7 @@ bind link_port link_port_activity u_group_activity (
                      u_buffer.read_port, u_buffer.xb_valid, u_buffer.xb_route,
                      u_buffer.xb_word_fixed, u_buffer.xb_word_uncorr, u_buffer.xb_flit,
                      u_buffer.xb_port, u_transmit.in_valid, u_transmit.in_flit,
-                     u_transmit.pin_valid, u_transmit.tx_flit, u_transmit.frame_delay}),
+                     u_transmit.pin_valid, u_transmit.tx_word, u_transmit.frame_delay}),
   .crossbar_valid  (u_buffer.xb_valid | u_transmit.in_valid),
   .status_state    ({stat_ecc_error, stat_ecc_fixed, u_receive.u_fifo.align_error,
                      u_sequencer.table_error})
