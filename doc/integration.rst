@@ -374,7 +374,9 @@ A chip's slot counter agrees with its neighbours' only through a common start. A
 of any chip, its neighbours lose the frame bit on their links from it, set ``stat_err_align`` and
 idle those links. Restart the whole torus:
 
-#. Drop ``stat_run`` on every chip within one frame, so that every chip stops after the same frame.
+#. Drop ``stat_run`` on every chip so that each first samples it low between slot 252 of one frame
+   and slot 251 of the next (specification, section Schedule control). Every chip then stops after
+   the same frame.
 #. Wait until ``stat_running`` is low on every chip.
 #. Reload the reset chip's registers, whose values were reset, and its tables unless you know that
    they are intact.

@@ -37,7 +37,8 @@ port's outputs 10 fF and the others 4 fF.
      - in
      - asynchronous
      - at least 4 cycles low
-     - Core reset, active low.
+     - Core reset, active low. Also clears the receive front end of each link whose receive clock
+       runs.
    * - ``lnkN_rx_clk``
      - 1
      - in
@@ -48,7 +49,7 @@ port's outputs 10 fF and the others 4 fF.
      - 1
      - in
      - asynchronous
-     - at least 4 receive cycles low
+     - low whenever ``lnkN_rx_clk`` is stopped and for at least its first 4 cycles after it starts
      - Receive reset of link N, active low.
    * - ``lnkN_rx_valid``
      - 1
@@ -339,8 +340,8 @@ Ejection
 The ejection buffer offers flits in the order in which they reach the crossbar's output 4.
 ``ej_valid`` high offers the flit on ``ej_data`` and ``ej_poison``, and the transfer is
 ``ej_valid & ej_ready`` at the end of a cycle. The flit and ``ej_valid`` stay unchanged until it is
-taken. A flit read for output 4 in slot s' is offered no earlier than c(s')+7, and no earlier than
-the cycle after the flit ahead of it was taken. ``ej_ready`` may be held low for any time, and the
+taken. A flit read for output 4 in slot s' is offered in c(s')+7, or in the cycle after the flit
+ahead of it was taken if that is later. ``ej_ready`` may be held low for any time, and the
 buffer then fills. It holds exactly 64 flits (specification, section Local port). Ejection goes on while
 the schedule is stopped. ``ej_poison`` is the header's poison bit ORed with an uncorrectable error
 found when the flit is read from the ejection buffer. The header's other fields are not presented.
@@ -365,7 +366,8 @@ Resets
 ------
 
 A reset asserted at any time before a ``core_clk`` edge refuses the transfers of that edge.
-``inj_ready``, ``ej_valid`` and every ``lnkN_tx_valid`` fall as soon as ``core_rst_n`` asserts.
+``inj_ready``, ``ej_valid`` and every ``lnkN_tx_valid`` fall as soon as ``core_rst_n`` asserts, and
+every ``lnkN_tx_flit`` is 0 from then on.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +379,20 @@ A reset asserted at any time before a ``core_clk`` edge refuses the transfers of
      - r+2
    * - ``inj_ready`` can be high (with ``stat_run`` low)
      - r+3
+   * - with ``test_mode`` high, where the synchronizer's output follows the pin: internal reset
+       released
+     - r, from the pin's rise
+   * - with ``test_mode`` high: ``inj_ready`` can be high
+     - r+1
 
 A flit offered in the first cycle in which ``inj_ready`` is high is taken. That flit goes to the
 parser, because the schedule is stopped after a reset. With ``test_mode`` low, a receive reset
-releases on the second ``lnkN_rx_clk`` edge after its pin rises. With ``test_mode`` high the
-synchronizer is bypassed, and it releases on the first edge. Link N's words are then written to the FIFO again, but the link reads idle
-until it has realigned. What each reset clears, and what the other domain sees, is given in the
-specification, section Resets.
+releases on the second ``lnkN_rx_clk`` edge after its pin rises, and link N takes the words captured
+from the third edge on, because the pin register is still in reset at the second; a frame word
+captured at the third edge counts for the realignment. With ``test_mode`` high the synchronizer is
+bypassed, it releases as the pin rises, and the link takes the words from the first edge. Link N's
+words are then written to the FIFO again, but the link reads idle until it has realigned. What each
+reset clears, and what the other domain sees, is given in the specification, section Resets.
 
 Outcomes where requests meet
 ----------------------------
@@ -433,7 +442,10 @@ Outcomes where requests meet
      - Not possible, because the parser takes nothing then.
      - none
    * - ``stat_run`` rises while the parser holds a packet or a command is in flight
-     - The start waits until the last command has reached its table, so c(0) comes later than t+5.
+     - With ``stat_run`` sampled high at the end of t and the packet taken at the end of T, the
+       counter starts in max(t+1, T+5+k, T+6) after a good packet whose last valid command is k
+       (max(t+1, T+6) with none valid), and in max(t+1, T+2) after a dropped packet. c(0) is four
+       cycles after the start.
      - none
    * - ``stat_run`` rises again during the drain
      - The drain completes and the schedule starts again in the first stopped cycle.
@@ -453,8 +465,10 @@ Outcomes where requests meet
    * - A read of an entry that holds no flit
      - An idle slot is sent, and no ECC flag is raised.
      - none
-   * - A flag event in the same cycle as ``stat_clear``
-     - The flag is set.
+   * - ``stat_clear`` and a flag whose pin cycle in the specification's table (section Status
+       flags) is n
+     - The flag is high in n even when ``stat_clear`` is high in n-1. ``stat_clear`` high in n or
+       later clears it.
      - that flag
    * - In the final drop, a bypass entry whose received word in slot s is idle
      - An idle slot is sent on the entry's output.

@@ -78,14 +78,16 @@ active low and are asserted asynchronously.
 releases on the second ``core_clk`` edge after the pin rises, and it is the ``core_rst_n`` input of
 every partition. Inside each link port, the receive reset synchronizer is clocked by ``rx_clk`` and
 takes ``rx_rst_n & core_rst_n`` as its asynchronous input, so a core reset also clears the receive
-front ends. A second two-flop stage brings the receive reset into the core domain, with assertion
-and release both synchronized, for the read side of the FIFO. Reset synchronizer flops are the only
-flops with an asynchronous reset. Every other flop resets synchronously.
+front end of every link whose receive clock runs. A second two-flop stage brings the receive reset
+into the core domain, with assertion and release both synchronized, for the read side of the FIFO.
+Reset synchronizer flops are the only flops with an asynchronous reset. Every other flop resets
+synchronously.
 
 A port never accepts a transfer while the logic behind it is in reset. ``inj_ready``, ``ej_valid``
 and ``lnkN_tx_valid`` are each made from registers that reset to 0 and are ANDed with the
-partition's ``core_rst_n`` input, so they fall as soon as the reset asserts. ``lnkN_tx_frame`` is
-cleared at the first ``core_clk`` edge of the reset. A receive front end ignores its pins from the
+partition's ``core_rst_n`` input, so they fall as soon as the reset asserts. ``lnkN_tx_flit`` is its
+register ANDed with the same input, so it is 0 from the assertion on. ``lnkN_tx_frame`` is cleared
+at the first ``core_clk`` edge of the reset. A receive front end ignores its pins from the
 moment its synchronized reset asserts, because the FIFO write enable is gated by it.
 
 If ``core_rst_n`` is first sampled high at the end of cycle r, the partitions leave reset in cycle
@@ -104,9 +106,10 @@ resets to running and needs one more cycle to show that the schedule is stopped.
      - 4 ``core_clk`` cycles
      - Every core register: slot counter, action registers, written-entry vectors, alignment,
        registers set by configuration, ejection buffer pointers, parser, status flags. Also the
-       receive front end of every link.
+       receive front end of every link whose receive clock runs.
    * - ``lnkN_rx_rst_n``
-     - 4 ``rx_clk`` cycles, with ``core_clk`` running
+     - low whenever ``rx_clk`` is stopped, and for at least its first 4 cycles after it starts,
+       with ``core_clk`` running
      - The receive pin register, write pointer, lap and frame-bit state of link N. The core
        side drops that link's alignment.
 
@@ -124,13 +127,15 @@ Core reset alone
 
 Receive reset alone
    Link N's front end stops writing the FIFO. The FIFO entries keep their contents and lap bits, so
-   the read side takes them as idle (section Link receive). Within three core cycles the
-   synchronized reset reaches the core side, which drops the link's alignment. The link then reads
-   idle until it realigns on the first frame bit after the reset ends, which takes at most two
-   frames. The counter, the other links, the local port and the transmit side of link N carry on,
-   and the neighbour on link N sees nothing. Flits that the neighbour sent meanwhile are lost, and
-   the receive actions of that link write idle slots, so nothing stale is forwarded.
-   ``stat_err_align[N]`` may be set if the reset asserts just before the frame word is due.
+   the read side takes them as idle (section Link receive). For a reset that asserts in core cycle
+   a, the core side drops the link's alignment at the end of a+2. The link may still align in a or
+   a+1, reads in a+1 to a+3 take words written before the reset or read idle, and reads from a+4 on
+   are idle. The link then reads idle until it realigns on the first frame bit after the reset ends,
+   which takes at most two frames. The counter, the other links, the local port and the transmit
+   side of link N carry on, and the neighbour on link N sees nothing. Flits that the neighbour sent
+   meanwhile are lost, and the receive actions of that link write idle slots, so nothing stale is
+   forwarded. ``stat_err_align[N]`` may be set if the reset asserts just before the frame word is
+   due.
 
 A chip's slot counter agrees with its neighbours' only because every chip starts together. A chip
 reset therefore needs a stop and a new start of the whole torus. The procedure is in the
@@ -473,7 +478,9 @@ Every link word carries a frame bit, which the sender sets on the word of its tr
 or not, in every frame while its schedule runs. The wrap-link offset register of each link port
 names the local slot in which that word is in the FIFO read register. The sender's word of transmit
 slot k is therefore received in local slot offset + k (modulo 256). The compiler puts each link's
-offset into its tables, and the wrap link simply has a larger one.
+offset into its tables, and the wrap link simply has a larger one. Every link must deliver the
+sender's frame word to the receive pin register at most 255 cycles after the sender's c(0), so that
+a run's last frame word has arrived before a restart clears the alignment.
 
 The read side aligns after every reset and at every start, and until then the link reads idle.
 Once a synchronized frame toggle has been seen and D more core cycles have passed, the read pointer
@@ -689,7 +696,9 @@ These lap misses raise no window error. At a safe offset the first entry left un
 least one cycle after its write was due, and its lap miss then passes the two synchronizer flops.
 It therefore reaches the check no earlier than the jump in the write count would, and the
 synchronized reset has already dropped the alignment. A receive clock that stops without a reset
-is flagged by the lap comparison at the first read of an entry that it left unwritten.
+is flagged by the lap comparison at the first read of an entry that it left unwritten. One that
+stops a few cycles before its reset asserts may be flagged too: ``stat_err_align[N]`` may then be
+set.
 
 While the receive edge stays on one side of the core edge, the lap comparison never fails without
 the count comparison, since a read outside the window fails the count comparison first. If the
@@ -726,6 +735,8 @@ Stop
    If ``stat_run`` is first sampled low at the end of c(s), ``inj_ready`` is low from c(s)+1. The
    table reads run three slots ahead of the actions, so the counter completes the frame that
    contains slot s+4 (the next frame when s is 252 or later) and then ``drain_frames`` more whole
+   frames. The cycles c(0)-4 to c(0)-1 of a start, in which no slot is applied, count as slots 252
+   to 255 of the frame before, so a stop first sampled there runs frame 0 and ``drain_frames`` more
    frames. It stops reading the tables after entry 255 of the last frame, the actions clear after
    c(255) of that frame, the pipelines empty, and ``stat_running`` is low from c(255)+8. The
    schedule is stopped when ``stat_running`` is low.
@@ -741,7 +752,8 @@ Drain
 Set ``drain_frames`` (reset value 1, range 0 to 255) to at least the largest number of frame boundaries
 that any flow crosses between its injection slot and its last hop. A stop that ended with the
 current frame would otherwise lose accepted flits whose read slot lies in the next frame. Every
-chip of the torus must see ``stat_run`` fall within the same frame and must hold the same
+chip of the torus must first sample ``stat_run`` low within one window that runs from slot 252 of
+one frame to slot 251 of the next, so that all complete the same frame, and must hold the same
 ``drain_frames``, because a neighbour that stops early leaves the others without the frame bit that
 they expect.
 
@@ -769,9 +781,9 @@ The ejection buffer holds exactly 64 flits in five 64x64 macros with the same SE
 counts as held from the cycle after it reaches the buffer (c(s')+3 for a read in slot s') until
 ``ej_valid & ej_ready`` takes it. A valid flit that arrives while 64 are held is dropped, and
 ``stat_err_overflow`` is set, unless a flit is taken in that same cycle. A flit is offered on
-``ej_valid`` no earlier than c(s')+7, and no earlier than the cycle after the flit ahead of it was
-taken. ``ej_data`` is the payload, and ``ej_poison`` is the header's poison bit ORed with an
-uncorrectable error found on the ejection buffer read.
+``ej_valid`` in c(s')+7, or in the cycle after the flit ahead of it was taken if that is later.
+``ej_data`` is the payload, and ``ej_poison`` is the header's poison bit ORed with an uncorrectable
+error found on the ejection buffer read.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -820,9 +832,11 @@ dropped whole, and ``stat_err_config`` is set. Commands of a good packet are app
 The parser takes one packet at a time and spends one cycle on each of the four command fields,
 valid or not. If a packet is taken at the end of cycle T, command k reaches its table or register
 at the end of T+4+k. ``inj_ready`` is low from T+1 to T+5 after a good packet, and only in T+1 after
-a dropped one. A start waits until the parser is idle and the last valid command has been applied,
-so a good packet whose command 3 is valid holds the start back until T+8 (c(0) = T+12 at the
-earliest).
+a dropped one. A start waits until the parser is idle and the last valid command has been applied:
+with ``stat_run`` sampled high at the end of cycle t, the counter starts in max(t+1, T+5+k, T+6)
+after a good packet whose last valid command is k (max(t+1, T+6) with none valid), and in
+max(t+1, T+2) after a dropped packet, and c(0) follows four cycles after the start. A good packet
+whose command 3 is valid thus holds the start back until T+8 (c(0) = T+12 at the earliest).
 
 The parser is closed while ``stat_run`` is high and while the schedule runs, drains or is in its
 prologue. It takes a flit in a cycle only if ``stat_run`` was sampled low at the end of the two
@@ -841,9 +855,9 @@ Status flags
 ------------
 
 Errors never pass silently. A flit that fails a check leaves with its poison bit set, and the event
-sets a sticky flag. Every flag is cleared by a core reset and by ``stat_clear``. A flag is set in
-the cycle after ``stat_clear`` if its event comes in the same cycle as the clear, because a set
-wins over a clear. The last column gives the first cycle in which the flag is high at its pin.
+sets a sticky flag. Every flag is cleared by a core reset and by ``stat_clear``. The last column
+gives the first cycle n in which the flag is high at its pin. A ``stat_clear`` high in n-1 leaves
+the flag high in n, and one high in n or later clears it.
 
 .. list-table::
    :header-rows: 1
@@ -983,7 +997,7 @@ layout run adds in different numbers. ``make utilization`` reports the measure f
 with the placed and routed figures (every cell but taps and fill, over the core) beside it.
 
 Threshold flavours, power and IR drop
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At most 28% of each level's cells may be SLVT. Synthesis and the layout's repair choose among RVT,
 LVT and SLVT, so the share is counted on each level's routed netlist (``make slvt-routed``).
