@@ -40,8 +40,11 @@ export EARLY_CLOCK_ROOT = BUFx16f_ASAP7_75t_R
 export EARLY_CLOCK_LEAF = BUFx8_ASAP7_75t_R
 export EARLY_CLOCK_FANOUT = 36
 
-# Clock budget, derived in the integration notes. The base's and the final
-# drop's trees meet it alone. The gated revision's tree comes earlier, and a
-# buffer between the clock port and the tree's root brings it up.
+# Clock budget, derived in the integration notes. The final drop's and the
+# gated revision's trees meet it alone. The base's tree comes earlier, and a
+# buffer between the clock port and the tree's root brings it up: a
+# low-threshold one, whose fast-to-slow delay ratio lies above the
+# budget's, since the base's tree alone scales 3.9 ps below the slow mean
+# at the fast corner.
 export CLOCK_BUDGET_PORT = core_clk
-export CLOCK_BUDGET_BUFFERS = $(if $(filter gated,$(FLOW_VARIANT)),BUFx24_ASAP7_75t_SL)
+export CLOCK_BUDGET_BUFFERS = $(if $(filter bypass gated,$(FLOW_VARIANT)),,BUFx24_ASAP7_75t_SL)
