@@ -81,9 +81,16 @@ $(addprefix grt-,$(PARTITIONS)): grt-%:
 	@test -f $(call layout_results,$*)/4_cts.odb || $(MAKE) --no-print-directory cts-$*
 	$(call layout_flow,$*) do-grt LAYOUT_STAGE=5_1_grt
 
+# Detailed routing, then the slew repair of the nets behind the test pins
+# (flow/scripts/route_slew_eco.tcl), which leaves the routed database as it
+# was where no such net is over the limit
 $(addprefix route-,$(PARTITIONS)): route-%:
 	@test -f $(call layout_results,$*)/5_1_grt.odb || $(MAKE) --no-print-directory grt-$*
-	$(call layout_flow,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call layout_flow,$*) do-5_2_route
+	cp $(call layout_results,$*)/5_2_route.odb $(call layout_results,$*)/5_2_route_pre_eco.odb
+	$(call layout_flow,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_slew_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_slew_eco
+	$(call layout_flow,$*) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist and GDS, copied under the names sign-off reads
 $(addprefix final-,$(PARTITIONS)): final-%:
