@@ -129,10 +129,15 @@ foreach line [split $slew_report \n] {
   if {$driver eq "NULL" || $load eq "NULL"} {
     continue
   }
-  lassign [[$driver getInst] getLocation] x1 y1
-  lassign [[$load getInst] getLocation] x2 y2
+  # Half way between the two pins. A partition's origin lies far from its
+  # pins: taken for the driver, it put the split inside the partition, and
+  # the legalizer then moved it 84 um away into a channel, which drew a link
+  # port's scan output out to 0.405 ns.
+  set driver_box [$driver getBBox]
+  set load_box [$load getBBox]
   set dbu [$block getDbUnitsPerMicron]
-  set middle [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  set middle [list [expr {([$driver_box xCenter] + [$load_box xCenter]) / 2.0 / $dbu}] \
+    [expr {([$driver_box yCenter] + [$load_box yCenter]) / 2.0 / $dbu}]]
   insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_R -location $middle \
     -buffer_name slew_split -net_name slew_split_net
   if {[$db_net getWire] ne "NULL"} {
@@ -184,6 +189,21 @@ set markers [detailed_route_num_drvs]
 puts "route eco: $markers router markers"
 if {$markers > 0} {
   error "route eco: the route of the repaired top has $markers markers"
+}
+
+# Hold the routed result to the slew limit on its own extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set_max_transition 320 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set over [regexp -all -line {\(VIOLATED\)} $slew_report]
+puts "route eco: $over pins over the 320 ps slew limit after routing"
+if {$over > 0} {
+  puts $slew_report
+  error "route eco: $over pins over the slew limit after routing"
 }
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "route eco: wrote $::env(RESULTS_DIR)/5_2_route.odb"
