@@ -92,6 +92,17 @@ repair_timing_helper -hold
 # Hold repair can push a setup path back over: in one rebuild it put four
 # hold cells on the status clear input, and the status flags missed setup
 # by 3 ps. Repair setup once more in the functional mode.
+#
+# read_sdc adds to the constraints, and the functional mode sets no input
+# delay on the raw resets, so the capture mode's stay unless taken back.
+# Left in place, they made the reset synchronizers' bounds read -865 ps in
+# the functional mode, and the setup repair swapped the capture mode's hold
+# cells on the core reset to a faster threshold, which left the removal
+# check of the core reset synchronizer 61 ps short in shift and capture.
+unset_input_delay -clock core_clk [get_ports core_rst_n]
+foreach link {0 1 2 3} {
+  unset_input_delay -clock lnk${link}_rx_clk [get_ports lnk${link}_rx_rst_n]
+}
 set ::SIGNOFF_MODE func
 read_sdc $::env(ROUTER_SDC)
 set_propagated_clock [all_clocks]
@@ -204,6 +215,19 @@ puts "route eco: $over pins over the 320 ps slew limit after routing"
 if {$over > 0} {
   puts $slew_report
   error "route eco: $over pins over the slew limit after routing"
+}
+
+# The core reset synchronizer's removal check in the capture mode, as
+# sign-off reads it, on the routed result. The functional mode's
+# exception on that reset is taken back first, as above.
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set ::SIGNOFF_MODE capture
+read_sdc $::env(ROUTER_SDC)
+set_propagated_clock [all_clocks]
+set reset_hold [worst_slack_to min [get_pins {u_reset.stage*/RESETN}]]
+puts [format "route eco: capture mode, core reset synchronizer removal slack %.1f ps" $reset_hold]
+if {$reset_hold < 0} {
+  error "route eco: the core reset synchronizer misses its removal check in the capture mode"
 }
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "route eco: wrote $::env(RESULTS_DIR)/5_2_route.odb"
