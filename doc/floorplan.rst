@@ -356,6 +356,15 @@ Building and checking
 floorplan reads the placed partitions' abstracts, written from their placed databases. Each stage
 keeps its database, and the floorplan and the placement also get a DEF and a picture.
 
+A partition's route stage (``make route-LEVEL``) ends with a slew repair of the nets that the test
+pins hold. The flow repairs design rules in the functional mode, whose constraints hold ``scan_en``
+and ``test_mode`` by case analysis, so the timer gives the nets behind them no slew, while sign-off
+holds every pin to the slew limit. ``flow/scripts/route_slew_eco.tcl`` extracts the routed
+database, sizes up the driver of each net that is over the limit only with the test pins free,
+legalizes the sized cells with every other cell locked, routes their nets again and fails if any
+such pin is still over. Where it finds none it writes nothing. In this release it sized one
+inverter of the base link port's scan enable tree (run record transmit_reset).
+
 After placement, ``scripts/check_floorplan.py`` holds the placed DEF and the level's settings to
 this floorplan. It fails on a utilization outside 45% to 55% (link port) or 44% to 54% (local port),
 a cell within 1.08 um of a memory or partition, a memory whose pins face an edge or another memory,

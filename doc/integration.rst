@@ -186,14 +186,17 @@ its own at one mean at the slow corner, where it balances. The views step checks
 macro offset against the table at each corner, and the typical and fast means against the slow
 mean scaled by the table's ratios (147/203 and 116/203) within 3 ps. It stops the build when any
 of them falls outside. The local port meets the budget with buffers between its clock pin and its
-tree's root (one in the base, two in the final drop), and the link port with its tree alone.
+tree's root (one in the base, two in the final drop and the gated revision). The link port meets
+it with its tree alone in the final drop and the gated revision, and with one low-threshold
+buffer (``BUFx24_ASAP7_75t_SL``) in the base.
 
-The window must hold the link port's tree alone, whose registers clock 196 ps to 198 ps after the
-pin at the slow corner in both revisions, and a local port padded by whole budget buffers, each of
-which adds 20 to 25 ps. Its width of 24 ps is what the top evens out with about one tree buffer, so
-any two partitions inside it can be balanced, and a step of one budget buffer always lands inside
-it. The centre of 203 ps leaves the link port 5 ps above the early edge, and the local port, whose
-tree alone gives 162 to 177 ps, lands at 198 ps with one buffer and 208 ps with two. The other
+The window holds partitions whose trees alone differ and that are padded by whole budget buffers,
+each of which adds 15 to 25 ps. Its width of 24 ps is what the top evens out with about one tree
+buffer, so any two partitions inside it can be balanced, and a step of one budget buffer always
+lands inside it. At the slow corner the link port's tree alone clocks its registers 200.2 ps after
+the pin in the final drop and 197.4 ps in the gated revision, and the base's tree alone 188 ps,
+which its buffer brings to 211.0 ps (run record transmit_reset). The local port, whose tree alone
+gives 162 to 177 ps, lands at 198 ps with one buffer and 208 ps with two. The other
 corners scale the slow corner's figures by the partitions' own ratio of fast to slow delay (0.57)
 and of typical to slow (0.72), and the tracking check holds each partition to that ratio. The macro
 bounds are rounded down, so that they never allow more than the slow corner's 65 ps scaled.
@@ -491,8 +494,8 @@ same way. For the top-level owner it differs from the final drop in these points
 - Static timing tools that hold ``scan_en`` at 1 by case analysis may pass no clock edge through a
   gate and leave the gated registers untimed in shift mode. The project's flat timing holds
   ``scan_en`` at the scan flops alone in shift mode for that reason.
-- The partitions' means stay within the clock budget, with budget buffers ahead of each tree's
-  root: one SLVT buffer in the link port and two in the local port.
+- The partitions' means stay within the clock budget, the link port's with its tree alone and the
+  local port's with two budget buffers ahead of its tree's root, as in the final drop.
 - Power at the workload is lower, mostly in the link ports (integration notes, Power by register
   group).
 

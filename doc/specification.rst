@@ -1255,11 +1255,9 @@ Clock trees
    gated branch, gate included, against the ungated registers, so the registers' mean arrival
    stays within the partition's clock budget (section Clocking and floorplan) at every corner,
    with the typical and fast means within 3 ps of the slow mean scaled. The link port has 96
-   gates on ``rx_clk`` and 36 on ``core_clk``, and the local port 20. The gated trees come out
-   earlier than the budget's centre, so each takes budget buffers ahead of its root: the link port
-   one low-threshold buffer, whose corner ratios lie above the budget's, and the local port two,
-   as in the final drop. A regular-threshold buffer in the link port brought the slow mean to
-   213.5 ps but left the fast mean 5.1 ps early.
+   gates on ``rx_clk`` and 36 on ``core_clk``, and the local port 20. The link port's gated tree
+   meets the budget alone, and the local port takes two budget buffers ahead of its root, as in
+   the final drop.
 
 Power
    The specification's power ceilings at the top-level testbench's workload are 45.5 mW for each
