@@ -603,12 +603,111 @@ parasitics. The record of each run is beside this table.
      - 0
      - n/a
      - 96,606
+   * - transmit_reset (base)
+     - link_port
+     - 6b10bf4
+     - final, whole sign-off PASS
+     - +45.8 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 19,859
+     - 8,783
+   * - transmit_reset (base)
+     - local_port
+     - 6b10bf4
+     - final, whole sign-off PASS
+     - +40.1 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     - 0
+     - 0
+     - 15,189
+     - 9,392
+   * - transmit_reset (base)
+     - router
+     - 6b10bf4
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +17.3 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - n/a
+     - 0
+     - 17,804
+     - 96,606
+   * - transmit_reset (final drop)
+     - link_port
+     - 6b10bf4
+     - final, whole sign-off PASS
+     - +43.6 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 20,157
+     - 8,783
+   * - transmit_reset (final drop)
+     - local_port
+     - 6b10bf4
+     - final, whole sign-off PASS
+     - +40.1 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0
+     - 15,253
+     - 9,392
+   * - transmit_reset (final drop)
+     - router
+     - 6b10bf4
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +9.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - n/a
+     - 0
+     - 19,022
+     - 96,606
+   * - transmit_reset (gated revision)
+     - link_port
+     - 6b10bf4
+     - final, whole sign-off PASS
+     - +32.5 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 17,470
+     - 8,783
+   * - transmit_reset (gated revision)
+     - local_port
+     - 6b10bf4
+     - final, whole sign-off PASS
+     - +41.8 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 0
+     - 0
+     - 15,270
+     - 9,392
+   * - transmit_reset (gated revision)
+     - router
+     - 6b10bf4
+     - final, whole sign-off OPEN (ir); flat timing met
+     - +16.1 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - n/a
+     - 0
+     - 18,237
+     - 96,606
 
 Pictures
 --------
 
 Each picture in ``runs/pictures`` is drawn from a layout of the clean ``make signoff`` run of
-commit 1e39c90 (record clock_budget), which is release 1.3's and 1.4's layout. The whole rebuild of release 1.4 drew the same pictures, byte for byte.
+commit 6b10bf4 (record transmit_reset), release 1.6's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -632,5 +731,5 @@ commit 1e39c90 (record clock_budget), which is release 1.3's and 1.4's layout. T
      - the final drop's top, routed
      - ``make drop-router``
    * - ``router_route_gated.png``
-     - the gated revision's top, routed, from release 1.5's clean ``make signoff`` (commit a2d435e)
+     - the gated revision's top, routed
      - ``make gated-router``
