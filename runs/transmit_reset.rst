@@ -147,9 +147,10 @@ Release run (commit 6b10bf4)
 ----------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 6b10bf4 beside this
-repository, with an empty ``HOME``, from 06:02 UTC, with four threads a layout run and at most
-four sign-off runs at once, the three revisions side by side after synthesis and the base's
-partition floorplans. The slew repair after routing sized the same inverter of the base link
+repository, with an empty ``HOME``, from 06:02 to 09:14 UTC, with four threads a layout run and at
+most four sign-off runs at once, the three revisions side by side after synthesis and the base's
+partition floorplans, and ended with ``make signoff: every step passed`` (exit 0). CI (26 steps,
+2,029 s) and the link ports' release bars ran beside it for part of that time. The slew repair after routing sized the same inverter of the base link
 port as in the second start and found nothing on the other five partitions. The link ports'
 slow means were 211.0 ps (base), 200.2 ps (final drop) and 197.4 ps (gated revision), tracking
 within 1.7, 0.6 and 0.7 ps; the local ports' were release 1.5's to the tenth (197.9, 208.2 and
@@ -191,6 +192,11 @@ Project checks, from the chains' logs in build/signoff::
     ir distributed (base top): VDD 1.929%, VSS 1.586% against 2.0%
     transmit reset check: base, final and gated pass reset_core and reset_min; each unmended copy fails
     gated revision: unit benches, held registers, gate enables in four states, receive reset check pass
+    SLVT share, routed netlists: base 0.7 / 15.2 / 13.7%, final 0.8 / 20.3 / 16.3%, gated 3.1 / 23.6 / 13.5%
+    make equiv-routed: every level of every revision equals its RTL; the final drop's link port is
+      not equal to the base's RTL, nor the gated one to the final drop's, as each must differ
+    power split and power groups: PASS (the integration notes' tables are release 1.5's)
+    make signoff: every step passed
 
 Release bars (``signoff run --release``) on this release's link ports::
 

@@ -49,7 +49,7 @@ comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout o
 | Routing | partitions M1-M5 on the default seed, top M1-M7 | 0 markers | 0 markers | 0 markers | sign-off runs |
 | Static IR drop | 1.0% per partition, 2.0% top, 3% in sum | link port 0.24% (VDD) and 0.27% (VSS), local port 0.58% and 0.54%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.02% and 4.90% (open); sum with the worst partition 2.51% and 2.13% | link port 0.28% and 0.25%, local port 0.58% and 0.54%; top 1.93% and 1.59% by `make ir-router`, sign-off reads 6.02% and 4.89% (open); sum 2.51% and 2.13% | link port 0.24% and 0.24%, local port 0.58% and 0.54%; top 1.93% and 1.44% by `make ir-router`, sign-off reads 5.50% and 4.47% (open); sum with the worst partition 2.51% and 1.98% | sign-off runs, `make ir-router`; every memory's power is at least the specification's estimate |
 | SLVT share of the routed netlists | at most 28% of each level's cells | link port 0.7%, local port 15.2%, top's own cells 13.7% | link port 0.8%, local port 20.3%, top's own cells 16.3% | link port 3.1%, local port 23.6%, top's own cells 13.5% | `make slvt-routed` |
-| Equivalence of the routed netlists with the RTL | every compare point proved | sign-off's rtl check passes with 51 of 13,546 (link port) and 60 of 8,204 (local port) points on random cycles, all behind parity networks; `make equiv-routed` still running when this record was written | 45 of 13,552 and 60 of 8,210 on random cycles; `make equiv-routed` still running when this record was written | 46 of 13,552 and 57 of 8,210 on random cycles; `make equiv-routed` still running when this record was written | sign-off runs, `make equiv-routed`; record parity_equivalence |
+| Equivalence of the routed netlists with the RTL | every compare point proved | sign-off's rtl check passes with 51 of 13,546 (link port) and 60 of 8,204 (local port) points on random cycles, all behind parity networks; `make equiv-routed` proves every level | 45 of 13,552 and 60 of 8,210 on random cycles; `make equiv-routed` proves every level | 46 of 13,552 and 57 of 8,210 on random cycles; `make equiv-routed` proves every level and finds the link port different from the final drop's RTL | sign-off runs, `make equiv-routed`; record parity_equivalence |
 | Power | estimate; gated revision: the ceilings | top 274.4 mW (link port 48.0 mW, local port 71.2 mW) | top 274.8 mW (link port 47.9 mW, local port 71.1 mW) | ceilings 45.5, 71.2 and 266.0 mW: link port 43.8 mW, local port 71.0 mW, top 257.4 mW | sign-off runs; by component in the integration notes (`make power-split`) |
 | Scan | every chain shifts; capture of one domain matches at every phase | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass; 160 captures, 0 bits wrong | 10 chains pass, 132 gates per link port and 20 in the local port opened in shift; captures 0 bits wrong, gated registers both opened and held in every domain with gates | `make scan-shift`, `make scan-capture` |
 | Transmit word at a core reset | 0 on every link from the assertion | checker passes on `reset_core` and `reset_min`; a copy without the gate fails | the same | the same | `make transmit-reset-check` |
@@ -58,15 +58,15 @@ comes from `make signoff SIGNOFF_FLAGS=--record`, run once in a clean checkout o
 ## What is closed and what is open
 
 Closed:
-- Release run: `make signoff` started once in a clean checkout of commit 6b10bf4 with an empty
-  `HOME` (record transmit_reset), with the three revisions side by side. Every partition of every
-  revision gives SIGNOFF PASS, and every top SIGNOFF OPEN with only its ir rows open, which stand
-  as a fault of the command (below). Every project check that a layout change reaches passed in
-  every revision: flat timing in every mode and corner, the clock budget and its tracking, scan
-  shift and capture, utilization, the buffer-read path, the IR sums, the SLVT share, the transmit
-  reset check and the gated revision's own checks. The run's last steps (proof of the routed
-  netlists against the RTL, and the power split by component and by register group) were still
-  running when this record was written (see Open).
+- Release run: `make signoff` ran once, uninterrupted, in a clean checkout of commit 6b10bf4 with
+  an empty `HOME` (record transmit_reset), with the three revisions side by side, from 06:02 to
+  09:14 UTC (with CI and the link ports' release bars beside it for part of the time), and ended
+  with `make signoff: every step passed` (exit 0). Every partition of every revision gives SIGNOFF
+  PASS, and every top SIGNOFF OPEN with only its ir rows open, which stand as a fault of the
+  command (below). Every project check that a layout change reaches passed in every revision:
+  flat timing in every mode and corner, the clock budget and its tracking, scan shift and capture,
+  utilization, the buffer-read path, the IR sums, the SLVT share, proof of every routed netlist
+  against its RTL, the transmit reset check and the gated revision's own checks.
 - Transmit word at a core reset: `lnkN_tx_flit` is now its register ANDed with the partition's
   reset, as `lnkN_tx_valid` is made, so all 288 bits are 0 from the assertion on (interface,
   Ports and Resets). The project's own test (`make transmit-reset-check`, a checker bound to the
@@ -165,11 +165,11 @@ Closed:
   the top tree's spread to flat timing.
 
 Open:
-- The release run's last steps had not finished when this record was written: `make
-  equiv-routed` (proof of every routed netlist against its RTL), `make power-split` and `make
-  power-groups`, and with them the run's final verdict line. Their figures in this README and in
-  the integration notes are release 1.5's where a level changed; sign-off's own rtl check passed on
-  every partition of this release (points on random cycles below), and every top's is a full proof.
+- The integration notes' tables of power by component and by register group (sections Power and
+  IR drop by component, Power by register group) hold release 1.5's figures. This release's run
+  made both splits again (`make power-split` and `make power-groups` passed), and its totals stand
+  above; the tables were not transcribed from it. The link ports' and tops' totals moved by at
+  most 1.0 mW.
 - The tops' release bars (`signoff run --release`) were not run on this release's layouts: each
   top would fail them on its open ir rows alone, as the base's and the final drop's did in release
   1.4. The local ports' bars were not run again either; their layouts give release 1.5's sign-off
